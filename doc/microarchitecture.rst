@@ -92,8 +92,8 @@ wr_data[255:0]         in     data, byte ``i`` of the half-cell on bits ``8i+7:8
 wr_mask[31:0]          in     byte enables
 =====================  =====  =====================================================
 
-A read accepted on any port in a cycle after a write was handed over returns
-that write's bytes, whether or not the bank has performed it yet.
+A read accepted on any port in the same cycle as a write hand-over, or later,
+returns that write's bytes, whether or not the bank has performed it yet.
 
 Cell store read port for the framer's slow path
 
@@ -102,8 +102,8 @@ sp_rd_valid            in     read request
 sp_rd_ready            out    the request is accepted when valid and ready are high
 sp_rd_cell[8:0]        in     physical cell
 sp_rd_half             in     half-cell
-sp_rd_data_valid       out    the data of an accepted request, a fixed number of
-                              cycles later (``rsm_cell_store`` states the number)
+sp_rd_data_valid       out    the data of an accepted request, exactly five
+                              cycles after the accepting cycle
 sp_rd_data[255:0]      out    the half-cell
 =====================  =====  =====================================================
 
@@ -115,7 +115,8 @@ enq_ready              out    at least one entry is free; ``enq_valid`` may only
                               high while it is
 enq_desc               in     ``rsm_desc_t`` from ``rsm_slice_pkg``
 egress_idle            out    registered; the queue is empty and the reader has
-                              finished every entry and returned its cells
+                              finished every entry, and ``free_count`` already
+                              includes every cell it returned
 =====================  =====  =====================================================
 
 The descriptor (``rsm_desc_t``):
@@ -139,9 +140,20 @@ cells          10x9    physical cells in stream order
 The first cell with ``read_mask`` set holds the first body byte at
 ``body_offset``. A cell that holds only prefix bytes has ``read_mask`` clear
 and ``free_mask`` set. A cell shared with the next message (lent) has
-``read_mask`` set and ``free_mask`` clear; it stays in the slot map. The
-ingress enqueues a piece only after it has handed every half-cell of the piece
-to the cell store.
+``read_mask`` set and ``free_mask`` clear; it stays in the slot map. The masks
+therefore have one shape only, which the queue stores as two bits and checks
+on every enqueue:
+
+- ``free_mask`` is set on every listed cell except possibly the last (lent).
+- On a piece with ``piece_bytes`` above 0, ``read_mask`` is set exactly on the
+  cells from ``cells[0]`` (``cells[1]`` when ``cells[0]`` holds only prefix
+  bytes) to the cell holding the last body byte. With ``piece_bytes`` of 0 it
+  is ignored.
+- ``msg_len[31:24]`` is 0, because a body is shorter than 2^24 bytes.
+
+The ingress enqueues a piece no earlier than the cycle in which it hands the
+piece's last half-cell to the cell store. The same cycle is allowed, because
+the cell store forwards a write to a read accepted in its hand-over cycle.
 
 Events
 ------
@@ -151,9 +163,21 @@ segment order, with ``evt_conn`` and ``evt_seq`` (the connection's in-order
 point after the segment). ``evt_trim_bytes`` is valid with
 ``evt_seg_accepted``. ``evt_drop_cause`` is valid with ``evt_seg_dropped``:
 0 closed connection, 1 a third island, 2 not enough free cells.
+``evt_seq`` is unspecified on a drop for a closed connection.
 ``evt_proto_error`` pulses when a prefix announces a body of 2^24 bytes or
 more; the connection is then closed. ``evt_msg_out`` pulses once for each
 piece, with its ``msg_sop`` beat. All events are registered outputs.
+
+Ordering and the reserve
+------------------------
+
+Commands and segments take effect in the order in which they reached the slice
+ports. Holding ``seg_ready`` low is one way to keep that order, not a
+requirement. A command and a segment that arrive in the same cycle may be
+taken in either order.
+
+The ten-cell reserve is kept as five cells of each bank group, because
+``free_count`` is kept per group and a connection's cells alternate groups.
 
 Latency budget by half
 ----------------------

@@ -1,0 +1,157 @@
+Integration notes
+=================
+
+Ericeira-RSM is delivered as one hard block, ``rsm_top``, of about 720 um by
+530 um, which contains eight hardened ``rsm_slice`` blocks. It sits in the
+strip beside the packet buffer, with the offload engine against its west
+edge and the host delivery path leaving from its east edge. The ports and
+their behaviour are specified in the Ericeira-RSM interface, and the design
+and its budgets in the Ericeira-RSM specification.
+
+Views
+-----
+
+``make views`` builds the hand-off views of both levels from a clean
+checkout, after the layout of each level. They are written under
+``build/rsm_top/views/`` and ``build/rsm_slice/views/``, and are not
+committed. NAME below is ``rsm_top`` or ``rsm_slice``.
+
+============  ========================  ==============================================
+view          file                      notes
+============  ========================  ==============================================
+layout        ``NAME.gds``              merged with the standard cells and SRAMs
+abstract      ``NAME.lef``              outline, pins, supply pins and obstructions
+timing        ``NAME_ss.lib``,          one file per corner: SS 0.63 V 100 C,
+              ``NAME_tt.lib``,          TT 0.70 V 25 C, FF 0.77 V 0 C
+              ``NAME_ff.lib``
+netlist       ``NAME.v``                final netlist, scan chains stitched
+parasitics    ``NAME.spef``             extracted from the routed layout
+constraints   ``NAME_func.sdc``,        the committed constraints read in each mode
+              ``NAME_shift.sdc``
+============  ========================  ==============================================
+
+Each Liberty file is written in a session that holds only that corner, and
+from constraints that leave out the clock port's driving cell. Otherwise that
+cell's delay would be counted into every arc of the view. Figures that rest on the SRAM
+models, which have a typical view only, are estimates.
+
+Placement
+---------
+
+The eight slices stand in one row over the spine, ``u_slice_0`` at the west
+end, all in the same orientation with their ports on their south edges. The
+slice pitch is 89 um (81 um of slice and an 8 um channel). The exact
+positions come from the top's floorplan and are fixed at RTL freeze.
+
+=========  ========================================  ==============
+edge       interface                                 pin layers
+=========  ========================================  ==============
+west       ingress and acknowledge reports           M4, M6
+east       egress                                    M4, M6
+north      APB                                       M5, M7
+south      clocks, resets, test and scan             M5, M7
+=========  ========================================  ==============
+
+The ingress and egress pins are grouped at the south ends of their edges,
+next to the spine. Signals inside the block route up to M7, and M8 and M9
+carry its power mesh. The LEF's obstructions show what is left for the
+chip.
+
+Inside the block, each slice has all its pins on its south edge, on M3 and
+M5, facing the spine. Slices route up to M5, and the top's signals cross
+over them on M6 and M7.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS.
+
+- Each slice brings its supply out as M6 straps, and the top's M7 straps land
+  on them.
+- The top's M8 and M9 mesh runs under the bumps, and each bump feeds the M9
+  straps under its pad.
+- The chip's bump array must give each rail a separate lattice over the
+  block at a 50 um pitch, with VSS offset from VDD by 25 um in both directions. The
+  block's grid and its IR analysis assume those positions.
+
+The static drop from the bumps to any cell is at most 2.4% of the supply
+under the power-virus workload, which is 3% at 1.25 times that power. The
+drop in the package and the bumps themselves is outside this figure and is
+the chip's.
+
+Clocks and resets
+-----------------
+
+The integrator provides:
+
+- ``clk`` at 1.0 GHz. The block's clock tree starts at its ``clk`` pin on the
+  south edge. The chip's tree should balance that pin against the block's
+  clock insertion delay, which is reported with the views.
+- ``pclk`` at 100 MHz, asynchronous to ``clk``.
+- ``rst_n`` and ``presetn``, active low. Each may be asserted at any time,
+  alone or with the other, and is released through a synchronizer inside the
+  block. Each must stay low for at least four cycles of its clock while the
+  clock runs, because the registers take the synchronized reset on a clock
+  edge.
+- ``scan_en`` and ``test_mode`` tied low in functional operation.
+
+After ``rst_n`` rises, the block keeps ``ing_ready`` low for the 256-cycle
+initialization sweep of the slices. Connections can be opened over APB once
+STATUS shows all slices initialized. A command written earlier is held and
+carried out after the sweep.
+
+Port timing
+-----------
+
+Each port is registered next to its pin. The chip's paths to and from the
+pins must fit in these budgets, counted from the mean clock arrival at the
+block's port registers:
+
+=============================  ==========================================
+ports                          time outside the block
+=============================  ==========================================
+``ing_*``, in and out          400 ps of the 1.0 ns period
+``egr_*``, in and out          500 ps of the 1.0 ns period
+``apb_*``, in and out          4 ns of the 10 ns period
+=============================  ==========================================
+
+Offload engine
+--------------
+
+The offload engine must:
+
+- keep the ingress rules of the interface, with segments of 1 to 1,024
+  bytes, and open each connection over APB before sending on it,
+- resend a connection's bytes from ``ing_ack_seq`` when it gets an
+  acknowledge report,
+- also resend on a timer, because reports are best effort and are lost
+  when a slice's report FIFO is full (``ACK_LOST`` counts them),
+- send the same byte values on every resend,
+- ignore reports for a connection that it has closed, whose sequence number
+  is not specified.
+
+Until Design review, R14 is settled, a slice short of cells can hang if the
+engine resends only full-size segments. Resending in short segments after a
+report lowers that risk but does not remove it. A segment of 577 bytes or
+fewer touches at most ten cells, the size of the reserve.
+
+The host side must take whole pieces and rebuild long messages from their
+``egr_piece`` flags and ``egr_msg_len``. Holding ``egr_ready`` low fills the
+slices' queues, and then the ingress stops too.
+
+Test
+----
+
+The block has 37 scan chains on ``scan_in[36:0]`` and ``scan_out[36:0]``,
+assigned as in the interface, section Ports of rsm_top. Bits 0 to 35 shift
+on ``clk`` and bit 36 on ``pclk``. Shift runs both clocks at 10 ns with
+``scan_en`` and ``test_mode`` high and both resets held high. ``test_mode``
+bypasses the reset synchronizers, so the resets act straight from the pins in
+test. Chain lengths are set when the chains are stitched after placement,
+and are given in the netlist view.
+
+Status
+------
+
+Nothing is signed off yet. This section gives the sign-off state of each
+level and the open items at each hand-off.
