@@ -1,0 +1,369 @@
+Storage half of the slice
+=========================
+
+The storage half keeps the cells of every connection and delivers the
+completed pieces. It contains four units under ``rsm_storage``:
+
+=================  ==================  ==========================================
+instance           module              contents
+=================  ==================  ==========================================
+``u_free_map``     ``rsm_free_map``    512-bit map, two caches of free cells
+``u_cell_store``   ``rsm_cell_store``  eight banks ``u_cell_bank_0`` to ``_7``,
+                                       eight ``rsm_bank_ctrl``, read arbiter
+``u_msg_queue``    ``rsm_msg_queue``   ``MSG_QUEUE_DEPTH`` entries, head-beat
+                                       prefetch
+``u_reader``       ``rsm_reader``      stream issue, realignment, beat buffer,
+                                       message port, cell return
+=================  ==================  ==========================================
+
+``rsm_realign`` is the byte rotator used by the prefetch and by the stream.
+The interfaces toward the ingress half are those of the slice
+micro-architecture, Interfaces between the two halves. The figures below that
+rest on the memory model are estimates.
+
+Cell store
+----------
+
+Cell ``c`` is in bank group ``c[0]`` and row ``c[8:1]``. Its 16-byte word
+``w`` is in bank ``4*c[0] + w``, so a half-cell occupies two banks of one
+group: half 0 the banks ``4g`` and ``4g+1``, half 1 the banks ``4g+2`` and
+``4g+3``.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+Every read goes through the same four stages after its grant, for all eight
+banks alike:
+
+=====  ===========================================================
+cycle  stage
+=====  ===========================================================
+r      arbiter grants, bank controller loads the relay registers
+r+1    relay registers at the macro drive enable, address and data
+r+2    macro output is captured in the relay register at the macro
+r+3    word travels south, pending bytes are forwarded into it
+r+4    return register holds the data (first cycle it can be used)
+=====  ===========================================================
+
+The relay registers stand next to the macro, at the far end of the bank bus,
+so that neither the 490 um bus nor any logic lies between a register and a
+macro pin. The macro output (about 240 ps with derate) only reaches the relay
+register. The forwarding mux and the bank select follow the long wire in
+cycle ``r+3``, which is the most loaded stage at about 250 ps of wire and
+four levels of logic.
+
+========================  =================================================
+port                      read latency
+========================  =================================================
+``sp_rd_*``               5 cycles from acceptance to ``sp_rd_data_valid``
+prefetch (internal)       4 cycles from grant to the prefetch return register
+stream (internal)         4 cycles from grant to the half-cell return register
+========================  =================================================
+
+``sp_rd_ready`` is a register that is high in every cycle after reset. An
+accepted slow-path request is registered and granted in the next cycle ahead
+of every other read, so its latency is fixed.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Each bank does one access a cycle. The arbiter grants reads for a cycle, and
+each bank controller fills every cycle without a read with one of its own
+operations. The reads come in this priority:
+
+1. the slow-path read, which blocks the other two clients for its cycle so
+   that it can share the half-cell return register with the stream,
+2. the head-beat prefetch (up to three words in three different banks),
+3. the stream read of one half-cell (two banks).
+
+The prefetch and the stream are held off every bank whose controller asserts
+``urgent`` (see below). The stream is also held off a bank that it read in the
+previous cycle. A stream reads half-cells alternately, so this rule costs
+nothing inside a piece, and it guarantees every bank a cycle without a stream
+read at least every second cycle. We use it in place of the fixed schedule of
+the plan (half 0 read on odd cycles and half 1 on even cycles). The fixed
+schedule gives the same write slots but stalls the stream one cycle at the
+start of every piece whose first streamed half does not match the cycle. In a
+block-level simulation with a backlog in the queue, the reader moved a beat
+in the following share of the cycles that ``msg_ready`` permitted:
+
+=========================  ==============  ============
+pieces                     fixed schedule  spacing rule
+=========================  ==============  ============
+bodies of 1 to 512 bytes   89%             96%
+bodies of 1 to 100 bytes   84%             95%
+=========================  ==============  ============
+
+Writes never wait for a matching cycle. Every write handed over goes into the
+pending store of its bank (or of both banks of its half-cell), and the
+controller writes it to the macro in a later cycle without a read. The reader
+therefore never meets the writer.
+
+Pending store and merges
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros have no byte mask. Each bank controller holds up to three pending
+writes:
+
+==============  =====  ==================================================
+field           bits   meaning
+==============  =====  ==================================================
+valid           1
+row             8      bank row
+data            128    pending bytes
+mask            16     bytes that are pending
+merging         1      the merge read of this entry is in flight
+wait            3      cycles spent waiting for a merge read
+==============  =====  ==================================================
+
+A write to a row that already has an entry is merged into that entry (newer
+bytes win), so a row has at most one entry. A write with an all-zero word mask
+does not reach the bank. An entry whose mask is full is written to the macro
+directly. A partial entry first reads the old word (merge read). Three cycles
+later the old word arrives in stage ``r+3`` and fills the bytes outside the
+mask, and the entry is then full. A write merged into an entry while its merge
+read is in flight is kept, because the returning old bytes only fill bytes
+that are still outside the mask.
+
+In a cycle without a read the controller does, in this order:
+
+1. a merge read of the lowest-numbered entry that needs one,
+2. the write of the lowest-numbered full entry that is not merging and not
+   pinned.
+
+An entry is pinned while a read of its row is in stages ``r+1`` or ``r+2``.
+It must stay in the store until that read passes forwarding in ``r+3``,
+because the macro read of ``r+1`` did not yet see it.
+
+Forwarding
+~~~~~~~~~~
+
+In stage ``r+3`` every read of a bank is compared with the entries of that
+bank, and the bytes under the mask of the matching entry replace the macro
+bytes. This covers the prefetch, the stream and the slow path alike (design
+review R5). The argument is short:
+
+- A write handed over in cycle ``w`` is in the pending store from ``w+1`` on.
+- If the entry leaves the store before the read's grant cycle, its macro
+  write happened before the read's macro access.
+- If the entry is still present at the grant, pinning keeps it present until
+  ``r+3``, where it is forwarded.
+
+A read can also pick up bytes of a write handed over after its grant. That is
+harmless: such bytes are either outside the piece (the next message writing a
+lent cell) or equal to the stored ones (an overlapping resend). Cells are
+returned to the free map only after the last read of the entry has passed
+``r+3``, so a cell's new owner can never write into an old read.
+
+Writer stall and merge starvation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``wr_ready`` is a register. It is high in cycle ``t`` only if every bank will
+have a free entry in ``t``, computed from the state after the inserts and
+writes of ``t-1``. A write handed over in ``t`` therefore always finds room,
+and a pending store fills to three entries at most and never overflows (the
+assertion ``overflow_check`` covers it).
+
+A single bank group can be read in nearly every cycle, for example when the
+queue holds many single-cell pieces all in one group (second review, case 4).
+A controller asserts ``urgent`` when an entry has waited four cycles for its
+merge read. In the next cycle the arbiter keeps the prefetch and the stream
+off that bank, so the reader stalls for that cycle and the controller does
+the merge read. Only a slow-path read can take that cycle instead.
+
+We measured writer stalls in a block-level simulation in which six
+connections hand over interleaved half-cells, so that many words are partial.
+The table gives the cycles in which a write waited for ``wr_ready``, against
+the length of the run:
+
+==============================  ================  ================
+segments                        two entries       three entries
+==============================  ================  ================
+1 to 96 bytes                   3,210 of 10,821   320 of 7,368
+1 to 1,024 bytes                1,327 of 9,612    95 of 8,466
+==============================  ================  ================
+
+Three entries per bank are therefore used. ``PENDING_DEPTH`` in
+``rsm_bank_ctrl`` sets the number.
+
+Free map
+--------
+
+The map holds one bit per cell, 1 for free, kept as two 256-bit vectors, one
+per bank group. Each group has a cache of two cells found in advance, and the
+cache head is offered on ``alloc_cell[g]`` with ``alloc_valid[g]``. A cell in
+the cache is cleared from the map, so the search cannot find it twice.
+
+The search for group ``g`` takes two cycles and finds one cell a cycle:
+
+- the chunk stage ORs each 16-cell chunk and registers the first chunk that
+  has a free cell,
+- the cell stage takes the first free cell of that chunk from the current map,
+  clears it and pushes it into the cache if the cache has room after this
+  cycle's take.
+
+A chunk emptied by the cell stage can be picked once more by the chunk stage,
+which wastes one cycle and nothing else. ``free_count[g]`` counts the free
+cells of the group including the cached ones, after the previous cycle's
+takes and releases. Up to two releases a cycle are taken, one from the
+ingress (``release_valid``) and one from the reader.
+
+The map checks a release against the map and the cache (double free), a take
+without an offer, and that every offered cell is cleared in the map.
+
+Completed-message queue
+-----------------------
+
+An entry holds the descriptor in 160 bits and the realigned head beat in
+256 bits, 416 bits in all, plus seven progress flags.
+
+=================  =====  =================================================
+field              bits   source
+=================  =====  =================================================
+conn               8      descriptor
+queue              6      descriptor
+flags              8      descriptor
+msg_len            24     descriptor, bits 23:0 (bodies are below 2^24)
+piece              2      descriptor
+piece_bytes        10     descriptor
+body_offset        6      descriptor
+cell_count         4      descriptor
+skip_first         1      ``read_mask[0]`` clear on a non-empty piece
+keep_last          1      ``free_mask`` clear on the last listed cell
+cells              90     descriptor
+head beat          256    prefetch
+=================  =====  =================================================
+
+The two masks are kept as two bits because a cell with only prefix bytes can
+only be the first one, and a lent cell only the last one. The queue checks
+this shape on every enqueue (``descriptor_check``): ``free_mask`` is set below
+the last cell, and on a non-empty piece ``read_mask`` covers exactly the cells
+from ``skip_first`` that the body spans, up to ``cell_count``.
+
+The progress flags are valid, prefetch requested, head beat present, taken by
+the stream issue, stream done, sent and cells returned. Each unit keeps its
+own pointer and works on the entry at it when that entry is valid and its own
+flag is clear. An entry is freed when it has been sent and its cells
+returned. ``enq_ready`` and ``egress_idle`` are registers computed from the
+entry count after this cycle's enqueue and release. ``egress_idle`` is high
+only when no entry is left, which means every piece has been loaded into the
+output register and every cell returned.
+
+Head-beat prefetch
+~~~~~~~~~~~~~~~~~~
+
+The head beat of a piece is body bytes 0 to 31, found at ``body_offset`` in
+the first read cell ``A`` and possibly running into the next cell ``B``.
+Counting 16-byte words from the start of ``A``, the beat needs word positions
+``body_offset[5:4]`` to ``(body_offset + n - 1) >> 4``, where ``n`` is the
+smaller of 32 and ``piece_bytes``. These are at most three consecutive
+positions, and positions 4 and 5 are words 0 and 1 of ``B``. Three consecutive
+positions always fall in three different banks, even if ``A`` and ``B`` were
+in the same group, so the whole head beat is read in one cycle.
+
+The prefetch request register loads straight from the enqueue port when no
+older entry waits for its prefetch, otherwise from the entry at the prefetch
+pointer. The returned words are placed by word number ``w`` in a 64-byte
+window, and ``rsm_realign`` rotates that window by ``body_offset`` and zeroes
+the bytes past ``n``. The result is written into the entry.
+
+Reader
+------
+
+Stream issue
+~~~~~~~~~~~~
+
+Half-cell ``q`` of a piece counts 32-byte halves from the start of the first
+read cell, so it is half ``q[0]`` of ``cells[skip_first + q/2]``. The head
+beat covers halves ``q0 = body_offset[5]`` and ``q0+1``, and the stream
+carries beats 1 to ``B-1``, where ``B`` is ``msg_beats``. With
+``s = body_offset[4:0]``:
+
+- if ``s`` is 0, halves ``q0+1`` to ``q0+B-1`` are read, one beat each,
+- otherwise halves ``q0+1`` to ``q0+B`` are issued, and beat ``j`` is bytes
+  ``s`` to ``s+31`` of the pair of halves ``q0+j`` and ``q0+j+1``. The first
+  half only fills the rotator, and a half past the last body byte is issued
+  as an empty token that reads nothing.
+
+The issue side turns one half a cycle into a token (read or not, completes a
+beat, last of the piece, rotation, tail bytes, entry). The context of the next
+entry is loaded in the cycle in which the last token of the current one is
+formed, so pieces follow each other without a gap. A piece of one beat has no
+tokens and is marked stream done at once.
+
+Realignment and beat buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A returning half is placed above the previous one, ``rsm_realign`` cuts the
+beat out (bytes ``s`` to ``s+31``, or the new half whole when ``s`` is 0), and
+zeroes the bytes past the end of the piece on its last beat. Beats go into a
+buffer of six beats. A token that completes a beat is issued only while fewer
+than six beats are promised, counting the buffer and the reads in flight.
+Six places cover the five cycles from grant to the first cycle in which the
+output can take the beat, so the stream keeps one beat a cycle while
+``msg_ready`` stays high.
+
+Message port
+~~~~~~~~~~~~
+
+``msg_ready`` is registered on entry. The output registers load a beat in
+cycle ``t-1`` only if that register is high, that is only if ``msg_ready`` was
+high at the port in ``t-2``, so ``msg_valid`` in ``t`` always follows a ready
+two cycles earlier (second review, case 5). A loaded beat always leaves, and
+nothing is held at the port. Every ``msg_`` output and ``evt_msg_out`` come
+straight from registers. ``evt_msg_out`` is loaded together with ``msg_sop``.
+
+The head beat comes from the queue entry at the output pointer, together with
+the descriptor fields, ``msg_beats`` (``ceil(piece_bytes/32)``, at least 1)
+and ``msg_len`` extended to 32 bits. Later beats come from the beat buffer.
+``msg_last_bytes`` is ``piece_bytes[4:0]`` on the last beat and 0 elsewhere.
+
+Cell return
+~~~~~~~~~~~
+
+The return side waits for the entry at its pointer to have its head beat and
+to be stream done, then sends ``cells[0]`` to ``cells[cell_count-1]`` to the
+free map, one a cycle from a register, skipping the last one when it is lent.
+A prefix-only first cell is returned without having been read.
+
+Latency
+-------
+
+With the queue empty, the reader idle and ``msg_ready`` permitting, an entry
+enqueued in cycle ``e`` leaves as follows:
+
+=====  ===========================================================
+cycle  step
+=====  ===========================================================
+e      ``enq_valid``, the prefetch request register loads
+e+1    prefetch grant
+e+2    relay registers drive the macros
+e+3    relay registers capture the words
+e+4    forwarding, prefetch return register loads
+e+5    realignment, head beat written into the entry
+e+6    output registers load from the entry
+e+7    ``msg_sop`` beat at the port
+=====  ===========================================================
+
+The storage half therefore spends seven of the twelve cycles of the
+completion latency budget. A prefetch can be delayed only by a slow-path read
+or by an urgent merge in one of its banks.
+
+Checks in the RTL
+-----------------
+
+================================  ===================================================
+assertion                         condition
+================================  ===================================================
+``overflow_check``                a write never finds the pending store full
+``single_entry_check``            a write matches at most one pending entry
+``bank_conflict_check``           no two read clients share a bank in one cycle
+``stream_spacing_check``          the stream never reads a bank two cycles running
+``double_free_check``             a released cell is neither in the map nor cached
+``take_check``                    ``alloc_take[g]`` only with ``alloc_valid[g]``
+``offered_check``                 an offered cell is not in the map
+``descriptor_check``              descriptor mask shapes and ``msg_len`` range
+``enqueue_full_check``            an enqueue never finds its entry in use
+``prefetch_order_check``          the prefetch bypass only serves the newest entry
+``buffer_overflow_check``         the beat buffer never overflows
+================================  ===================================================
