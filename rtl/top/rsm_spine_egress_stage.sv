@@ -1,0 +1,190 @@
+// One stage of the egress merge chain: takes pieces from upstream and two slices in grant order.
+module rsm_spine_egress_stage
+  import rsm_top_pkg::*;
+#(
+  parameter int GROUP = 0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // GRANTS
+  input  logic                grant_valid,
+  input  logic [2:0]          grant_slice,
+
+  // UPSTREAM STAGE
+  input  logic                up_valid,
+  input  rsm_egr_beat_t       up_beat,
+  output logic                up_ready,
+
+  // SLICE BUFFERS
+  input  logic [1:0]          local_valid,
+  input  rsm_msg_beat_t [1:0] local_beat,
+  output logic [1:0]          local_pop,
+  output logic [1:0]          local_pop_next,
+
+  // DOWNSTREAM
+  output logic                out_valid,
+  output rsm_egr_beat_t       out_beat,
+  input  logic                out_ready,
+  output logic                piece_done
+);
+
+  localparam int ORDER_DEPTH = GRANTS_AHEAD;
+  localparam int INDEX_BITS = $clog2(ORDER_DEPTH);
+
+  logic [ORDER_DEPTH-1:0][1:0] order;
+  logic [INDEX_BITS-1:0]       order_write;
+  logic [INDEX_BITS-1:0]       order_read;
+  logic [INDEX_BITS:0]         order_count;
+  logic                        order_push;
+  logic [1:0]                  order_source;
+  logic                        order_pop;
+  logic [1:0]                  order_head;
+  logic                        order_valid;
+  logic [INDEX_BITS:0]         order_count_next;
+  logic [1:0]                  order_head_next;
+  logic                        order_valid_next;
+  logic [INDEX_BITS-1:0]       order_read_next;
+
+  logic                        head_valid;
+  rsm_egr_beat_t               head;
+  logic                        head_sop;
+  logic                        head_eop;
+  logic                        skid_valid;
+  rsm_egr_beat_t               skid;
+  logic                        take_up;
+  logic                        push;
+  rsm_egr_beat_t               in_beat;
+  logic                        head_free;
+  logic                        skid_valid_next;
+  logic                        ready_next;
+
+  // GRANT DECODE
+  always_comb begin
+    order_push = 1'b0;
+    order_source = SOURCE_UPSTREAM;
+    if (grant_valid) begin
+      if (grant_slice[2:1] == 2'(GROUP)) begin
+        order_push = 1'b1;
+        order_source = grant_slice[0] ? SOURCE_LOCAL_1 : SOURCE_LOCAL_0;
+      end else if (grant_slice[2:1] < 2'(GROUP)) begin
+        order_push = 1'b1;
+      end
+    end
+  end
+
+  // ORDER FIFO
+  assign order_valid = order_count != '0;
+  assign order_head = order[order_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+    end else begin
+      if (order_push) begin
+        order_write <= order_write + 1'b1;
+      end
+      order_read <= order_read_next;
+      order_count <= order_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order[order_write] <= order_source;
+    end
+  end
+
+  // SOURCE SELECT
+  assign take_up = up_valid && up_ready;
+  assign local_pop[0] = order_valid && (order_head == SOURCE_LOCAL_0) && !skid_valid && local_valid[0];
+  assign local_pop[1] = order_valid && (order_head == SOURCE_LOCAL_1) && !skid_valid && local_valid[1];
+  assign push = take_up || (|local_pop);
+
+  always_comb begin
+    in_beat = up_beat;
+    if (!take_up) begin
+      in_beat.msg = local_pop[1] ? local_beat[1] : local_beat[0];
+      in_beat.slice = {2'(GROUP), local_pop[1]};
+    end
+  end
+
+  // A piece leaves the order FIFO with its last beat
+  assign order_pop = push && in_beat.msg.eop;
+
+  // NEXT ORDER HEAD
+  always_comb begin
+    order_count_next = order_count + (INDEX_BITS+1)'(order_push) - (INDEX_BITS+1)'(order_pop);
+    order_read_next = order_read + INDEX_BITS'(order_pop);
+    order_valid_next = order_count_next != '0;
+    if (order_count - (INDEX_BITS+1)'(order_pop) != '0) begin
+      order_head_next = order[order_read_next];
+    end else begin
+      order_head_next = order_source;
+    end
+  end
+
+  // SKID BUFFER
+  assign out_valid = head_valid;
+
+  always_comb begin
+    out_beat = head;
+    out_beat.msg.sop = head_sop;
+    out_beat.msg.eop = head_eop;
+  end
+  assign head_free = !head_valid || out_ready;
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (head_free) begin
+      skid_valid_next = 1'b0;
+    end else if (push) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  assign ready_next = !skid_valid_next;
+
+  // The receiving buffers size their ready on the beat that this stage will take next cycle
+  assign local_pop_next[0] = ready_next && order_valid_next && (order_head_next == SOURCE_LOCAL_0);
+  assign local_pop_next[1] = ready_next && order_valid_next && (order_head_next == SOURCE_LOCAL_1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      up_ready <= 1'b0;
+      piece_done <= 1'b0;
+    end else begin
+      if (head_free) begin
+        head_valid <= skid_valid || push;
+      end
+      skid_valid <= skid_valid_next;
+      up_ready <= (GROUP != 0) && ready_next && order_valid_next && (order_head_next == SOURCE_UPSTREAM);
+      piece_done <= order_pop;
+    end
+  end
+
+  // Framing bits are reset so that the egress port shows no unknown sop or eop after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_sop <= 1'b0;
+      head_eop <= 1'b0;
+    end else if (head_free && (skid_valid || push)) begin
+      head_sop <= skid_valid ? skid.msg.sop : in_beat.msg.sop;
+      head_eop <= skid_valid ? skid.msg.eop : in_beat.msg.eop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free && (skid_valid || push)) begin
+      head <= skid_valid ? skid : in_beat;
+    end
+    if (!head_free && push) begin
+      skid <= in_beat;
+    end
+  end
+
+endmodule

@@ -1,0 +1,105 @@
+// One stage of the ingress spine: a skid buffer that feeds two slices and the next stage.
+module rsm_spine_ingress_stage
+  import rsm_top_pkg::*;
+#(
+  parameter int GROUP = 0
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          enable,       // accept beats from upstream
+
+  // UPSTREAM
+  input  logic          in_valid,
+  input  rsm_seg_beat_t in_beat,
+  output logic          in_ready,
+
+  // NEXT STAGE
+  output logic          out_valid,
+  output rsm_seg_beat_t out_beat,
+  input  logic          out_ready,
+
+  // SLICE TAPS
+  input  logic [1:0]    seg_ready,
+  output logic [1:0]    seg_valid,
+  output rsm_seg_beat_t seg_beat,
+  output logic [1:0]    initialized
+);
+
+  logic          head_valid;
+  rsm_seg_beat_t head;
+  logic          skid_valid;
+  rsm_seg_beat_t skid;
+  logic [1:0]    ready_q;
+  logic          head_local;
+  logic          accept;
+  logic          pop;
+  logic          head_free;
+  logic          head_valid_next;
+  rsm_seg_beat_t head_next;
+  logic          skid_valid_next;
+  logic          next_local;
+
+  // HEAD ROUTING
+  assign head_local = head.slice[2:1] == 2'(GROUP);
+  assign out_valid = head_valid && !head_local;
+  assign out_beat = head;
+  assign seg_beat = head;
+
+  // A tap valid is only ever raised for the head beat, so a raised valid is the pop
+  assign accept = in_valid && in_ready;
+  assign pop = (|seg_valid) || (out_valid && out_ready);
+  assign head_free = !head_valid || pop;
+
+  // NEXT HEAD
+  always_comb begin
+    head_next = head;
+    head_valid_next = head_valid;
+    skid_valid_next = skid_valid;
+    if (head_free) begin
+      if (skid_valid) begin
+        head_next = skid;
+        head_valid_next = 1'b1;
+        skid_valid_next = 1'b0;
+      end else begin
+        head_next = in_beat;
+        head_valid_next = accept;
+      end
+    end else if (accept) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  assign next_local = head_next.slice[2:1] == 2'(GROUP);
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+      ready_q <= '0;
+      seg_valid <= '0;
+      initialized <= '0;
+    end else begin
+      head_valid <= head_valid_next;
+      skid_valid <= skid_valid_next;
+      in_ready <= !skid_valid_next && enable;
+      ready_q <= seg_ready;
+      initialized <= initialized | ready_q;
+      for (int i = 0; i < 2; i++) begin
+        seg_valid[i] <= head_valid_next && next_local && (head_next.slice[0] == i[0]) && ready_q[i];
+      end
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (head_free && (skid_valid || accept)) begin
+      head <= head_next;
+    end
+    if (!head_free && accept) begin
+      skid <= in_beat;
+    end
+  end
+
+endmodule
