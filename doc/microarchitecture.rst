@@ -151,9 +151,10 @@ on every enqueue:
   is ignored.
 - ``msg_len[31:24]`` is 0, because a body is shorter than 2^24 bytes.
 
-The ingress enqueues a piece no earlier than the cycle in which it hands the
-piece's last half-cell to the cell store. The same cycle is allowed, because
-the cell store forwards a write to a read accepted in its hand-over cycle.
+The ingress hands the piece's last half-cell to the cell store no later than
+the cycle after the piece's ``enq_valid``. That is safe because the queue
+accepts no read of an entry before the cycle after its ``enq_valid``, and the
+cell store forwards a write to a read accepted in its hand-over cycle.
 
 Events
 ------

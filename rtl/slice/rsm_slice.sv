@@ -52,4 +52,138 @@ module rsm_slice #(
   output logic         evt_msg_out
 );
 
+  import rsm_slice_pkg::*;
+
+  logic        rst_sync_n;
+
+  logic [1:0]  alloc_valid;
+  logic [1:0][8:0] alloc_cell;
+  logic [1:0]  alloc_take;
+  logic [1:0][9:0] free_count;
+  logic        release_valid;
+  logic [8:0]  release_cell;
+
+  logic        wr_valid;
+  logic        wr_ready;
+  logic [8:0]  wr_cell;
+  logic        wr_half;
+  logic [255:0] wr_data;
+  logic [31:0] wr_mask;
+
+  logic        sp_rd_valid;
+  logic        sp_rd_ready;
+  logic [8:0]  sp_rd_cell;
+  logic        sp_rd_half;
+  logic        sp_rd_data_valid;
+  logic [255:0] sp_rd_data;
+
+  logic        enq_valid;
+  logic        enq_ready;
+  rsm_desc_t   enq_desc;
+  logic        egress_idle;
+
+  // RESET
+  rsm_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_sync_n)
+  );
+
+  // INGRESS HALF
+  rsm_ingress u_ingress (
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .seg_valid        (seg_valid),
+    .seg_ready        (seg_ready),
+    .seg_data         (seg_data),
+    .seg_sop          (seg_sop),
+    .seg_eop          (seg_eop),
+    .seg_conn         (seg_conn),
+    .seg_seq          (seg_seq),
+    .seg_bytes        (seg_bytes),
+    .cfg_valid        (cfg_valid),
+    .cfg_ready        (cfg_ready),
+    .cfg_op           (cfg_op),
+    .cfg_conn         (cfg_conn),
+    .cfg_seq          (cfg_seq),
+    .cfg_queue        (cfg_queue),
+    .evt_seg_accepted (evt_seg_accepted),
+    .evt_seg_dropped  (evt_seg_dropped),
+    .evt_drop_cause   (evt_drop_cause),
+    .evt_trim_bytes   (evt_trim_bytes),
+    .evt_proto_error  (evt_proto_error),
+    .evt_conn         (evt_conn),
+    .evt_seq          (evt_seq),
+    .alloc_valid      (alloc_valid),
+    .alloc_cell       (alloc_cell),
+    .alloc_take       (alloc_take),
+    .free_count       (free_count),
+    .release_valid    (release_valid),
+    .release_cell     (release_cell),
+    .wr_valid         (wr_valid),
+    .wr_ready         (wr_ready),
+    .wr_cell          (wr_cell),
+    .wr_half          (wr_half),
+    .wr_data          (wr_data),
+    .wr_mask          (wr_mask),
+    .sp_rd_valid      (sp_rd_valid),
+    .sp_rd_ready      (sp_rd_ready),
+    .sp_rd_cell       (sp_rd_cell),
+    .sp_rd_half       (sp_rd_half),
+    .sp_rd_data_valid (sp_rd_data_valid),
+    .sp_rd_data       (sp_rd_data),
+    .enq_valid        (enq_valid),
+    .enq_ready        (enq_ready),
+    .enq_desc         (enq_desc),
+    .egress_idle      (egress_idle)
+  );
+
+  // STORAGE HALF
+  rsm_storage #(
+    .MSG_QUEUE_DEPTH (MSG_QUEUE_DEPTH)
+  ) u_storage (
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .msg_valid        (msg_valid),
+    .msg_ready        (msg_ready),
+    .msg_data         (msg_data),
+    .msg_sop          (msg_sop),
+    .msg_eop          (msg_eop),
+    .msg_last_bytes   (msg_last_bytes),
+    .msg_beats        (msg_beats),
+    .msg_conn         (msg_conn),
+    .msg_queue        (msg_queue),
+    .msg_flags        (msg_flags),
+    .msg_len          (msg_len),
+    .msg_piece        (msg_piece),
+    .evt_msg_out      (evt_msg_out),
+    .alloc_valid      (alloc_valid),
+    .alloc_cell       (alloc_cell),
+    .alloc_take       (alloc_take),
+    .free_count       (free_count),
+    .release_valid    (release_valid),
+    .release_cell     (release_cell),
+    .wr_valid         (wr_valid),
+    .wr_ready         (wr_ready),
+    .wr_cell          (wr_cell),
+    .wr_half          (wr_half),
+    .wr_data          (wr_data),
+    .wr_mask          (wr_mask),
+    .sp_rd_valid      (sp_rd_valid),
+    .sp_rd_ready      (sp_rd_ready),
+    .sp_rd_cell       (sp_rd_cell),
+    .sp_rd_half       (sp_rd_half),
+    .sp_rd_data_valid (sp_rd_data_valid),
+    .sp_rd_data       (sp_rd_data),
+    .enq_valid        (enq_valid),
+    .enq_ready        (enq_ready),
+    .enq_desc         (enq_desc),
+    .egress_idle      (egress_idle)
+  );
+
+  // SCAN
+  // The flow stitches the chains after placement and drives these ports.
+  assign scan_out = '0;
+
 endmodule

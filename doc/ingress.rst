@@ -1,0 +1,384 @@
+Slice ingress
+=============
+
+The ingress half takes segments and commands at the slice ports, keeps the
+per-connection state and slot map, tracks the in-order point and the islands,
+frames messages, writes half-cells into the cell store and enqueues
+descriptors. It meets the storage half at the interfaces of the slice
+micro-architecture. These notes fix what the micro-architecture leaves to the
+ingress.
+
+Units
+-----
+
+==========================  ===================================================
+module                      work
+==========================  ===================================================
+``rsm_ingress``             top of the half, control memories, memory port
+``rsm_ready2_buffer``       port register and 4-beat skid for a stream whose
+                            ready acts two cycles late (segments, commands)
+``rsm_state_front``         stages H, S1 and S2: state read, bypass capture,
+                            beat rotation, tracker first half
+``rsm_track_window``        trimming, island compares, new in-order point
+``rsm_state_unpack``        stored word to working form
+``rsm_seg_engine``          stage S3: drop decision, writer, framer, enqueue
+                            register, reserve grant, events
+``rsm_track_merge``         islands after an accepted segment
+``rsm_frame_step``          one framer action
+``rsm_desc_build``          descriptor and retired slots for one piece
+``rsm_write_back``          two-entry write-back of segment results
+``rsm_ingress_ctrl``        initialization sweep, commands, cell return
+==========================  ===================================================
+
+The three control memories are ``u_conn_state`` (256x128), ``u_slot_ptr``
+(256x128) and ``u_slot_aux`` (256x32). All three share one address and are
+read and written together.
+
+Connection state
+----------------
+
+One 128-bit word of ``u_conn_state`` per connection. Offsets are unsigned.
+
+=========  ======================  ============================================
+bits       field                   meaning
+=========  ======================  ============================================
+5:0        ``queue``               core queue, 63 means closed
+37:6       ``in_order``            in-order point P
+47:38      ``island0_first``       first byte of the nearer island, offset
+                                   from P, 0 when there is no island
+57:48      ``island0_last``        last byte of the nearer island
+67:58      ``island1_first``       first byte of the farther island, 0 if none
+77:68      ``island1_last``        last byte of the farther island
+87:78      ``desc_offset``         P - D, where D is the start of held data
+90:88      ``phase``               0 to 4 prefix bytes held, 5 body of the
+                                   first piece, 6 body of a later piece
+115:91     ``msg_end``             low 25 bits of the current message end
+123:116    ``flags``               flags byte of the current message
+127:124    spare                   written 0
+=========  ======================  ============================================
+
+The fields use 124 bits. D is the first byte of the current message's
+prefix while its first piece is open (phases 0 to 5) and the first byte of
+the current piece in phase 6. D moves when a piece is enqueued. While the
+prefix is incomplete (phases 1 to 4), P = D + phase, the first prefix byte is
+held in ``flags`` and the next three in ``msg_end[23:0]``, the most
+significant length byte in bits 23:16.
+
+The full message end is rebuilt as P + ((``msg_end`` - P) mod 2^25), which is
+exact because a body is shorter than 2^24 bytes. The island offsets fit in 10
+bits because every stored byte lies below base + 1024 with base = D & ~63,
+and P >= base. ``desc_offset`` fits because P - D is at most 516 once a
+segment is finished. The island with the lower offsets is always island 0,
+and island 1 exists only with island 0.
+
+Slot map
+--------
+
+Slot ``i`` holds stream cell ``s`` with ``s[3:0] = i``. Stream cell ``s``
+always uses bank group ``s[0]``, so the physical cell ``c`` in slot ``i``
+has ``c[0] = i[0]`` and only ``c[8:1]`` is stored.
+
+===========  ========  ===================================================
+memory       bits      contents
+===========  ========  ===================================================
+u_slot_ptr   8i+7:8i   ``c[8:1]`` of slot i
+u_slot_aux   15:0      valid bit of slot i
+u_slot_aux   31:16     written 0
+===========  ========  ===================================================
+
+Pipeline
+--------
+
+Each stage holds one beat and the stages move together. A first beat that
+must wait in S2 leaves a bubble in S3. The table follows a segment whose
+first beat is in the input register in cycle R (port cycle R - 1).
+
+=====  ======  ==============================================================
+cycle  stage   work
+=====  ======  ==============================================================
+R      H       state and slot-map read issued for the connection
+R+1    S1      memory words captured into the hold register with the bypass;
+               beat rotated left by ``seq[4:0]``; segment end and beat
+               count computed
+R+2    S2      tracker first half: offsets of the segment from P, trimming,
+               touched slots, island compares, candidates for the new P
+R+3    S3      first cycle: drop decision, new P and islands, reserve;
+               half-cell write of beat 0; framer; descriptor loaded into the
+               enqueue register; event registers loaded
+R+4    EQ      ``enq_valid`` = enqueue register valid and ``enq_ready``;
+               event pulses
+=====  ======  ==============================================================
+
+Beat ``k`` is written in S3 in cycle R+3+k. Half-cell ``k`` of the segment
+(counted from ``seq`` with bits 4:0 cleared) takes lanes below ``seq[4:0]``
+from beat ``k-1`` and the rest from beat ``k``. A segment whose last beat
+spills into one more half-cell takes one extra S3 cycle. The segment's result
+(state word and slot-map words) is produced in its last S3 cycle and written
+back in a later cycle without a read.
+
+Latency
+-------
+
+For the last beat at the port in cycle t, the half-cell write and the
+descriptor are in S3 in t+4 and ``enq_valid`` is in t+5. When the completing
+segment does not start on a 32-byte boundary and the message ends in the
+half-cell that its last beat spills into, the extra S3 cycle moves
+``enq_valid`` to t+6. The bench measured 5 and 6 cycles for these two cases.
+
+Port schedule
+-------------
+
+The state and slot memories have one port each, used alike:
+
+- A first beat at H reads in any cycle in which it could move: S1 holds no
+  first beat, no command fence or pending cell return stops it, and the
+  write-back is not full. The memory enable therefore does not depend on the
+  stall chain. If the beat does not move, the read is repeated.
+- Write-back takes every other cycle, older entry first.
+- Two write-back entries suffice at full rate. A segment finishes only when
+  an entry is free, and reads yield to write-back when both are full, so
+  write-back can never starve.
+- The sweep, commands and cell returns own the port while the pipeline is
+  stopped.
+
+First beats enter S1 at most every second cycle, so reads and results each
+take at most half the cycles. This lifts the even/odd limit of the plan, so
+segment length no longer sets the rate (see the measured rates below).
+
+Bypass
+------
+
+A segment's read can be stale: results of earlier segments for the same
+connection may still be in write-back or may be produced after the read.
+The hold register of the segment whose first beat is in S1 or S2 is built as
+follows (c is the segment's connection, R the read cycle):
+
+- End of R: a copy is taken of the result produced in R if it is for c,
+  otherwise of the newest write-back entry for c that is not yet written
+  (the newer entry first).
+- End of R+1: hold takes the result produced in R+1 if it is for c,
+  otherwise the copy if there is one, otherwise the memory words.
+- Every later cycle until the segment leaves S2: hold takes any result for c.
+- When the segment enters S3 in the cycle in which the segment ahead of it
+  finishes with the same connection, the engine keeps its own registers
+  instead of loading hold.
+
+The argument covers every spacing and stall length. Let Q be the newest
+result for c produced before the segment enters S3.
+
+- Q produced in R+1 or later: it is taken by hold when it is produced, or
+  kept by the engine if it is produced in the entry cycle.
+- Q produced in R: it is copied at the end of R, and no newer result for c
+  exists to replace it in R+1.
+- Q produced before R and written before R: the memory returns it, because
+  no write happens in a read cycle and write-back writes results in the
+  order produced, so no older result for c can be written after it. No
+  write-back entry for c is pending, so nothing replaces it.
+- Q produced before R and still pending in R: it is one of the two entries,
+  and the newer entry is taken first, so the copy is Q.
+
+Segments A (conn 5), B (conn 9), C (conn 5) of two beats each, back to back,
+are the third case from the plan's point of view: A's result is produced in
+the cycle of C's read and written one cycle later, after the read. The copy
+taken at the end of R holds it. The bench repeats this pattern with one to
+three beats and random offsets.
+
+The tracker's first half needs P and the islands of the segment ahead while
+that segment is still in S3. Those are final after its first S3 cycle,
+because the framer never changes them, and the front uses them directly
+when the connections match. D of the segment ahead can still move in the
+same cycle. D only grows, so the window seen is never larger than the real
+one, and the first beat waits one cycle when its untrimmed end passes the
+window edge it sees. A first beat also waits while the segment ahead with
+the same connection is in its first S3 cycle. The closed check, the slot map
+and the framer state are read in the segment's own first S3 cycle, from the
+kept or loaded registers, so they are exact.
+
+Tracker
+-------
+
+Offsets are taken from P modulo 2^32. A byte x is before P when
+(x - P) mod 2^32 >= 2^31.
+
+- The window ends at base + 1024, base = D & ~63.
+- Bytes before P and at or past the window end are trimmed.
+  ``evt_trim_bytes`` counts them, and a segment with nothing left is
+  accepted with every byte trimmed and no change.
+- Kept bytes starting at P advance P. An island is merged when its first
+  byte is at or before the new P. Island 1 is checked against the kept end
+  directly, because the islands never touch.
+- Other kept bytes join every island they overlap or touch (bridging two
+  merges them) or form a new island in order. A third island drops the
+  segment (cause 1).
+- Cells needed are the touched slots that are not valid, counted per bank
+  group.
+- Drops are judged in the order: closed (cause 0), trimmed to nothing
+  (accepted), third island (cause 1), not enough cells (cause 2).
+
+Reserve
+-------
+
+``free_count`` is kept per bank group, and stream cell ``s`` must come from
+group ``s[0]``. A piece's cells alternate groups, so at most 5 of its 10
+cells are in one group. The reserve is therefore kept as 5 cells of each
+group. A reserve of 10 counted on the total can sit in one group and then
+cannot finish the holder's piece. The 64-connection case of the design
+review deadlocked that way.
+
+- A segment fits without the reserve when each group's need is 0 or at most
+  that group's ``free_count`` - 5.
+- An in-order segment that does not fit otherwise may use every free cell of
+  each group if no grant is held or its own connection holds it. It then
+  takes the grant.
+- The grant ends when the holder enqueues a piece, or when the holder is
+  closed by a command or a protocol error. A piece enqueued in the cycle in
+  which the grant would be taken ends it at once, so no holder keeps the
+  grant into its next message.
+- A segment that does not fit even with the reserve is dropped (cause 2) and
+  takes no grant.
+
+The decision is made in the segment's first S3 cycle. Only one segment is in
+S3, and the one before it has made all its takes by then, so ``free_count``
+already counts every cell taken.
+
+Framer
+------
+
+The framer works on the half-cells as they are written, one action a cycle:
+
+- **Body end.** In phase 5 or 6 the boundary is the message end when at most
+  512 body bytes remain, else the body start plus 512. When the in-order
+  bytes reach it, the piece is enqueued, its retired slots are cleared, and D
+  moves to the boundary. The phase becomes 0 at a message end and 6 at a
+  piece end.
+- **Prefix.** In phases 0 to 4 the prefix bytes in the current half-cell are
+  collected. With five bytes the length is parsed, and the message end,
+  body start and remaining length are set (phase 5). A length of 2^24 or
+  more is a protocol error.
+- The half-cell is held one more cycle when it may contain another
+  boundary: after a message end with bytes following it, after a parse whose
+  body ends in range, and after a piece end when the message end is in
+  range. The beat stream stalls meanwhile.
+
+A prefix that straddles two in-order segments is held in the state between
+them. Compares use the low 12 bits of the sequence numbers, because every
+boundary, D and in-order end that is compared lies within 2048 bytes of the
+others.
+
+Slow path
+---------
+
+When an in-order segment merges an island, the bytes of that island become
+in order without passing the writer. After the segment's own half-cells, the
+engine stays in S3 with the in-order end at the new P:
+
+- Body ends need no data and are enqueued one a cycle.
+- Prefix bytes are read through ``sp_rd_*``, one half-cell per access, from
+  the cell in the slot of D + phase. A prefix across two half-cells takes
+  two accesses.
+
+The framer waits for ``sp_rd_data_valid`` and does not rely on the read
+latency. The pipeline behind stalls, and ``seg_ready`` falls when the skid
+buffer fills.
+
+Descriptors
+-----------
+
+A piece from D to the boundary B lists the cells from the cell of D to the
+cell of B - 1, at most 10.
+
+- ``read_mask`` marks the cells from the one holding the body start to the
+  last. It is clear for an empty body.
+- ``free_mask`` marks every cell but the last, and the last too when B is
+  cell-aligned.
+- The marked cells are retired from the slot map. An unmarked last cell is
+  lent and stays, because it is the cell of the new D.
+- ``body_offset`` is the body start within its cell. Cell entries past
+  ``cell_count`` are zero.
+
+A piece is enqueued in the cycle in which its last half-cell is written or
+later, so ``enq_valid`` follows the hand-over.
+
+Commands and cell return
+------------------------
+
+Port order between commands and segments is kept by a fence. The sop-count
+register holds the number of first beats that have reached the input
+register. When a command arrives, that count (a first beat in the same cycle
+counts as earlier) is stored with it. The head stops taking first beats when
+it reaches the count. The command starts when the segment in progress has
+left the head and the stages, write-back and enqueue register are empty.
+Later beats wait in the skid buffer, and ``seg_ready`` falls only when it
+is full.
+
+- Open: the state word is read. If the connection is closed, it gets
+  ``queue``, P = ``cfg_seq`` and zeros, and its slot words are cleared.
+- Close: if the connection is open, the state word is written with
+  ``queue`` = 63 at once and the connection is put on the return list.
+- Other op codes, an open of an open connection and a close of a closed one
+  change nothing.
+
+A protocol error closes the connection in the segment's own result. The rest
+of that segment is neither written nor framed, and the connection goes on
+the return list. The list has 16 entries. It cannot overflow, because first
+beats stop at the head while a return is pending, so at most the three
+segments in S1 to S3 and one command can add entries.
+
+A return starts when no first beat is in progress past the head and the
+pipeline is empty. ``egress_idle`` is registered in the queue, so it is
+trusted only after four further cycles. The slot word is then read, each
+valid slot returns its cell on ``release_*`` in one of 16 cycles, and the
+slot word is cleared. The lent cell of the last queued message is among
+them, which is why the return waits for the queue and the reader.
+
+Initialization
+--------------
+
+After reset the sweep writes every state word closed (``queue`` = 63, the
+rest 0) and every slot word empty, one address a cycle for 256 cycles.
+``seg_ready`` and ``cfg_ready`` stay low until it ends.
+
+Stalls
+------
+
+================================  ==============================================
+where                             cause
+================================  ==============================================
+H (first beat)                    S1 holds a first beat, S2 holds a first beat
+                                  that stays, command fence, cell return
+                                  pending, write-back full
+S2 (first beat)                   segment ahead with the same connection is
+                                  deciding, or may still move the window edge
+                                  that this segment passes
+S3                                ``wr_ready`` low, needed cell not offered,
+                                  enqueue register full, second boundary in a
+                                  half-cell, spill half-cell, slow-path read,
+                                  write-back full at the end of a segment
+port                              skid buffer cannot take every permitted beat
+================================  ==============================================
+
+Measured rate
+-------------
+
+The ingress bench drove four connections with consecutive in-order segments
+of one size. The storage stand-ins were always ready. Rates are in beats a
+cycle at the port, with body bytes a cycle in parentheses, for streams at
+random offsets (most segments spill) and at 32-byte-aligned offsets.
+
+================  ===============  ===============
+segment bytes     random offset    aligned
+================  ===============  ===============
+32                                 0.50 (15.7)
+64                0.62 (19.7)      0.90 (28.4)
+96                                 0.90 (28.5)
+128               0.74 (23.3)      0.90 (28.4)
+256               0.81 (25.6)      0.90 (28.5)
+448               0.85 (26.8)
+================  ===============  ===============
+
+One-beat segments are held to one every two cycles. Aligned segments of two
+to eight beats all run at 0.90, so the port schedule costs nothing. The loss
+is the framer's extra cycles, about two per message. Spilling adds one cycle
+in K + 1 for K-beat segments. At random offsets, 64- and 128-byte segments
+fall below the 25 bytes a cycle that 200 Gb/s needs. These figures come from
+the behavioural stand-ins, not from the slice.
