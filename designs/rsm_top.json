@@ -2,34 +2,106 @@
   "top": "rsm_top",
   "files": [
     "rtl/slice/rsm_slice_pkg.sv",
+    "rtl/slice/rsm_ingress_pkg.sv",
     "rtl/common/rsm_sram_256x128.sv",
     "rtl/common/rsm_sram_256x32.sv",
     "rtl/common/rsm_clock_gate.sv",
     "rtl/common/rsm_sync.sv",
     "rtl/common/rsm_reset_sync.sv",
+    "rtl/slice/rsm_realign.sv",
+    "rtl/slice/rsm_free_map.sv",
+    "rtl/slice/rsm_bank_ctrl.sv",
+    "rtl/slice/rsm_cell_store.sv",
+    "rtl/slice/rsm_msg_queue.sv",
+    "rtl/slice/rsm_reader.sv",
+    "rtl/slice/rsm_storage.sv",
+    "rtl/slice/rsm_ready2_buffer.sv",
+    "rtl/slice/rsm_state_unpack.sv",
+    "rtl/slice/rsm_track_window.sv",
+    "rtl/slice/rsm_state_front.sv",
+    "rtl/slice/rsm_track_merge.sv",
+    "rtl/slice/rsm_frame_step.sv",
+    "rtl/slice/rsm_desc_build.sv",
+    "rtl/slice/rsm_seg_engine.sv",
+    "rtl/slice/rsm_write_back.sv",
+    "rtl/slice/rsm_ingress_ctrl.sv",
+    "rtl/slice/rsm_ingress.sv",
     "rtl/slice/rsm_slice.sv",
+    "rtl/top/rsm_top_pkg.sv",
+    "rtl/top/rsm_pipe.sv",
+    "rtl/top/rsm_spine_ingress_stage.sv",
+    "rtl/top/rsm_spine_ingress.sv",
+    "rtl/top/rsm_egress_buffer.sv",
+    "rtl/top/rsm_spine_egress_stage.sv",
+    "rtl/top/rsm_egress_arbiter.sv",
+    "rtl/top/rsm_spine_egress.sv",
+    "rtl/top/rsm_slice_control.sv",
+    "rtl/top/rsm_counters.sv",
+    "rtl/top/rsm_ack_merge.sv",
+    "rtl/top/rsm_core_regs.sv",
+    "rtl/top/rsm_apb_slave.sv",
     "rtl/top/rsm_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rsm_top_tb",
-    "files": ["model/rsm_model_pkg.sv", "tb/top/rsm_top_tb.sv"],
+    "files": [
+      "model/rsm_model_pkg.sv",
+      "model/rsm_top_model_pkg.sv",
+      "tb/top/rsm_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=stream", "+test=virus"]
+    "plusargs": [
+      "+test=stream",
+      "+test=virus"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rsm_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "rsm_slice"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "rsm_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rsm_top/settings.mk", "sdc": ["constraints/rsm_top.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rsm_top/settings.mk",
+    "sdc": [
+      "constraints/rsm_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
