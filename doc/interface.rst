@@ -297,9 +297,11 @@ values, so the last value written is the one delivered.
 Free cells
 ~~~~~~~~~~
 
-Ten of the 512 cells are a reserve. The cells counted as free for a segment
-are the cells owned by no connection and no queued piece, less the ten, with
-these exceptions:
+Ten of the 512 cells are a reserve, five in each bank group. A segment's
+stream cell ``s`` always takes a cell of group ``s[0]``, so free cells are
+counted per group. The cells counted as free for a segment in a group are the
+cells of that group owned by no connection and no queued piece, less five,
+with these exceptions:
 
 - The reserve is granted to one connection at a time, the first whose
   in-order bytes find too few free cells without it. The segment that
@@ -312,9 +314,9 @@ these exceptions:
 Which cells are free at a given moment depends on when the reader returns
 the cells of sent pieces, and so on ``msg_ready``. A testbench therefore
 checks that a cause-2 drop was possible rather than predicting it. A drop
-is possible when the segment needed at least one new cell, and the cells held
-by connections, the cells of pieces not yet sent in full, the cells the
-segment needed and the reserve together exceed 512.
+is possible when, in some bank group, the segment needed at least one new
+cell, and the cells of that group held by connections, by pieces not yet sent
+in full, needed by the segment and kept as reserve together exceed 256.
 
 Events
 ~~~~~~
