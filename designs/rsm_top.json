@@ -79,7 +79,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=stream",
-      "+test=virus"
+      "+test=virus",
+      "+test=steer",
+      "+test=egress",
+      "+test=apb",
+      "+test=ack",
+      "+test=core_reset",
+      "+test=apb_reset"
     ]
   },
   "spec": "doc/spec.rst",
