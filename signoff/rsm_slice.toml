@@ -29,3 +29,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added after the floorplan"
+
+# Both sides of the slice boundary register every port, so each side owns
+# half of the 1.0 ns period.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
