@@ -15,7 +15,7 @@ Units
 module                      work
 ==========================  ===================================================
 ``rsm_ingress``             top of the half, control memories, memory port
-``rsm_ready2_buffer``       port register and 4-beat skid for a stream whose
+``rsm_ready2_buffer``       port register and 3-beat skid for a stream whose
                             ready acts two cycles late (segments, commands)
 ``rsm_state_front``         stages H, S1 and S2: state read, bypass capture,
                             beat rotation, tracker first half
@@ -33,6 +33,12 @@ module                      work
 The three control memories are ``u_conn_state`` (256x128), ``u_slot_ptr``
 (256x128) and ``u_slot_aux`` (256x32). All three share one address and are
 read and written together.
+
+Each port buffer holds four transfers: three in the skid and one in the port
+register, which keeps its transfer while the skid is full. Three permissions
+can be in flight when ready falls, so ready is given only while all four
+places would be free of them, and a head that takes a beat every cycle keeps
+ready high.
 
 Connection state
 ----------------
@@ -98,32 +104,47 @@ cycle  stage   work
 =====  ======  ==============================================================
 R      H       state and slot-map read issued for the connection
 R+1    S1      memory words captured into the hold register with the bypass;
-               beat rotated left by ``seq[4:0]``; segment end and beat
-               count computed
+               beat rotated left by ``seq[4:0]``; segment end, beat count
+               and the blocks next to the segment's 16 KB block computed
 R+2    S2      tracker first half: offsets of the segment from P, trimming,
-               touched slots, island compares, candidates for the new P
+               touched slots, island compares, new P
 R+3    S3      first cycle: drop decision, new P and islands, reserve;
                half-cell write of beat 0; framer; descriptor loaded into the
                enqueue register; event registers loaded
-R+4    EQ      ``enq_valid`` = enqueue register valid and ``enq_ready``;
-               event pulses
+R+4    EQ      ``enq_valid`` = enqueue register valid and ``enq_ready``
+               (and ``wr_ready`` while its spill half-cell is owed); event
+               pulses
 =====  ======  ==============================================================
 
 Beat ``k`` is written in S3 in cycle R+3+k. Half-cell ``k`` of the segment
 (counted from ``seq`` with bits 4:0 cleared) takes lanes below ``seq[4:0]``
-from beat ``k-1`` and the rest from beat ``k``. A segment whose last beat
-spills into one more half-cell takes one extra S3 cycle. The segment's result
-(state word and slot-map words) is produced in its last S3 cycle and written
-back in a later cycle without a read.
+from beat ``k-1`` and the rest from beat ``k``. The segment's result (state
+word and slot-map words) is produced in its last S3 cycle and written back in
+a later cycle without a read.
+
+A segment whose last beat spills into one more half-cell works as follows:
+
+- In the last beat's cycle the framer sees boundaries up to the kept end,
+  including the spill half-cell, when the spill half-cell's cell is in hand.
+  If that cell is new, it lies in the other bank group from the last beat's
+  cell, so both are taken from the free map in the same cycle.
+- The spill half-cell is written on the first cycle after the last beat's
+  own half-cell in which the write bus is free.
+- One extra S3 cycle follows for the framer, because prefix bytes in the
+  spill half-cell are only read there.
 
 Latency
 -------
 
-For the last beat at the port in cycle t, the half-cell write and the
-descriptor are in S3 in t+4 and ``enq_valid`` is in t+5. When the completing
-segment does not start on a 32-byte boundary and the message ends in the
-half-cell that its last beat spills into, the extra S3 cycle moves
-``enq_valid`` to t+6. The bench measured 5 and 6 cycles for these two cases.
+For the last beat at the port in cycle t, the last beat is in S3 in t+4.
+A piece that ends in that beat's half-cell, or in the half-cell it spills
+into, is loaded into the enqueue register in t+4, and ``enq_valid`` is in
+t+5. The bench measured 5 cycles for both cases.
+
+A piece enqueued before its spill half-cell is written may only leave in a
+cycle in which ``wr_ready`` is high. That write is then handed over in the
+same cycle, so it is never later than the cycle after ``enq_valid``, as the
+slice micro-architecture allows.
 
 Port schedule
 -------------
@@ -153,12 +174,16 @@ connection may still be in write-back or may be produced after the read.
 The hold register of the segment whose first beat is in S1 or S2 is built as
 follows (c is the segment's connection, R the read cycle):
 
-- End of R: a copy is taken of the result produced in R if it is for c,
-  otherwise of the newest write-back entry for c that is not yet written
-  (the newer entry first).
-- End of R+1: hold takes the result produced in R+1 if it is for c,
-  otherwise the copy if there is one, otherwise the memory words.
-- Every later cycle until the segment leaves S2: hold takes any result for c.
+- End of R: the write-back entry that will hold the newest unwritten result
+  for c in R+1 is recorded. No write takes place in R, so a result produced
+  in R is the newest entry in R+1, and a pending newest entry has moved to
+  the older one if R also produced a result.
+- End of R+1: hold takes the engine's state word if the engine holds c,
+  otherwise the recorded entry, otherwise the memory words.
+- Every later cycle until the segment leaves S2: hold takes the engine's
+  state word while the engine holds c. The load therefore depends on the
+  engine's connection only, not on its finish decision, and the last word
+  taken is the one of the finishing cycle.
 - When the segment enters S3 in the cycle in which the segment ahead of it
   finishes with the same connection, the engine keeps its own registers
   instead of loading hold.
@@ -166,30 +191,31 @@ follows (c is the segment's connection, R the read cycle):
 The argument covers every spacing and stall length. Let Q be the newest
 result for c produced before the segment enters S3.
 
-- Q produced in R+1 or later: it is taken by hold when it is produced, or
-  kept by the engine if it is produced in the entry cycle.
-- Q produced in R: it is copied at the end of R, and no newer result for c
-  exists to replace it in R+1.
+- Q produced in R+1 or later: the engine held c in that cycle, so hold took
+  Q, or the engine keeps it if it is produced in the entry cycle.
+- Q produced in R: it is the recorded entry in R+1. Any word of c in the
+  engine in R+1 belongs to a later segment and already includes Q.
 - Q produced before R and written before R: the memory returns it, because
   no write happens in a read cycle and write-back writes results in the
   order produced, so no older result for c can be written after it. No
   write-back entry for c is pending, so nothing replaces it.
 - Q produced before R and still pending in R: it is one of the two entries,
-  and the newer entry is taken first, so the copy is Q.
+  and the newer entry is looked up first, so the recorded entry holds Q.
 
 Segments A (conn 5), B (conn 9), C (conn 5) of two beats each, back to back,
 are the third case from the plan's point of view: A's result is produced in
-the cycle of C's read and written one cycle later, after the read. The copy
-taken at the end of R holds it. The bench repeats this pattern with one to
-three beats and random offsets.
+the cycle of C's read and written one cycle later, after the read. The
+recorded entry holds it. The bench repeats this pattern with one to three
+beats and random offsets.
 
 The tracker's first half needs P and the islands of the segment ahead while
 that segment is still in S3. Those are final after its first S3 cycle,
 because the framer never changes them, and the front uses them directly
 when the connections match. D of the segment ahead can still move in the
 same cycle. D only grows, so the window seen is never larger than the real
-one, and the first beat waits one cycle when its untrimmed end passes the
-window edge it sees. A first beat also waits while the segment ahead with
+one, and the first beat waits while its untrimmed end passes the window
+edge it sees. A segment outside the 16 KB blocks next to P counts as
+passing it. A first beat also waits while the segment ahead with
 the same connection is in its first S3 cycle. The closed check, the slot map
 and the framer state are read in the segment's own first S3 cycle, from the
 kept or loaded registers, so they are exact.
@@ -201,6 +227,11 @@ Offsets are taken from P modulo 2^32. A byte x is before P when
 (x - P) mod 2^32 >= 2^31.
 
 - The window ends at base + 1024, base = D & ~63.
+- Only the low 16 bits of the segment's offsets from P are formed. A
+  segment whose 16 KB block (``seq[31:14]``) is neither P's block nor next
+  to it lies at least 16 KB from P and is trimmed whole, whichever side it
+  is on. Otherwise its start is less than 32 KB from P, and 16 bits (17 for
+  the end) hold the offsets exactly.
 - Bytes before P and at or past the window end are trimmed.
   ``evt_trim_bytes`` counts them, and a segment with nothing left is
   accepted with every byte trimmed and no change.
@@ -256,9 +287,9 @@ The framer works on the half-cells as they are written, one action a cycle:
   body start and remaining length are set (phase 5). A length of 2^24 or
   more is a protocol error.
 - The half-cell is held one more cycle when it may contain another
-  boundary: after a message end with bytes following it, after a parse whose
-  body ends in range, and after a piece end when the message end is in
-  range. The beat stream stalls meanwhile.
+  boundary: after a message end with bytes following it in the half-cell,
+  after a parse whose body ends in range, and after a piece end when the
+  message end is in range. The beat stream stalls meanwhile.
 
 A prefix that straddles two in-order segments is held in the state between
 them. Compares use the low 12 bits of the sequence numbers, because every
@@ -297,7 +328,7 @@ cell of B - 1, at most 10.
   ``cell_count`` are zero.
 
 A piece is enqueued in the cycle in which its last half-cell is written or
-later, so ``enq_valid`` follows the hand-over.
+later, except for a piece that ends in a spill half-cell (see Latency).
 
 Commands and cell return
 ------------------------
@@ -313,8 +344,11 @@ is full.
 
 - Open: the state word is read. If the connection is closed, it gets
   ``queue``, P = ``cfg_seq`` and zeros, and its slot words are cleared.
-- Close: if the connection is open, the state word is written with
-  ``queue`` = 63 at once and the connection is put on the return list.
+- Close: if the connection is open, the state word is written closed, as
+  by the sweep, and the connection is put on the return list. Nothing else
+  of a closed connection's word is read again, because its segments are
+  dropped and an open writes a new word. A cause-0 drop after a close
+  therefore reports ``evt_seq`` 0.
 - Other op codes, an open of an open connection and a close of a closed one
   change nothing.
 
@@ -352,9 +386,11 @@ S2 (first beat)                   segment ahead with the same connection is
                                   that this segment passes
 S3                                ``wr_ready`` low, needed cell not offered,
                                   enqueue register full, second boundary in a
-                                  half-cell, spill half-cell, slow-path read,
-                                  write-back full at the end of a segment
-port                              skid buffer cannot take every permitted beat
+                                  half-cell, framing of a spill half-cell,
+                                  slow-path read, write-back full at the end
+                                  of a segment
+port                              skid buffer and port register cannot take
+                                  every permitted beat
 ================================  ==============================================
 
 Measured rate
@@ -369,15 +405,15 @@ random offsets (most segments spill) and at 32-byte-aligned offsets.
 segment bytes     random offset    aligned
 ================  ===============  ===============
 32                                 0.50 (15.7)
-64                0.62 (19.7)      0.90 (28.4)
-96                                 0.90 (28.5)
-128               0.74 (23.3)      0.90 (28.4)
-256               0.81 (25.6)      0.90 (28.5)
-448               0.85 (26.8)
+64                0.64 (20.3)      0.93 (29.4)
+96                                 0.93 (29.5)
+128               0.76 (24.1)      0.93 (29.4)
+256               0.84 (26.5)      0.93 (29.5)
+448               0.88 (27.7)
 ================  ===============  ===============
 
 One-beat segments are held to one every two cycles. Aligned segments of two
-to eight beats all run at 0.90, so the port schedule costs nothing. The loss
+to eight beats all run at 0.93, so the port schedule costs nothing. The loss
 is the framer's extra cycles, about two per message. Spilling adds one cycle
 in K + 1 for K-beat segments. At random offsets, 64- and 128-byte segments
 fall below the 25 bytes a cycle that 200 Gb/s needs. These figures come from

@@ -23,14 +23,13 @@ module rsm_frame_step
   logic [11:0] start_low;
   logic [11:0] piece_limit;
   logic [11:0] to_boundary;
-  logic [11:0] past_boundary;
+  logic [11:0] past_data;
   logic [11:0] available;
   logic [2:0]  count;
   logic [7:0]  byte_value [5];
   logic [31:0] body_length;
   logic [24:0] prefix_end;
   logic [11:0] room;
-  logic        wrap_message;
   logic        wrap_piece;
   logic [24:0] remain_after;
 
@@ -42,7 +41,7 @@ module rsm_frame_step
   assign piece_limit = state.body_start + 12'd512;
   assign boundary = piece_last ? state.msg_end[11:0] : piece_limit;
   assign to_boundary = range_end - boundary;
-  assign past_boundary = boundary - range_end;
+  assign past_data = boundary - data_end;
   assign boundary_reached = in_body && !to_boundary[11];
 
   // PREFIX BYTES
@@ -74,11 +73,10 @@ module rsm_frame_step
 
   assign body_length = {byte_value[1], byte_value[2], byte_value[3], byte_value[4]};
   assign protocol_error = prefix_done && (body_length[31:24] != '0);
-  assign prefix_end = state.start[24:0] + 25'd5;
+  assign prefix_end = state.start + 25'd5;
   assign room = range_end - (start_low + 12'd5);
 
   // NEXT STATE
-  assign wrap_message = state.msg_end < state.start[24:0];
   assign wrap_piece = piece_limit < start_low;
   assign remain_after = state.remain - 25'd512;
 
@@ -88,14 +86,14 @@ module rsm_frame_step
 
     if (boundary_reached) begin
       if (piece_last) begin
-        again = past_boundary[11];
-        next_state.start = {state.start[31:25] + 7'(wrap_message), state.msg_end};
+        again = past_data[11];
+        next_state.start = state.msg_end;
         next_state.phase = 3'd0;
         next_state.held = '0;
       end else begin
         // after a piece end only the message end can fall in the same range
         again = (remain_after[24:6] == '0) && ({6'd0, remain_after[5:0]} <= to_boundary);
-        next_state.start = {state.start[31:12] + 20'(wrap_piece), piece_limit};
+        next_state.start = {state.start[24:12] + 13'(wrap_piece), piece_limit};
         next_state.phase = PHASE_BODY_LATER;
         next_state.body_start = piece_limit;
         next_state.remain = remain_after;

@@ -88,7 +88,7 @@ module rsm_ingress
 
   rsm_ready2_buffer #(
     .WIDTH ($bits(seg_beat_t)),
-    .DEPTH (4)
+    .DEPTH (3)
   ) u_seg_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -127,7 +127,7 @@ module rsm_ingress
 
   rsm_ready2_buffer #(
     .WIDTH ($bits(cfg_command_t)),
-    .DEPTH (4)
+    .DEPTH (3)
   ) u_cfg_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -199,7 +199,7 @@ module rsm_ingress
   logic               ahead_deciding;
   logic [7:0]         ahead_conn;
   logic [31:0]        ahead_in_order;
-  logic [31:0]        ahead_start;
+  logic [24:0]        ahead_start;
   logic [9:0]         ahead_island0_first;
   logic [9:0]         ahead_island0_last;
   logic [9:0]         ahead_island1_first;

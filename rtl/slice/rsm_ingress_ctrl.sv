@@ -67,7 +67,7 @@ module rsm_ingress_ctrl
   logic [7:0]         sweep;
   logic [3:0]         slot;
   logic [1:0]         settle;
-  conn_word_t         cmd_word;
+  logic [5:0]         cmd_state_queue;   // queue field of the addressed connection
   logic [15:0][7:0]   free_row;
   logic [15:0]        free_valid;
 
@@ -83,7 +83,7 @@ module rsm_ingress_ctrl
   logic               close_now;
 
   assign release_conn = release_list[release_read];
-  assign close_now = (state == CTRL_CMD_DECIDE) && (cmd_op == CFG_CLOSE) && (cmd_word.queue != QUEUE_CLOSED);
+  assign close_now = (state == CTRL_CMD_DECIDE) && (cmd_op == CFG_CLOSE) && (cmd_state_queue != QUEUE_CLOSED);
   assign release_push = close_now || error_valid;
   assign release_push_conn = close_now ? cmd_conn : error_conn;
   assign release_pop = (state == CTRL_REL_WRITE);
@@ -240,7 +240,7 @@ module rsm_ingress_ctrl
       slot <= '0;
     end
     if (state == CTRL_CMD_CAPTURE) begin
-      cmd_word <= mem_state_read;
+      cmd_state_queue <= mem_state_read.queue;
     end
     if (state == CTRL_REL_CAPTURE) begin
       free_row <= mem_slot_row_read;
@@ -253,15 +253,15 @@ module rsm_ingress_ctrl
   assign close_conn = cmd_conn;
 
   // MEMORY ACCESS
+  // A close writes the same word as the sweep. Nothing of a closed
+  // connection's state is read again, because its segments are dropped
+  // before they are worked and an open writes a new word.
   conn_word_t         open_word;
-  conn_word_t         closed_word;
 
   always_comb begin
     open_word = '0;
     open_word.queue = cmd_queue;
     open_word.in_order = cmd_seq;
-    closed_word = cmd_word;
-    closed_word.queue = QUEUE_CLOSED;
   end
 
   always_comb begin
@@ -282,7 +282,7 @@ module rsm_ingress_ctrl
         mem_state_enable = 1'b1;
       end
       CTRL_CMD_DECIDE: begin
-        if ((cmd_op == CFG_OPEN) && (cmd_word.queue == QUEUE_CLOSED)) begin
+        if ((cmd_op == CFG_OPEN) && (cmd_state_queue == QUEUE_CLOSED)) begin
           mem_state_enable = 1'b1;
           mem_slot_enable = 1'b1;
           mem_write = 1'b1;
@@ -290,7 +290,6 @@ module rsm_ingress_ctrl
         end else if (close_now) begin
           mem_state_enable = 1'b1;
           mem_write = 1'b1;
-          mem_state_data = closed_word;
         end
       end
       CTRL_REL_READ: begin

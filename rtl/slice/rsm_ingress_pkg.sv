@@ -33,7 +33,7 @@ package rsm_ingress_pkg;
 
   // FRAMER STATE IN THE WORKING STAGE
   typedef struct packed {
-    logic [31:0] start;       // D
+    logic [24:0] start;       // D, low bits
     logic [2:0]  phase;
     logic [31:0] held;        // prefix bytes D to D+3, first in 31:24
     logic [7:0]  flags;
@@ -51,13 +51,14 @@ package rsm_ingress_pkg;
 
   // SEGMENT PLAN HANDED FROM THE TRACKER'S FIRST HALF
   typedef struct packed {
-    seg_header_t header;
+    logic [7:0]  conn;
+    logic [11:0] seq_low;
+    logic [10:0] bytes;
     logic [5:0]  last_beat;
     logic        extra_step;     // the last beat spills into one more half-cell
     logic        kept_empty;
     logic        in_sequence;
     logic        exposed;        // stored bytes become in order behind the segment
-    logic [10:0] trim_bytes;
     logic [10:0] kept_first;
     logic [10:0] kept_end;
     logic [10:0] advance;
@@ -70,17 +71,17 @@ package rsm_ingress_pkg;
     logic        third_island;
     logic        merge_far;
     logic        merge_near;
-    logic [31:0] in_order_old;
     logic [31:0] in_order_new;
-    logic [9:0]  island0_first;
-    logic [9:0]  island0_last;
-    logic [9:0]  island1_first;
-    logic [9:0]  island1_last;
   } seg_plan_t;
 
   // CONNECTION STATE LOADED INTO THE WORKING STAGE
   typedef struct packed {
     logic [5:0]        queue;
+    logic [31:0]       in_order;
+    logic [9:0]        island0_first;
+    logic [9:0]        island0_last;
+    logic [9:0]        island1_first;
+    logic [9:0]        island1_last;
     frame_state_t      frame;
     logic [15:0][7:0]  slot_row;
     logic [15:0]       slot_valid;

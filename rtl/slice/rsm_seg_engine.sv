@@ -20,7 +20,7 @@ module rsm_seg_engine
   output logic                  ahead_deciding,
   output logic [7:0]            ahead_conn,
   output logic [31:0]           ahead_in_order,
-  output logic [31:0]           ahead_start,
+  output logic [24:0]           ahead_start,
   output logic [9:0]            ahead_island0_first,
   output logic [9:0]            ahead_island0_last,
   output logic [9:0]            ahead_island1_first,
@@ -95,6 +95,8 @@ module rsm_seg_engine
   logic               dropped;
   logic               failed;
   logic               read_waiting;
+  logic               spill_written;
+  logic               spill_owed;
 
   // CONNECTION REGISTERS
   logic [7:0]         conn;
@@ -143,6 +145,9 @@ module rsm_seg_engine
     end
   end
 
+  // The plan is loaded with every first beat, and a kept
+  // connection is the same one.
+  assign conn = plan.conn;
   assign closed = queue == QUEUE_CLOSED;
   assign missing = plan.touched & ~slot_valid;
   // The reserve is kept in each bank group, because a piece's cells
@@ -181,10 +186,10 @@ module rsm_seg_engine
     .kept_first    (plan.kept_first),
     .kept_end      (plan.kept_end),
     .advance       (plan.advance),
-    .island0_first (plan.island0_first),
-    .island0_last  (plan.island0_last),
-    .island1_first (plan.island1_first),
-    .island1_last  (plan.island1_last),
+    .island0_first (island0_first),
+    .island0_last  (island0_last),
+    .island1_first (island1_first),
+    .island1_last  (island1_last),
     .new0_first    (merged0_first),
     .new0_last     (merged0_last),
     .new1_first    (merged1_first),
@@ -205,11 +210,6 @@ module rsm_seg_engine
     island1_first_now = island1_first;
     island1_last_now = island1_last;
     if (first) begin
-      in_order_now = plan.in_order_old;
-      island0_first_now = plan.island0_first;
-      island0_last_now = plan.island0_last;
-      island1_first_now = plan.island1_first;
-      island1_last_now = plan.island1_last;
       if (apply_track) begin
         in_order_now = plan.in_order_new;
         island0_first_now = merged0_first;
@@ -239,6 +239,7 @@ module rsm_seg_engine
   logic [10:0]        range_rel;
   logic [11:0]        fast_range_end;
   logic [11:0]        segment_base;
+  logic [11:0]        kept_end_low;
 
   assign in_step = open && ((mode == MODE_BEAT) && beat_valid || (mode == MODE_EXTRA));
   assign step_base = {step, 5'd0};
@@ -250,7 +251,7 @@ module rsm_seg_engine
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
       lane_mask[lane] = (6'(lane) >= low_lane) && (6'(lane) < high_lane);
-      if (5'(lane) < plan.header.seq[4:0]) begin
+      if (5'(lane) < plan.seq_low[4:0]) begin
         half_data[8*lane +: 8] = carry[8*lane +: 8];
       end else begin
         half_data[8*lane +: 8] = beat_data[8*lane +: 8];
@@ -258,25 +259,79 @@ module rsm_seg_engine
     end
   end
 
-  assign step_half = plan.header.seq[9:5] + step[4:0];
+  assign step_half = plan.seq_low[9:5] + step[4:0];
   assign step_slot = step_half[4:1];
   assign step_group = step_slot[0];
   assign have_cell = slot_valid[step_slot];
-  assign need_write = in_step && active && (lane_mask != '0) && !step_written;
+  assign need_write = in_step && active && (mode == MODE_BEAT) && (lane_mask != '0) && !step_written;
   assign write_go = need_write && wr_ready && (have_cell || alloc_valid[step_group]);
-  assign write_done = !need_write || write_go;
 
-  assign wr_valid = write_go;
-  assign wr_cell = have_cell ? {slot_row[step_slot], step_group} : alloc_cell[step_group];
-  assign wr_half = step_half[0];
-  assign wr_data = half_data;
-  assign wr_mask = lane_mask;
-  assign alloc_take[0] = write_go && !have_cell && !step_group;
-  assign alloc_take[1] = write_go && !have_cell && step_group;
+  // SPILL HALF-CELL
+  // The half-cell that the last beat spills into is written on the first
+  // free bus cycle after the last beat's own half-cell, while the framer may
+  // still be working on the last beat.
+  logic               last_step;
+  logic [10:0]        spill_edge;
+  logic [4:0]         spill_half;
+  logic [3:0]         spill_slot;
+  logic               spill_group;
+  logic               spill_have;
+  logic               need_spill;
+  logic               spill_go;
+  logic               spill_take;
+  logic               spill_ready;
+  logic               last_has_lanes;
+  logic [10:0]        spill_low_gap;
+  logic [10:0]        spill_high_gap;
+  logic [5:0]         spill_low;
+  logic [31:0]        spill_mask;
 
-  assign segment_base = {plan.header.seq[11:5], 5'd0};
+  assign last_step = open && (mode == MODE_BEAT) && beat_valid && beat_eop;
+  assign spill_edge = {plan.last_beat + 6'd1, 5'd0};
+  assign spill_half = plan.seq_low[9:5] + plan.last_beat[4:0] + 5'd1;
+  assign spill_slot = spill_half[4:1];
+  assign spill_group = spill_slot[0];
+  assign spill_have = slot_valid[spill_slot];
+  assign last_has_lanes = plan.keep_low < spill_edge;
+  assign need_spill = active && plan.extra_step && !spill_written && (last_step || (open && (mode == MODE_EXTRA)));
+  assign spill_go = need_spill && !need_write && wr_ready && (spill_have || alloc_valid[spill_group]);
+
+  // A spill half-cell that starts a new cell takes its cell with the last
+  // beat. The cell is in the other bank group, so both takes fit.
+  assign spill_take = need_spill && !spill_have && alloc_valid[spill_group] && (spill_go || (last_step && !spill_half[0]));
+  assign spill_ready = plan.extra_step && (spill_half[0] ? (last_has_lanes || spill_have) : (spill_have || alloc_valid[spill_group]));
+
+  assign spill_low_gap = plan.keep_low - spill_edge;
+  assign spill_high_gap = plan.keep_high - spill_edge;
+  assign spill_low = last_has_lanes ? 6'd0 : spill_low_gap[5:0];
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      spill_mask[lane] = (6'(lane) >= spill_low) && (6'(lane) < spill_high_gap[5:0]);
+    end
+  end
+
+  assign write_done = (!need_write || write_go) && ((mode != MODE_EXTRA) || !need_spill || spill_go);
+
+  // WRITE BUS
+  logic [8:0]         main_cell;
+  logic [8:0]         spill_cell;
+
+  assign main_cell = have_cell ? {slot_row[step_slot], step_group} : alloc_cell[step_group];
+  assign spill_cell = spill_have ? {slot_row[spill_slot], spill_group} : alloc_cell[spill_group];
+
+  assign wr_valid = write_go || spill_go;
+  assign wr_cell = need_write ? main_cell : spill_cell;
+  assign wr_half = need_write ? step_half[0] : spill_half[0];
+  assign wr_data = need_write ? half_data : beat_data;
+  assign wr_mask = need_write ? lane_mask : spill_mask;
+  assign alloc_take[0] = (write_go && !have_cell && !step_group) || (spill_take && !spill_group);
+  assign alloc_take[1] = (write_go && !have_cell && step_group) || (spill_take && spill_group);
+
+  assign segment_base = {plan.seq_low[11:5], 5'd0};
   assign range_rel = (plan.keep_high <= step_base + 11'd32) ? plan.keep_high : (step_base + 11'd32);
   assign fast_range_end = segment_base + {1'b0, range_rel};
+  assign kept_end_low = segment_base + {1'b0, plan.keep_high};
 
   // SLOT MAP AFTER THIS CYCLE'S ALLOCATION
   logic [15:0][7:0]   slot_row_now;
@@ -288,6 +343,10 @@ module rsm_seg_engine
     if (write_go && !have_cell) begin
       slot_row_now[step_slot] = alloc_cell[step_group][8:1];
       slot_valid_now[step_slot] = 1'b1;
+    end
+    if (spill_take) begin
+      slot_row_now[spill_slot] = alloc_cell[spill_group][8:1];
+      slot_valid_now[spill_slot] = 1'b1;
     end
   end
 
@@ -320,7 +379,9 @@ module rsm_seg_engine
 
   assign frame_data = slow ? sp_rd_data : half_data;
   assign frame_data_valid = slow ? (read_waiting && sp_rd_data_valid) : 1'b1;
-  assign frame_range_end = slow ? in_order[11:0] : fast_range_end;
+  // With its spill cell in hand, the last beat's step sees boundaries up to
+  // the kept end, so a piece ending in the spill half-cell is enqueued now.
+  assign frame_range_end = slow ? in_order[11:0] : (last_step && spill_ready) ? kept_end_low : fast_range_end;
   assign frame_data_end = slow ? slow_data_end : fast_range_end;
   assign frame_on = slow || (in_step && active && plan.in_sequence && write_done);
 
@@ -345,6 +406,7 @@ module rsm_seg_engine
   rsm_desc_t          desc;
   logic [15:0]        retire;
   logic               can_enqueue;
+  logic               enq_fire;
   logic               do_enqueue;
   logic               enqueue_wait;
   logic               do_parse;
@@ -363,7 +425,7 @@ module rsm_seg_engine
     .retire     (retire)
   );
 
-  assign can_enqueue = !enq_held || enq_ready;
+  assign can_enqueue = !enq_held || enq_fire;
   assign do_enqueue = frame_on && boundary_reached && can_enqueue;
   assign enqueue_wait = frame_on && boundary_reached && !can_enqueue;
   assign do_parse = frame_on && prefix_done && !protocol_error;
@@ -405,7 +467,7 @@ module rsm_seg_engine
 
   assign finish = want_finish && result_room;
   assign take = offer_valid && (!open || ((mode == MODE_BEAT) && (!beat_valid || (beat_done && !beat_eop))) || finish);
-  assign keep_conn = open && finish && (conn == offer_plan.header.conn);
+  assign keep_conn = open && finish && (conn == offer_plan.conn);
 
   // NEXT CONNECTION STATE
   logic [5:0]         queue_next;
@@ -428,10 +490,14 @@ module rsm_seg_engine
   end
 
   // RESULT PACKING
-  logic [31:0]        offset_behind;
+  // D after this cycle is the boundary when a piece is enqueued, so both
+  // offsets are formed at once and the enqueue only selects.
+  logic [9:0]         offset_stay;
+  logic [9:0]         offset_moved;
   logic               body_phase_next;
 
-  assign offset_behind = in_order_now - frame_next.start;
+  assign offset_stay = in_order_now[9:0] - frame.start[9:0];
+  assign offset_moved = in_order_now[9:0] - boundary[9:0];
   assign body_phase_next = frame_next.phase >= PHASE_BODY_FIRST;
 
   always_comb begin
@@ -443,7 +509,7 @@ module rsm_seg_engine
     result.state.island0_last = island0_last_now;
     result.state.island1_first = island1_first_now;
     result.state.island1_last = island1_last_now;
-    result.state.desc_offset = offset_behind[9:0];
+    result.state.desc_offset = do_enqueue ? offset_moved : offset_stay;
     result.state.phase = frame_next.phase;
     result.state.msg_end = body_phase_next ? frame_next.msg_end : {1'b0, frame_next.held[23:0]};
     result.state.flags = body_phase_next ? frame_next.flags : frame_next.held[31:24];
@@ -461,6 +527,7 @@ module rsm_seg_engine
       mode <= MODE_BEAT;
       first <= 1'b0;
       read_waiting <= 1'b0;
+      spill_owed <= 1'b0;
     end else begin
       if (beat_done) begin
         beat_valid <= 1'b0;
@@ -472,6 +539,11 @@ module rsm_seg_engine
         mode <= (active && !do_fail && plan.in_sequence && plan.exposed) ? MODE_SLOW : MODE_FINISH;
       end else if (beat_done && beat_eop) begin
         mode <= MODE_EXTRA;
+      end
+      if (spill_go || (take && offer_sop)) begin
+        spill_owed <= 1'b0;
+      end else if (do_enqueue && last_step && spill_ready) begin
+        spill_owed <= 1'b1;
       end
       if (sp_rd_valid && sp_rd_ready) begin
         read_waiting <= 1'b1;
@@ -499,6 +571,9 @@ module rsm_seg_engine
     end else if (write_go) begin
       step_written <= 1'b1;
     end
+    if (spill_go) begin
+      spill_written <= 1'b1;
+    end
     if (beat_done) begin
       carry <= beat_data;
       step <= step + 6'd1;
@@ -516,6 +591,7 @@ module rsm_seg_engine
         plan <= offer_plan;
         step <= '0;
         step_written <= 1'b0;
+        spill_written <= 1'b0;
         dropped <= 1'b0;
         failed <= 1'b0;
       end
@@ -534,8 +610,12 @@ module rsm_seg_engine
     island1_first <= island1_first_now;
     island1_last <= island1_last_now;
     if (take && offer_sop && !keep_conn) begin
-      conn <= offer_plan.header.conn;
       queue <= offer_load.queue;
+      in_order <= offer_load.in_order;
+      island0_first <= offer_load.island0_first;
+      island0_last <= offer_load.island0_last;
+      island1_first <= offer_load.island1_first;
+      island1_last <= offer_load.island1_last;
       frame <= offer_load.frame;
       slot_row <= offer_load.slot_row;
       slot_valid <= offer_load.slot_valid;
@@ -562,12 +642,17 @@ module rsm_seg_engine
   end
 
   // ENQUEUE REGISTER
+  // A piece enqueued before its spill half-cell is written leaves only in a
+  // cycle in which that write can be handed over, so the write is never later
+  // than the cycle after enq_valid.
+  assign enq_fire = enq_held && enq_ready && (!spill_owed || wr_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_held <= 1'b0;
     end else if (do_enqueue) begin
       enq_held <= 1'b1;
-    end else if (enq_ready) begin
+    end else if (enq_fire) begin
       enq_held <= 1'b0;
     end
   end
@@ -578,7 +663,9 @@ module rsm_seg_engine
     end
   end
 
-  assign enq_valid = enq_held && enq_ready;
+  assign enq_valid = enq_fire;
+
+  spill_hand_over: assert property (@(posedge clk) disable iff (!rst_n) !(spill_owed && enq_fire && need_spill) || spill_go);
 
   // STATE SEEN BY THE NEXT SEGMENT
   assign ahead_open = open;
@@ -611,7 +698,7 @@ module rsm_seg_engine
   always_ff @(posedge clk) begin
     if (first) begin
       evt_drop_cause <= decide_cause;
-      evt_trim_bytes <= plan.trim_bytes;
+      evt_trim_bytes <= plan.kept_empty ? plan.bytes : (plan.bytes - plan.kept_end + plan.kept_first);
       evt_conn <= conn;
       evt_seq <= in_order_now;
     end
