@@ -19,7 +19,7 @@ module                     contents
 ``rsm_spine_ingress_stage``  skid buffer and the taps of two slices
 ``rsm_spine_egress``       receiving buffers, arbiter and the four merge stages
 ``rsm_egress_buffer``      three-beat receiving buffer of one slice
-``rsm_egress_arbiter``     round robin over pieces, grants issued ahead
+``rsm_egress_arbiter``     round robin over pieces, each grant made just in time
 ``rsm_spine_egress_stage``   order FIFO and skid buffer of one merge stage
 ``rsm_slice_control``      command register, configuration sender, event capture
 ``rsm_counters``           seven 32-bit counters of one slice
@@ -32,6 +32,13 @@ module                     contents
 Reset synchronizers ``u_core_reset_sync`` (``clk``) and ``u_apb_reset_sync``
 (``pclk``) drive every register of their domain. The slices take ``rst_n``
 from the pin, since each has its own synchronizer.
+
+Every wide register that loads only now and then has its own clock gate
+(``rsm_clock_gate``, with ``scan_en`` as the test enable) in place of a hold
+mux. These are the receiving buffer entries, the heads and skid entries of
+both spines, the report FIFO entries, the command and crossing registers and
+each counter. Registers that carry data beside a valid bit (the report
+relays, the command fields of each slice) have no reset.
 
 Spine pipeline
 --------------
@@ -99,16 +106,60 @@ cycles of ``msg_ready``, and the new one. A pop that the merge stage has
 already committed for the next cycle is subtracted. With that one-cycle
 lookahead three entries hold a slice streaming at one beat a cycle. Without
 it the loop from ``msg_ready`` to the pop is four cycles and would need four.
+Two entries are not enough without a path from the slice port straight into
+the merge stage, because a stall at ``egr_ready`` is not known two cycles
+ahead. Such a path would break the rule that every slice port is captured
+in a register.
+
+``msg_len[31:24]`` is always 0, so the buffers and the merge stages carry
+24 bits of it and ``egr_msg_len[31:24]`` is tied to 0.
 
 Arbiter and grants
 ~~~~~~~~~~~~~~~~~~
 
-Each buffer reports every sop beat it receives. The arbiter keeps a count of
-pieces waiting in each slice and grants whole pieces in round robin order,
-starting from slice 0 after reset. A piece can be granted in the cycle its
-arrival is reported. Grants are issued ahead of the merge chain and broadcast
-to every stage. At most eight grants are outstanding, counted until the piece
-has passed the last stage, so the order FIFOs of the stages never fill.
+Each buffer reports every sop beat it receives, with the piece's
+``msg_beats``, in the cycle after the beat is written. From that cycle the
+piece is at the top. The arbiter keeps, for each slice, the beat counts of
+the pieces at the top that have no grant yet, and two counts of the work
+already granted: the pieces, and the beats, that have not yet entered the
+last merge stage (stage 3).
+
+The arbiter makes at most one grant a cycle. It grants in a cycle when
+
+- at least one slice has a piece at the top without a grant,
+- fewer than eight granted pieces have not yet entered stage 3, and
+- at most ``BEATS_AHEAD`` = 8 granted beats have not yet entered stage 3.
+
+It then grants the first slice with such a piece in the order ``p+1``,
+``p+2``, ... , ``p`` (modulo 8), where ``p`` is the slice of the previous
+grant, and 7 after reset, so that slice 0 comes first. Pieces leave at
+``egr_*`` in grant order.
+
+The beat limit makes each decision as late as a gap-free switch allows. A
+piece of slice 0 needs six cycles from the grant to enter stage 3, and the
+beat count reaches the arbiter two cycles late, so eight beats of lead are
+enough for every slice. A slice whose previous piece has drained thus has
+time to show its next one before its turn is passed over. The arbiter uses
+``msg_beats`` only for this timing. The beat count restarts at zero when
+no granted piece is left, so a wrong ``msg_beats`` can cost cycles but can
+never stop the egress.
+
+Seen from the ports, the order of slices at ``egr_*`` is the grant order. A
+bench can check the rule in two ways.
+
+- After ``egr_ready`` has been low, with the ingress idle, long enough for
+  every slice to present its next piece (a few hundred cycles is ample),
+  every slice with a piece outstanding holds one at the top. The pieces that
+  follow the rise of ``egr_ready`` then take one piece from each such slice,
+  in cyclic order from the slice after the last one served, before any
+  slice is served again.
+- With ``egr_ready`` high, a slice that still has pieces to send can be
+  passed over only by a decision made while its previous piece was still
+  leaving its buffer, because its next piece then has not reached the top.
+  Its previous eop beat leaves ``egr_*`` at most ten cycles before the sop
+  beat of the piece that passes it. This happens with pieces of one or two
+  beats, and a slice can then be served twice while the slice that was
+  passed over waits.
 
 Merge stages
 ~~~~~~~~~~~~
@@ -163,10 +214,12 @@ raises ``cfg_valid`` for one cycle when it holds a command and the captured
 ``cfg_ready`` is high, which obeys the same ready latency as the segment
 port. That cycle clears the command and the slice's busy bit.
 
-The events of each slice are captured at its pins. From there they go through
-one relay register to the slice's counters in the middle of the spine, and
-through one relay for every two slices of distance to the report FIFOs at the
-west edge.
+The events of each slice are captured at its pins. From there they go
+straight to the slice's counters, and through one relay for every two slices
+of distance to the report FIFOs at the west edge. The counters of a slice are
+placed between its pins and the core-side registers in the middle of the
+spine. They are themselves the register that splits that distance, on the
+event path and on the read path, so the events need no relay of their own.
 
 Counters
 --------
@@ -195,45 +248,103 @@ the APB side and answer with ``apb_pready`` high in the first cycle of the
 access phase, in every state of the handshake and right after an APB reset.
 Unmapped addresses are decided on the core side.
 
-Every other access is a four-phase handshake. The APB side captures the word
-address, the direction, the op bits of ``apb_pwdata`` and a copy of CMD_CONN,
-CMD_SEQ and CMD_QUEUE, then raises ``req``. The core side synchronizes ``req``
-with ``rsm_sync``, captures the request, executes it in one cycle, and raises
-``ack`` with the read data and error bit. The APB side synchronizes ``ack``,
-captures the response, completes the transfer and drops ``req``. The core
-side drops ``ack`` when it sees ``req`` low, and the APB side takes no new
-request before it sees ``ack`` low. The captured request and response are held
-while their level is up and are taken only under the synchronized level, so
-both are qualified crossings.
+Every other access crosses by a two-phase handshake, in which each request
+and each answer is one toggle of a level.
 
-A core-side access takes about five ``pclk`` cycles from the setup phase to
-completion, varying by one cycle with the phase of the two clocks.
+- In the setup phase of a core-side access, the APB side captures the word
+  address, the direction, the op bits of ``apb_pwdata`` and a copy of
+  CMD_CONN, CMD_SEQ and CMD_QUEUE into ``req_data`` and toggles ``req``. It
+  does so only while ``ack`` (seen through ``rsm_sync``) equals ``req``, so
+  that no request is pending, and ``alive`` is high.
+- The core side sees ``req`` through ``rsm_sync``. When it differs from
+  ``ack``, the core side captures ``req_data``, executes the request in the
+  next cycle, and sets ``ack`` to the synchronized ``req`` together with the
+  read data and error bit (``ack_data``).
+- The APB side sees ``ack`` equal to ``req`` and, one cycle later, ends the
+  transfer with the answer if ``alive`` is still high.
+
+``req_data`` is held while a request is pending and ``ack_data`` until the
+next answer, and each is taken only after the synchronized toggle, so both
+crossings are qualified. ``req``, ``ack``, their data and the four
+synchronizers of the crossing have no reset.
+
+A core-side access has four wait states, back to back and at any phase of
+the two clocks: ``req`` toggles at the end of the setup phase, the core side
+answers within five ``clk`` cycles, ``ack`` takes two ``pclk`` edges to cross,
+one cycle confirms ``alive``, and ``apb_pready`` is registered.
 
 Reset of one side
 ~~~~~~~~~~~~~~~~~
 
-A third level, ``alive``, goes from the core side to the APB side. It is low
-in core reset and rises only after the core side's post-reset wait.
+Two more levels cross. ``alive`` goes from the core side to the APB side. It
+falls on the first ``clk`` edge after ``rst_n`` falls. ``alive_seen`` returns
+the APB side's synchronized ``alive`` to the core side.
 
-- After its own reset, each side counts three cycles, so that its synchronizer
-  shows the other side's level and not its own reset value, and then waits
-  until that level is low. The APB side waits for ``ack`` low before it raises
-  a request. The core side waits for ``req`` low before it takes one, and
-  only then raises ``alive``.
-- Core reset alone clears the slices, the spine, the counters, the core-side
-  registers and the command registers. The APB side sees ``alive`` low and
-  ends an access in flight with ``apb_pslverr`` and ``apb_prdata`` 0. Since
-  the core side keeps ``alive`` low until it has seen ``req`` low, even a
-  short core reset is seen. The request is never executed again.
-- An access to a core-side register that starts while ``alive`` is low at the
-  APB side ends at once with ``apb_pslverr``. This holds until about three
-  ``pclk`` cycles after ``rst_n`` rises.
-- APB reset alone clears the APB side, including CMD_CONN, CMD_SEQ and
-  CMD_QUEUE, and nothing of the core side. A request in flight is finished or
-  dropped by the core side, which never raises ``ack`` for a request that fell
-  before it was answered. A core-side access after ``presetn`` rises waits,
-  with ``apb_pready`` low, until the post-reset wait is over, about six
-  ``pclk`` cycles.
+- Each reset leaves its own synchronizer two edges after it is released, and
+  the crossing's synchronizers are not reset, so each side sees the other
+  side's levels settled through both flops from its first cycle.
+- After a core reset, the core side waits until it sees ``alive_seen`` low,
+  so the APB side has seen the reset however short it was. It then lets
+  ``req`` settle for four cycles, answers a request that is still pending
+  with an error and without executing it, and raises ``alive`` four cycles
+  later, so the APB side sees that answer first. Core reset clears the
+  slices, the spine, the counters, the core-side registers and the command
+  registers.
+- The APB side raises a request only while ``ack`` equals ``req``. An
+  acknowledge from before a reset of either side can therefore never answer
+  a new access.
+- APB reset alone clears the APB side's state and CMD_CONN, CMD_SEQ and
+  CMD_QUEUE, and nothing of the core side. A request in flight is executed
+  and answered as usual, and a core-side access that starts after
+  ``presetn`` rises waits, with ``apb_pready`` low, for that answer. With no
+  request in flight, an access whose setup phase is the first cycle after
+  ``presetn`` rises has six wait states.
+
+Core reset and an access in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access to a core-side register ends with ``apb_pslverr`` if the core
+reset reaches the APB side before the APB side has taken the access's
+acknowledge, and ends normally otherwise. In cycles, let ``P`` be the
+``pclk`` edge at which ``apb_pready`` is set, so that the transfer completes
+at the next edge. The acknowledge was sampled by the first synchronizer flop
+at edge ``P-3`` and ``alive`` at edge ``P-2``.
+
+=====================================================  ==========================
+``rst_n`` falls                                        access ends with
+=====================================================  ==========================
+more than three ``clk`` periods before edge ``P-2``    ``apb_pslverr``, data 0
+at or after edge ``P-2``                               the answer of the access
+within three ``clk`` periods before edge ``P-2``       either
+=====================================================  ==========================
+
+The free window covers the ``clk`` edge on which ``alive`` falls, the
+crossing delay of up to one ``clk`` period, and the capture window of the
+synchronizer. A command whose access ends normally was captured before the
+reset, which clears it with the other command registers unless the slice has
+already taken it.
+
+An access that starts while the core side is in reset, or within the
+synchronizer delay after, ends with ``apb_pslverr``. If the APB side already
+sees ``alive`` low at the setup phase, the error comes at once, with no wait
+state. Otherwise the request is raised, the core side never executes it, and
+the error follows when ``alive`` low arrives. After a reset that lasted at
+least three ``pclk`` periods, ``alive`` rises at most eleven ``clk`` cycles
+after ``rst_n`` (two for the reset synchronizer and nine for the wait above),
+and the APB side sees it within three ``pclk`` edges.
+
+=====================================================  ==========================
+setup phase of the access begins                       access ends with
+=====================================================  ==========================
+while ``rst_n`` is low                                 ``apb_pslverr``
+up to two ``pclk`` periods after ``rst_n`` rises       ``apb_pslverr``
+more than eleven ``clk`` and three ``pclk`` periods    the answer of the access
+after ``rst_n`` rises
+in between                                             either
+=====================================================  ==========================
+
+After a shorter reset the core side stays down until ``alive_seen`` has
+fallen, which adds at most three ``pclk`` and two ``clk`` periods.
 
 Register map
 ------------
@@ -281,19 +392,44 @@ path                                            cycles
 ``msg_*`` sop beat of slice s to ``egr_*``      7 - s/2, or 5 - s/2 once granted
 ``msg_*`` beat of a granted piece to ``egr_*``  5 - s/2
 slice event to ``ing_ack_valid``                3 + s/2
-slice event to counter value                    3
+slice event to counter value                    2
 ``seg_ready`` at the slice to a sent beat       2 (the permission rule)
+core-side APB access                            4 wait states (``pclk``)
 ==============================================  ===================================
+
+Registers
+---------
+
+The top holds about 17,150 flip-flops. Three quarters of them sit on the
+message and segment paths, whose beats are 314 bits (egress, with the slice
+number) and 312 bits (ingress) wide.
+
+=============================  =========  ===========================================
+unit                           flops      made of
+=============================  =========  ===========================================
+receiving buffers              7,592      8 slices, 3 entries of 311 bits, pointers
+egress merge stages            2,629      4 stages, head and skid of 314 bits
+ingress stages                 2,532      4 stages, head and skid of 312 bits
+counters                       1,792      8 slices, 7 counters of 32 bits
+event capture, command         864        8 slices, 57 event and 48 command bits
+report FIFOs and output        723        8 slices, 2 entries of 40 bits
+report relays                  492        41 bits, one relay per two slices
+arbiter, crossing, registers   522
+=============================  =========  ===========================================
+
+Synthesis gives about 39,800 cells and 7,100 um2 for the top without the
+slices, of which 124 are clock gates. The cell count moves by about 3% with
+small changes of the RTL, as synthesis picks another effort level. A receiving buffer of two entries
+would save 2,500 flip-flops and 9% of the area, but not cells, because it
+needs the path from the slice port straight into the merge stage that is
+ruled out above.
 
 Known limits
 ------------
 
 - Two pieces in a row from one slice, with no other slice waiting, are
-  separated by two idle cycles at ``egr_*``. The grant for the second piece
-  can only be made once its sop beat has reached the buffer. With eight-beat
-  pieces from one slice the egress runs at 0.80 beats a cycle. With pieces
+  separated by idle cycles at ``egr_*``. The grant for the second piece
+  can only be made once its sop beat has reached the buffer. With pieces
   from several slices the arbiter has a grant ready and no cycle is lost.
-- ``msg_beats`` is not read. Switching on the eop beat at each merge stage
-  gives the same schedule without it.
 - Scan chains are stitched after the floorplan. In RTL ``scan_out`` is 0 and
   ``scan_in`` is not read.

@@ -2,6 +2,7 @@
 module rsm_ack_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [7:0]       report_valid,
   input  logic [7:0][7:0]  report_conn,
   input  logic [7:0][31:0] report_seq,
@@ -47,10 +48,22 @@ module rsm_ack_merge (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push[s]) begin
-        entry[s][write_index[s]] <= {report_conn[s], report_seq[s]};
+    for (genvar i = 0; i < 2; i++) begin : g_entry
+      logic        entry_clk;
+      logic [39:0] value;
+
+      rsm_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push[s] && (write_index[s] == i[0])),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= {report_conn[s], report_seq[s]};
       end
+
+      assign entry[s][i] = value;
     end
   end
 

@@ -4,6 +4,7 @@ module rsm_apb_slave
 (
   input  logic               pclk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // APB
   input  logic               apb_psel,
@@ -16,47 +17,55 @@ module rsm_apb_slave
   output logic               apb_pslverr,
 
   // CROSSING TO THE CORE SIDE
-  output logic               req,
-  output rsm_core_request_t  req_data,
-  input  logic               ack,          // clk domain level
-  input  rsm_core_response_t ack_data,     // held by the core side while ack is up
-  input  logic               alive         // clk domain level
+  output logic               req,          // toggles once for every request
+  output rsm_core_request_t  req_data,     // held while req differs from ack
+  input  logic               ack,          // clk domain, follows req when answered
+  input  rsm_core_response_t ack_data,     // held by the core side after ack toggles
+  input  logic               alive,        // clk domain level
+  output logic               alive_seen    // alive as this side sees it, back to the core side
 );
 
   typedef enum logic [1:0] {
-    WAIT_LOW,
     IDLE,
     WAIT_ACK,
-    WAIT_DROP
+    CONFIRM
   } state_t;
 
   state_t      state;
   logic        ack_sync;
   logic        alive_sync;
-  logic [1:0]  settle;
+  logic        answered;
   logic [9:0]  word;
   logic        start;
   logic        local_access;
   logic [31:0] local_rdata;
   logic        local_error;
+  logic        local_write;
+  logic        request_load;
+  logic        request_clk;
   logic [10:0] cmd_conn;
   logic [31:0] cmd_seq;
   logic [5:0]  cmd_queue;
 
   // SYNCHRONIZERS
+  // They are not reset, so they show the core side's levels as soon as the APB
+  // reset has left its own synchronizer, two pclk edges after presetn rises.
   rsm_sync u_ack_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (ack),
     .q     (ack_sync)
   );
 
   rsm_sync u_alive_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (alive),
     .q     (alive_sync)
   );
+
+  assign alive_seen = alive_sync;
+  assign answered = ack_sync == req;
 
   // DECODE
   // A transfer is served once: the cycle that completes it has pready high already.
@@ -89,12 +98,14 @@ module rsm_apb_slave
   end
 
   // LOCAL REGISTERS, WRITTEN AS THE TRANSFER COMPLETES
+  assign local_write = apb_psel && apb_penable && apb_pready && apb_pwrite;
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       cmd_conn <= '0;
       cmd_seq <= '0;
       cmd_queue <= '0;
-    end else if (apb_psel && apb_penable && apb_pready && apb_pwrite) begin
+    end else if (local_write) begin
       if (word == ADDR_CMD_CONN) begin
         cmd_conn <= apb_pwdata[10:0];
       end
@@ -107,15 +118,36 @@ module rsm_apb_slave
     end
   end
 
+  // REQUEST
+  // req and its data have no reset. An APB reset therefore never fakes a toggle,
+  // and a request in flight stays valid until the core side answers it.
+  assign request_load = rst_n && (state == IDLE) && start && !local_access && alive_sync && answered;
+
+  rsm_clock_gate u_request_gate (
+    .clk       (pclk),
+    .enable    (request_load),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req <= !req;
+    req_data.addr <= word;
+    req_data.write <= apb_pwrite;
+    req_data.op <= apb_pwdata[1:0];
+    req_data.conn <= cmd_conn;
+    req_data.seq <= cmd_seq;
+    req_data.queue <= cmd_queue;
+  end
+
   // HANDSHAKE
-  // After reset no request is raised until the acknowledge has been seen low through the
-  // whole synchronizer, so an acknowledge from before the reset cannot answer a new access.
+  // A request is raised only while the acknowledge matches req, so no acknowledge
+  // from before a reset of either side can answer it. An answer seen in WAIT_ACK is
+  // only taken in the next cycle if alive is still high, so a core reset that reached
+  // the synchronizer before the answer ends the access with an error.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      state <= WAIT_LOW;
-      settle <= '0;
-      req <= 1'b0;
-      req_data <= '0;
+      state <= IDLE;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
@@ -123,53 +155,41 @@ module rsm_apb_slave
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
+
       if (start && local_access) begin
         apb_pready <= 1'b1;
         apb_pslverr <= local_error;
         apb_prdata <= apb_pwrite ? 32'd0 : local_rdata;
       end
-      case (state)
-        WAIT_LOW: begin
-          if (settle != 2'd3) begin
-            settle <= settle + 2'd1;
-          end else if (!ack_sync) begin
-            state <= IDLE;
-          end
-        end
+
+      unique case (state)
         IDLE: begin
           if (start && !local_access) begin
             if (!alive_sync) begin
               apb_pready <= 1'b1;
               apb_pslverr <= 1'b1;
-            end else begin
-              req <= 1'b1;
-              req_data.addr <= word;
-              req_data.write <= apb_pwrite;
-              req_data.op <= apb_pwdata[1:0];
-              req_data.conn <= cmd_conn;
-              req_data.seq <= cmd_seq;
-              req_data.queue <= cmd_queue;
+            end else if (answered) begin
               state <= WAIT_ACK;
             end
           end
         end
         WAIT_ACK: begin
-          if (ack_sync) begin
-            apb_pready <= 1'b1;
-            apb_pslverr <= ack_data.slverr;
-            apb_prdata <= ack_data.rdata;
-            req <= 1'b0;
-            state <= WAIT_DROP;
-          end else if (!alive_sync) begin
+          if (!alive_sync) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
-            req <= 1'b0;
-            state <= WAIT_DROP;
+            state <= IDLE;
+          end else if (answered) begin
+            state <= CONFIRM;
           end
         end
-        WAIT_DROP: begin
-          if (!ack_sync) begin
-            state <= IDLE;
+        CONFIRM: begin
+          apb_pready <= 1'b1;
+          state <= IDLE;
+          if (!alive_sync) begin
+            apb_pslverr <= 1'b1;
+          end else begin
+            apb_pslverr <= ack_data.slverr;
+            apb_prdata <= ack_data.rdata;
           end
         end
       endcase

@@ -4,13 +4,15 @@ module rsm_core_regs
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // CROSSING FROM THE APB SIDE
-  input  logic                    req,          // pclk domain level
-  input  rsm_core_request_t       req_data,     // held by the APB side while req is up
-  output logic                    ack,
-  output rsm_core_response_t      ack_data,     // held while ack is up
+  input  logic                    req,          // pclk domain, toggles once for every request
+  input  rsm_core_request_t       req_data,     // held by the APB side while req differs from ack
+  output logic                    ack,          // set equal to req when the request is answered
+  output rsm_core_response_t      ack_data,     // held until the next answer
   output logic                    alive,        // out of reset and past the post-reset wait
+  input  logic                    alive_seen,   // pclk domain, alive as the APB side sees it
 
   // STATUS SOURCES
   input  logic [7:0]              initialized,
@@ -28,17 +30,27 @@ module rsm_core_regs
   input  logic [3:0]              ack_lost_step
 );
 
-  typedef enum logic [1:0] {
-    WAIT_LOW,
+  typedef enum logic [2:0] {
+    WAIT_SEEN,
+    SETTLE_REQ,
+    RAISE,
     IDLE,
-    EXEC,
-    ANSWER
+    EXEC
   } state_t;
 
   state_t            state;
   logic              req_sync;
+  logic              seen_sync;
   logic [1:0]        settle;
+  logic              pending;
   rsm_core_request_t request;
+  logic              request_clk;
+  logic              answer;
+  logic              stale;
+  rsm_core_response_t response;
+  logic              answer_clk;
+  logic              command_write;
+  logic              command_clk;
   logic [7:0]        busy;
   logic [31:0]       ack_lost;
   logic [2:0]        target;
@@ -47,13 +59,24 @@ module rsm_core_regs
   logic              read_error;
   logic [3:0]        lost_q;
 
-  // REQUEST SYNCHRONIZER
+  // SYNCHRONIZERS
+  // They are not reset, so they show the APB side's levels as soon as the core
+  // reset has left its own synchronizer.
   rsm_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (req),
     .q     (req_sync)
   );
+
+  rsm_sync u_seen_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (alive_seen),
+    .q     (seen_sync)
+  );
+
+  assign pending = req_sync != ack;
 
   // COMMAND CHECK
   assign target = request.conn[2:0];
@@ -75,77 +98,120 @@ module rsm_core_regs
   end
 
   // HANDSHAKE
-  // After reset the request is not taken until it has been seen low through the whole
-  // synchronizer, so a request left up from before the reset is never executed again.
+  // After reset the core side first waits until the APB side has seen alive low, so
+  // even a short reset ends the access in flight there. A request still pending
+  // after that is from before the reset, and it is answered with an error and
+  // never executed. alive rises four cycles after that answer, so the APB side
+  // sees the answer first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= WAIT_LOW;
+      state <= WAIT_SEEN;
       settle <= '0;
       alive <= 1'b0;
-      ack <= 1'b0;
-      ack_data <= '0;
-      request <= '0;
-      cmd_load <= '0;
     end else begin
-      cmd_load <= '0;
-      case (state)
-        WAIT_LOW: begin
-          if (settle != 2'd3) begin
-            settle <= settle + 2'd1;
-          end else if (!req_sync) begin
+      if ((state == SETTLE_REQ) || (state == RAISE)) begin
+        settle <= settle + 2'd1;
+      end
+      unique case (state)
+        WAIT_SEEN: begin
+          settle <= '0;
+          if (!seen_sync) begin
+            state <= SETTLE_REQ;
+          end
+        end
+        SETTLE_REQ: begin
+          if (settle == 2'd3) begin
+            settle <= '0;
+            state <= RAISE;
+          end
+        end
+        RAISE: begin
+          if (settle == 2'd3) begin
             alive <= 1'b1;
             state <= IDLE;
           end
         end
         IDLE: begin
-          if (req_sync) begin
-            request <= req_data;
+          if (pending) begin
             state <= EXEC;
           end
         end
         EXEC: begin
-          if (!req_sync) begin
-            state <= IDLE;
-          end else if (request.write) begin
-            ack <= 1'b1;
-            ack_data.rdata <= '0;
-            state <= ANSWER;
-            if ((request.addr == ADDR_CMD_OP) && command_ok) begin
-              ack_data.slverr <= 1'b0;
-              cmd_load[target] <= 1'b1;
-            end else begin
-              ack_data.slverr <= 1'b1;
-            end
-          end else begin
-            ack <= 1'b1;
-            ack_data.rdata <= read_value;
-            ack_data.slverr <= read_error;
-            state <= ANSWER;
-          end
-        end
-        ANSWER: begin
-          if (!req_sync) begin
-            ack <= 1'b0;
-            state <= IDLE;
-          end
+          state <= IDLE;
         end
       endcase
     end
   end
 
+  // REQUEST CAPTURE
+  rsm_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (rst_n && (state == IDLE) && pending),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request <= req_data;
+  end
+
+  // ANSWER
+  // ack and its data have no reset, so a core reset never changes the level that
+  // the APB side is waiting on.
+  assign stale = (state == SETTLE_REQ) && (settle == 2'd3) && pending;
+  assign answer = rst_n && ((state == EXEC) || stale);
+
+  always_comb begin
+    response.rdata = '0;
+    response.slverr = 1'b1;
+    if (state == EXEC) begin
+      if (request.write) begin
+        response.slverr = !((request.addr == ADDR_CMD_OP) && command_ok);
+      end else begin
+        response.rdata = read_value;
+        response.slverr = read_error;
+      end
+    end
+  end
+
+  rsm_clock_gate u_answer_gate (
+    .clk       (clk),
+    .enable    (answer),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    ack <= req_sync;
+    ack_data <= response;
+  end
+
   // COMMAND BUS
+  assign command_write = rst_n && (state == EXEC) && request.write && (request.addr == ADDR_CMD_OP) && command_ok;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cmd_op <= '0;
-      cmd_conn <= '0;
-      cmd_seq <= '0;
-      cmd_queue <= '0;
-    end else if ((state == EXEC) && req_sync && request.write) begin
-      cmd_op <= request.op;
-      cmd_conn <= request.conn[10:3];
-      cmd_seq <= request.seq;
-      cmd_queue <= request.queue;
+      cmd_load <= '0;
+    end else begin
+      cmd_load <= '0;
+      if (command_write) begin
+        cmd_load[target] <= 1'b1;
+      end
     end
+  end
+
+  rsm_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (command_write),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_op <= request.op;
+    cmd_conn <= request.conn[10:3];
+    cmd_seq <= request.seq;
+    cmd_queue <= request.queue;
   end
 
   // BUSY BITS

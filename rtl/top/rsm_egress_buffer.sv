@@ -4,10 +4,12 @@ module rsm_egress_buffer
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // SLICE
   input  logic          msg_valid,
   input  rsm_msg_beat_t msg_beat,
+  input  logic [4:0]    msg_beats,
   output logic          msg_ready,
 
   // MERGE STAGE
@@ -15,7 +17,8 @@ module rsm_egress_buffer
   output rsm_msg_beat_t head,
   input  logic          pop,
   input  logic          pop_next,       // the stage takes a beat next cycle if one is here
-  output logic          sop_arrived
+  output logic          sop_arrived,
+  output logic [4:0]    sop_beats
 );
 
   localparam int DEPTH = 3;
@@ -59,6 +62,7 @@ module rsm_egress_buffer
       read_index <= '0;
       count <= '0;
       sop_arrived <= 1'b0;
+      sop_beats <= '0;
     end else begin
       if (msg_valid) begin
         write_index <= (write_index == 2'(DEPTH - 1)) ? 2'd0 : write_index + 2'd1;
@@ -68,16 +72,27 @@ module rsm_egress_buffer
       end
       count <= count + 3'(msg_valid) - 3'(pop);
       sop_arrived <= msg_valid && msg_beat.sop;
+      sop_beats <= msg_beats;
     end
   end
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (msg_valid && (write_index == 2'(i))) begin
-        entry[i] <= msg_beat;
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic          entry_clk;
+    rsm_msg_beat_t value;
+
+    rsm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (msg_valid && (write_index == 2'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= msg_beat;
     end
+
+    assign entry[i] = value;
   end
 
 endmodule

@@ -1,7 +1,8 @@
 // Relay registers that carry a bus along the spine.
 module rsm_pipe #(
   parameter int WIDTH = 1,
-  parameter int STAGES = 1
+  parameter int STAGES = 1,
+  parameter bit RESET = 1'b1        // data that travels with a valid bit needs none
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,10 +15,16 @@ module rsm_pipe #(
   assign stage[0] = d;
 
   for (genvar i = 0; i < STAGES; i++) begin : g_stage
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stage[i+1] <= '0;
-      end else begin
+    if (RESET) begin : g_reset
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          stage[i+1] <= '0;
+        end else begin
+          stage[i+1] <= stage[i];
+        end
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
         stage[i+1] <= stage[i];
       end
     end

@@ -2,6 +2,7 @@
 module rsm_slice_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // COMMAND FROM THE CORE REGISTERS
   input  logic        cmd_load,
@@ -43,6 +44,7 @@ module rsm_slice_control (
 
   logic cmd_valid;
   logic ready_q;
+  logic command_clk;
 
   // COMMAND REGISTER
   always_ff @(posedge clk) begin
@@ -50,21 +52,26 @@ module rsm_slice_control (
       cmd_valid <= 1'b0;
       ready_q <= 1'b0;
       cfg_valid <= 1'b0;
-      cfg_op <= '0;
-      cfg_conn <= '0;
-      cfg_seq <= '0;
-      cfg_queue <= '0;
     end else begin
       ready_q <= cfg_ready;
       cmd_valid <= (cmd_valid && !cfg_valid) || cmd_load;
       cfg_valid <= cmd_valid && !cfg_valid && ready_q;
-      if (cmd_load) begin
-        cfg_op <= cmd_op;
-        cfg_conn <= cmd_conn;
-        cfg_seq <= cmd_seq;
-        cfg_queue <= cmd_queue;
-      end
     end
+  end
+
+  // The command fields are read by the slice only with cfg_valid, so they have no reset
+  rsm_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (cmd_load),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cfg_op <= cmd_op;
+    cfg_conn <= cmd_conn;
+    cfg_seq <= cmd_seq;
+    cfg_queue <= cmd_queue;
   end
 
   assign cmd_taken = cfg_valid;
@@ -78,8 +85,6 @@ module rsm_slice_control (
       trim_bytes <= '0;
       proto_error <= 1'b0;
       msg_out <= 1'b0;
-      report_conn <= '0;
-      report_seq <= '0;
     end else begin
       accepted <= evt_seg_accepted;
       dropped <= evt_seg_dropped;
@@ -87,9 +92,12 @@ module rsm_slice_control (
       trim_bytes <= evt_seg_accepted ? evt_trim_bytes : 11'd0;
       proto_error <= evt_proto_error;
       msg_out <= evt_msg_out;
-      report_conn <= evt_conn;
-      report_seq <= evt_seq;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    report_conn <= evt_conn;
+    report_seq <= evt_seq;
   end
 
   assign report_valid = dropped || (trim_bytes != 11'd0);

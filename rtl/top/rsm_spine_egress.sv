@@ -4,10 +4,12 @@ module rsm_spine_egress
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // SLICES
   input  logic [7:0]          msg_valid,
   input  rsm_msg_beat_t [7:0] msg_beat,
+  input  logic [7:0][4:0]     msg_beats,
   output logic [7:0]          msg_ready,
 
   // EGRESS PORT
@@ -29,6 +31,7 @@ module rsm_spine_egress
   logic [7:0]                buffer_pop;
   logic [7:0]                buffer_pop_next;
   logic [7:0]                sop_arrived;
+  logic [7:0][4:0]           sop_beats;
   logic                      grant_valid;
   logic [2:0]                grant_slice;
   logic [3:0]                stage_up_valid;
@@ -37,6 +40,7 @@ module rsm_spine_egress
   logic [3:0]                stage_out_valid;
   rsm_egr_beat_t [3:0]       stage_out_beat;
   logic [3:0]                stage_out_ready;
+  logic [3:0]                stage_beat_done;
   logic [3:0]                stage_piece_done;
   rsm_egr_beat_t             egress_beat;
 
@@ -45,14 +49,17 @@ module rsm_spine_egress
     rsm_egress_buffer u_buffer (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .msg_valid   (msg_valid[s]),
       .msg_beat    (msg_beat[s]),
+      .msg_beats   (msg_beats[s]),
       .msg_ready   (msg_ready[s]),
       .head_valid  (buffer_valid[s]),
       .head        (buffer_head[s]),
       .pop         (buffer_pop[s]),
       .pop_next    (buffer_pop_next[s]),
-      .sop_arrived (sop_arrived[s])
+      .sop_arrived (sop_arrived[s]),
+      .sop_beats   (sop_beats[s])
     );
   end
 
@@ -61,6 +68,8 @@ module rsm_spine_egress
     .clk         (clk),
     .rst_n       (rst_n),
     .sop_arrived (sop_arrived),
+    .sop_beats   (sop_beats),
+    .beat_done   (stage_beat_done[3]),
     .piece_done  (stage_piece_done[3]),
     .grant_valid (grant_valid),
     .grant_slice (grant_slice)
@@ -84,6 +93,7 @@ module rsm_spine_egress
     ) u_stage (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .grant_valid    (grant_valid),
       .grant_slice    (grant_slice),
       .up_valid       (stage_up_valid[g]),
@@ -96,6 +106,7 @@ module rsm_spine_egress
       .out_valid      (stage_out_valid[g]),
       .out_beat       (stage_out_beat[g]),
       .out_ready      (stage_out_ready[g]),
+      .beat_done      (stage_beat_done[g]),
       .piece_done     (stage_piece_done[g])
     );
   end
@@ -110,7 +121,7 @@ module rsm_spine_egress
   assign egr_conn = {egress_beat.msg.conn, egress_beat.slice};
   assign egr_queue = egress_beat.msg.queue;
   assign egr_flags = egress_beat.msg.flags;
-  assign egr_msg_len = egress_beat.msg.msg_len;
+  assign egr_msg_len = {8'd0, egress_beat.msg.msg_len};
   assign egr_piece = egress_beat.msg.piece;
 
 endmodule

@@ -6,6 +6,7 @@ module rsm_spine_egress_stage
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // GRANTS
   input  logic                grant_valid,
@@ -26,6 +27,7 @@ module rsm_spine_egress_stage
   output logic                out_valid,
   output rsm_egr_beat_t       out_beat,
   input  logic                out_ready,
+  output logic                beat_done,
   output logic                piece_done
 );
 
@@ -58,6 +60,10 @@ module rsm_spine_egress_stage
   logic                        head_free;
   logic                        skid_valid_next;
   logic                        ready_next;
+  logic                        head_load;
+  logic                        skid_load;
+  logic                        head_clk;
+  logic                        skid_clk;
 
   // GRANT DECODE
   always_comb begin
@@ -156,6 +162,7 @@ module rsm_spine_egress_stage
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       up_ready <= 1'b0;
+      beat_done <= 1'b0;
       piece_done <= 1'b0;
     end else begin
       if (head_free) begin
@@ -163,28 +170,46 @@ module rsm_spine_egress_stage
       end
       skid_valid <= skid_valid_next;
       up_ready <= (GROUP != 0) && ready_next && order_valid_next && (order_head_next == SOURCE_UPSTREAM);
+      beat_done <= push;
       piece_done <= order_pop;
     end
   end
 
   // Framing bits are reset so that the egress port shows no unknown sop or eop after reset
+  assign head_load = head_free && (skid_valid || push);
+  assign skid_load = !head_free && push;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_sop <= 1'b0;
       head_eop <= 1'b0;
-    end else if (head_free && (skid_valid || push)) begin
+    end else if (head_load) begin
       head_sop <= skid_valid ? skid.msg.sop : in_beat.msg.sop;
       head_eop <= skid_valid ? skid.msg.eop : in_beat.msg.eop;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free && (skid_valid || push)) begin
-      head <= skid_valid ? skid : in_beat;
-    end
-    if (!head_free && push) begin
-      skid <= in_beat;
-    end
+  // BEAT REGISTERS
+  rsm_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  rsm_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= skid_valid ? skid : in_beat;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= in_beat;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module rsm_spine_ingress
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // INGRESS PORT
   input  logic                ing_valid,
@@ -84,6 +85,7 @@ module rsm_spine_ingress
     ) u_stage (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .enable      (stage_enable[g]),
       .in_valid    (stage_in_valid[g]),
       .in_beat     (stage_in_beat[g]),

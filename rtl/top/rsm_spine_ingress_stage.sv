@@ -6,6 +6,7 @@ module rsm_spine_ingress_stage
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          enable,       // accept beats from upstream
 
   // UPSTREAM
@@ -35,9 +36,11 @@ module rsm_spine_ingress_stage
   logic          pop;
   logic          head_free;
   logic          head_valid_next;
-  rsm_seg_beat_t head_next;
+  logic [2:0]    next_slice;
   logic          skid_valid_next;
   logic          next_local;
+  logic          head_clk;
+  logic          skid_clk;
 
   // HEAD ROUTING
   assign head_local = head.slice[2:1] == 2'(GROUP);
@@ -52,16 +55,16 @@ module rsm_spine_ingress_stage
 
   // NEXT HEAD
   always_comb begin
-    head_next = head;
+    next_slice = head.slice;
     head_valid_next = head_valid;
     skid_valid_next = skid_valid;
     if (head_free) begin
       if (skid_valid) begin
-        head_next = skid;
+        next_slice = skid.slice;
         head_valid_next = 1'b1;
         skid_valid_next = 1'b0;
       end else begin
-        head_next = in_beat;
+        next_slice = in_beat.slice;
         head_valid_next = accept;
       end
     end else if (accept) begin
@@ -69,7 +72,7 @@ module rsm_spine_ingress_stage
     end
   end
 
-  assign next_local = head_next.slice[2:1] == 2'(GROUP);
+  assign next_local = next_slice[2:1] == 2'(GROUP);
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -87,19 +90,32 @@ module rsm_spine_ingress_stage
       ready_q <= seg_ready;
       initialized <= initialized | ready_q;
       for (int i = 0; i < 2; i++) begin
-        seg_valid[i] <= head_valid_next && next_local && (head_next.slice[0] == i[0]) && ready_q[i];
+        seg_valid[i] <= head_valid_next && next_local && (next_slice[0] == i[0]) && ready_q[i];
       end
     end
   end
 
   // DATA
-  always_ff @(posedge clk) begin
-    if (head_free && (skid_valid || accept)) begin
-      head <= head_next;
-    end
-    if (!head_free && accept) begin
-      skid <= in_beat;
-    end
+  rsm_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_free && (skid_valid || accept)),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  rsm_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (!head_free && accept),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= skid_valid ? skid : in_beat;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= in_beat;
   end
 
 endmodule

@@ -59,7 +59,8 @@ module rsm_top (
   logic [7:0]            msg_valid;
   logic [7:0]            msg_ready;
   rsm_msg_beat_t [7:0]   msg_beat;
-  logic [7:0][4:0]       msg_beats;          // not read: the merge stages switch on the eop beat
+  logic [7:0][4:0]       msg_beats;
+  logic [7:0][31:0]      msg_len;            // bits 31:24 are always 0 and are not carried
   logic [7:0]            cfg_valid;
   logic [7:0]            cfg_ready;
   logic [7:0][1:0]       cfg_op;
@@ -104,6 +105,7 @@ module rsm_top (
   logic                  ack;
   rsm_core_response_t    ack_data;
   logic                  alive;
+  logic                  alive_seen;
 
   assign scan_out = '0;
 
@@ -126,6 +128,7 @@ module rsm_top (
   rsm_spine_ingress u_ingress (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .ing_valid   (ing_valid),
     .ing_ready   (ing_ready),
     .ing_data    (ing_data),
@@ -141,11 +144,17 @@ module rsm_top (
   );
 
   // EGRESS
+  for (genvar s = 0; s < 8; s++) begin : g_msg_len
+    assign msg_beat[s].msg_len = msg_len[s][23:0];
+  end
+
   rsm_spine_egress u_egress (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .msg_valid      (msg_valid),
     .msg_beat       (msg_beat),
+    .msg_beats      (msg_beats),
     .msg_ready      (msg_ready),
     .egr_valid      (egr_valid),
     .egr_ready      (egr_ready),
@@ -162,12 +171,10 @@ module rsm_top (
 
   // SLICE CONTROL, COUNTERS AND REPORT RELAYS
   for (genvar s = 0; s < 8; s++) begin : g_slice_port
-    logic [16:0] counter_event;
-    logic [16:0] counter_event_q;
-
     rsm_slice_control u_control (
       .clk              (clk),
       .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
       .cmd_load         (cmd_load[s]),
       .cmd_op           (cmd_op),
       .cmd_conn         (cmd_conn),
@@ -199,40 +206,41 @@ module rsm_top (
       .report_seq       (report_seq[s])
     );
 
-    // Counters sit in the middle of the spine, one relay away from every slice
-    assign counter_event = {accepted[s], dropped[s], drop_cause[s], trim_bytes[s], proto_error[s], msg_out[s]};
-
-    rsm_pipe #(
-      .WIDTH  (17),
-      .STAGES (1)
-    ) u_counter_relay (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     (counter_event),
-      .q     (counter_event_q)
-    );
-
+    // The counters stand between the slice and the core-side registers and are
+    // the relay stage on both paths, so the events need no relay of their own.
     rsm_counters u_counters (
       .clk         (clk),
       .rst_n       (core_rst_n),
-      .accepted    (counter_event_q[16]),
-      .dropped     (counter_event_q[15]),
-      .drop_cause  (counter_event_q[14:13]),
-      .trim_bytes  (counter_event_q[12:2]),
-      .proto_error (counter_event_q[1]),
-      .msg_out     (counter_event_q[0]),
+      .scan_en     (scan_en),
+      .accepted    (accepted[s]),
+      .dropped     (dropped[s]),
+      .drop_cause  (drop_cause[s]),
+      .trim_bytes  (trim_bytes[s]),
+      .proto_error (proto_error[s]),
+      .msg_out     (msg_out[s]),
       .count       (count[s])
     );
 
     // Reports travel to the west edge with one relay for every two slices of distance
     rsm_pipe #(
-      .WIDTH  (41),
+      .WIDTH  (1),
       .STAGES (s / 2)
     ) u_report_relay (
       .clk   (clk),
       .rst_n (core_rst_n),
-      .d     ({report_valid[s], report_conn[s], report_seq[s]}),
-      .q     ({west_report_valid[s], west_report_conn[s], west_report_seq[s]})
+      .d     (report_valid[s]),
+      .q     (west_report_valid[s])
+    );
+
+    rsm_pipe #(
+      .WIDTH  (40),
+      .STAGES (s / 2),
+      .RESET  (1'b0)
+    ) u_report_data_relay (
+      .clk   (clk),
+      .rst_n (core_rst_n),
+      .d     ({report_conn[s], report_seq[s]}),
+      .q     ({west_report_conn[s], west_report_seq[s]})
     );
   end
 
@@ -240,6 +248,7 @@ module rsm_top (
   rsm_ack_merge u_ack_merge (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .report_valid (west_report_valid),
     .report_conn  (west_report_conn),
     .report_seq   (west_report_seq),
@@ -253,11 +262,13 @@ module rsm_top (
   rsm_core_regs u_core_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .req           (req),
     .req_data      (req_data),
     .ack           (ack),
     .ack_data      (ack_data),
     .alive         (alive),
+    .alive_seen    (alive_seen),
     .initialized   (initialized),
     .cmd_load      (cmd_load),
     .cmd_op        (cmd_op),
@@ -273,6 +284,7 @@ module rsm_top (
   rsm_apb_slave u_apb_slave (
     .pclk        (pclk),
     .rst_n       (apb_rst_n),
+    .scan_en     (scan_en),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -285,7 +297,8 @@ module rsm_top (
     .req_data    (req_data),
     .ack         (ack),
     .ack_data    (ack_data),
-    .alive       (alive)
+    .alive       (alive),
+    .alive_seen  (alive_seen)
   );
 
   // SLICES
@@ -314,7 +327,7 @@ module rsm_top (
     .msg_conn         (msg_beat[0].conn),
     .msg_queue        (msg_beat[0].queue),
     .msg_flags        (msg_beat[0].flags),
-    .msg_len          (msg_beat[0].msg_len),
+    .msg_len          (msg_len[0]),
     .msg_piece        (msg_beat[0].piece),
     .cfg_valid        (cfg_valid[0]),
     .cfg_ready        (cfg_ready[0]),
@@ -357,7 +370,7 @@ module rsm_top (
     .msg_conn         (msg_beat[1].conn),
     .msg_queue        (msg_beat[1].queue),
     .msg_flags        (msg_beat[1].flags),
-    .msg_len          (msg_beat[1].msg_len),
+    .msg_len          (msg_len[1]),
     .msg_piece        (msg_beat[1].piece),
     .cfg_valid        (cfg_valid[1]),
     .cfg_ready        (cfg_ready[1]),
@@ -400,7 +413,7 @@ module rsm_top (
     .msg_conn         (msg_beat[2].conn),
     .msg_queue        (msg_beat[2].queue),
     .msg_flags        (msg_beat[2].flags),
-    .msg_len          (msg_beat[2].msg_len),
+    .msg_len          (msg_len[2]),
     .msg_piece        (msg_beat[2].piece),
     .cfg_valid        (cfg_valid[2]),
     .cfg_ready        (cfg_ready[2]),
@@ -443,7 +456,7 @@ module rsm_top (
     .msg_conn         (msg_beat[3].conn),
     .msg_queue        (msg_beat[3].queue),
     .msg_flags        (msg_beat[3].flags),
-    .msg_len          (msg_beat[3].msg_len),
+    .msg_len          (msg_len[3]),
     .msg_piece        (msg_beat[3].piece),
     .cfg_valid        (cfg_valid[3]),
     .cfg_ready        (cfg_ready[3]),
@@ -486,7 +499,7 @@ module rsm_top (
     .msg_conn         (msg_beat[4].conn),
     .msg_queue        (msg_beat[4].queue),
     .msg_flags        (msg_beat[4].flags),
-    .msg_len          (msg_beat[4].msg_len),
+    .msg_len          (msg_len[4]),
     .msg_piece        (msg_beat[4].piece),
     .cfg_valid        (cfg_valid[4]),
     .cfg_ready        (cfg_ready[4]),
@@ -529,7 +542,7 @@ module rsm_top (
     .msg_conn         (msg_beat[5].conn),
     .msg_queue        (msg_beat[5].queue),
     .msg_flags        (msg_beat[5].flags),
-    .msg_len          (msg_beat[5].msg_len),
+    .msg_len          (msg_len[5]),
     .msg_piece        (msg_beat[5].piece),
     .cfg_valid        (cfg_valid[5]),
     .cfg_ready        (cfg_ready[5]),
@@ -572,7 +585,7 @@ module rsm_top (
     .msg_conn         (msg_beat[6].conn),
     .msg_queue        (msg_beat[6].queue),
     .msg_flags        (msg_beat[6].flags),
-    .msg_len          (msg_beat[6].msg_len),
+    .msg_len          (msg_len[6]),
     .msg_piece        (msg_beat[6].piece),
     .cfg_valid        (cfg_valid[6]),
     .cfg_ready        (cfg_ready[6]),
@@ -615,7 +628,7 @@ module rsm_top (
     .msg_conn         (msg_beat[7].conn),
     .msg_queue        (msg_beat[7].queue),
     .msg_flags        (msg_beat[7].flags),
-    .msg_len          (msg_beat[7].msg_len),
+    .msg_len          (msg_len[7]),
     .msg_piece        (msg_beat[7].piece),
     .cfg_valid        (cfg_valid[7]),
     .cfg_ready        (cfg_ready[7]),

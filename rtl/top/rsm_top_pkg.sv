@@ -21,7 +21,7 @@ package rsm_top_pkg;
     logic [7:0]   conn;
     logic [5:0]   queue;
     logic [7:0]   flags;
-    logic [31:0]  msg_len;
+    logic [23:0]  msg_len;    // a body is shorter than 2^24 bytes
     logic [1:0]   piece;
   } rsm_msg_beat_t;
 
@@ -38,6 +38,7 @@ package rsm_top_pkg;
 
   // EGRESS GRANTS IN FLIGHT
   localparam int GRANTS_AHEAD = 8;
+  localparam int BEATS_AHEAD = 8;     // granted beats short of the last stage that hold the next grant
 
   // REGISTER MAP, WORD ADDRESSES
   localparam logic [9:0] ADDR_ID = 10'h000;
