@@ -1,0 +1,175 @@
+source flow/load.tcl
+load_checkpoint $::env(SCAN_DIR) scan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BUMP LATTICE
+# Each rail has its own lattice at the bump pitch, VSS offset from VDD by
+# half a pitch in both directions. The lattice is centred on the die with
+# every pad inside it. VDD takes the even columns and rows of the half-pitch
+# grid, VSS the odd ones.
+set half [expr {$::env(BUMP_PITCH) / 2.0}]
+set pad $::env(BUMP_PAD)
+set columns [expr {int(floor(($die_width - $pad) / $half)) + 1}]
+set rows [expr {int(floor(($die_height - $pad) / $half)) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $half) / 2}]
+set first_y [expr {($die_height - ($rows - 1) * $half) / 2}]
+
+set bumps {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    if {$column % 2 != $row % 2} {
+      continue
+    }
+    set net [expr {$column % 2 ? "VSS" : "VDD"}]
+    lappend bumps [list $net [expr {$first_x + $column * $half}] [expr {$first_y + $row * $half}]]
+  }
+}
+
+# CORE GRID
+# M1 and M2 follow the rows of the spine and channels, M5 and M6 strap them
+# as in the slice. The slices block M1 to M6, so these stop at their halo.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width $::env(RAIL_WIDTH) -followpins
+add_pdn_stripe -grid core -layer M2 -width $::env(RAIL_WIDTH) -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(STRAP_M5_WIDTH) -spacing $::env(STRAP_M5_SPACING) \
+  -pitch $::env(STRAP_M5_PITCH) -offset $::env(STRAP_M5_OFFSET)
+add_pdn_stripe -grid core -layer M6 -width $::env(STRAP_M6_WIDTH) -spacing $::env(STRAP_M6_SPACING) \
+  -pitch $::env(STRAP_M6_PITCH) -offset $::env(STRAP_M6_OFFSET)
+
+# M7 straps cross the whole die, over the slices too, where they take the
+# slices' M6 pins. They use a tenth of the M7 tracks, which leaves the rest
+# for the APB wires over the strip.
+add_pdn_stripe -grid core -layer M7 -width $::env(STRAP_M7_WIDTH) -spacing $::env(STRAP_M7_SPACING) \
+  -pitch $::env(STRAP_M7_PITCH) -offset $::env(STRAP_M7_OFFSET) -extend_to_boundary
+
+# M9 columns and M8 rows run under the bumps of their own rail, each lattice
+# line a set of narrow straps that spans most of a pad. The layers allow
+# straps of 2 um at most, and the grid generator silently drops a strap that
+# comes within about 2 um of another of its rail, so the straps of a line
+# stand 4 um apart.
+set straps_per_line $::env(BUMP_STRAPS)
+set strap_width $::env(BUMP_STRAP_WIDTH)
+set strap_pitch $::env(BUMP_STRAP_PITCH)
+set span [expr {($straps_per_line - 1) * $strap_pitch + $strap_width}]
+
+# Adds one rail's straps on a layer at the bump pitch, the first centred on
+# the given line.
+proc add_lattice_straps {layer net_name line origin} {
+  set width $::env(BUMP_STRAP_WIDTH)
+  add_pdn_stripe -grid core -layer $layer -nets $net_name -width $width \
+    -spacing [expr {$::env(BUMP_PITCH) - $width}] -pitch $::env(BUMP_PITCH) \
+    -offset [expr {$line - $origin}] -extend_to_boundary
+}
+
+foreach {net_name shift} [list VDD 0 VSS $half] {
+  for {set strap 0} {$strap < $straps_per_line} {incr strap} {
+    add_lattice_straps M9 $net_name [expr {$first_x + $shift - $span / 2 + $strap_width / 2 + $strap * $strap_pitch}] \
+      $core_left
+  }
+}
+
+# SPINE
+# The spine is shorter than the bump pitch, so only one rail's bump row would
+# cross it. The M8 rows start above the spine instead, and the spine gets
+# straps of both rails in turn at the strap pitch, which reach the M9 columns
+# of either rail within a few microns of every cell.
+set strip_bottom $die_height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SLICE)} {
+    set strip_bottom [expr {min($strip_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+  }
+}
+set lowest {}
+foreach {net_name shift} [list VDD 0 VSS $half] {
+  set row [expr {$first_y + $shift}]
+  while {$row < $strip_bottom} {
+    set row [expr {$row + $::env(BUMP_PITCH)}]
+  }
+  set line [expr {$row - $span / 2 + $strap_width / 2}]
+  for {set strap 0} {$strap < $straps_per_line} {incr strap} {
+    add_lattice_straps M8 $net_name [expr {$line + $strap * $strap_pitch}] $core_bottom
+  }
+  lappend lowest [list $line $net_name]
+}
+
+lassign [lindex [lsort -real -index 0 $lowest] 0] line net_name
+set line [expr {$line - $strap_pitch}]
+while {$line - $strap_width / 2 >= $core_bottom} {
+  set net_name [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  add_pdn_stripe -grid core -layer M8 -nets $net_name -width $strap_width \
+    -spacing [expr {$::env(BUMP_PITCH) - $strap_width}] -pitch $::env(BUMP_PITCH) \
+    -offset [expr {$line - $core_bottom}] -number_of_straps 1 -extend_to_boundary
+  puts [format "pdn: spine strap of %s on M8 at %.3f um" $net_name $line]
+  set line [expr {$line - $strap_pitch}]
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The default via arrays from V5 up stand closer than the deck allows, so
+# every connection above M5 gets an explicit cut pitch.
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch $::env(CUT_PITCH_V5)
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(CUT_PITCH_V6)
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $::env(CUT_PITCH_V7)
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(CUT_PITCH_V8)
+
+# SLICE GRID
+# Only vias: the top's M7 straps land on each slice's M6 supply pins.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $::env(SLICE) \
+  -halo "$::env(SLICE_HALO) $::env(SLICE_HALO) $::env(SLICE_HALO) $::env(SLICE_HALO)"
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $::env(CUT_PITCH_V6)
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# BUMP LIST
+# Every bump must sit on an M9 strap of its own rail, so that sign-off can
+# feed the grid there.
+set m9 [[ord::get_db_tech] findLayer M9]
+set straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getTechLayer] eq $m9 && ![$box isVia]} {
+        dict lappend straps $net_name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+}
+
+# One line per strap under a pad, with the strap's x and the bump's y.
+set csv [open $::env(GRID_DIR)/bumps.csv w]
+puts $csv "net,bump_x,bump_y,strap_x"
+foreach bump $bumps {
+  lassign $bump net_name x y
+  set under [lsort -real -unique [lmap centre [dict get $straps $net_name] {
+    expr {abs($centre - $x) <= $pad / 2 ? $centre : [continue]}
+  }]]
+  if {[llength $under] != $straps_per_line} {
+    error [format "pdn: %d M9 straps of %s under the bump at %.3f %.3f" [llength $under] $net_name $x $y]
+  }
+  foreach centre $under {
+    puts $csv [format "%s,%.3f,%.3f,%.3f" $net_name $x $y $centre]
+  }
+}
+close $csv
+puts [format "pdn: %d bumps, %d columns by %d rows of the half-pitch grid, first at %.3f %.3f" \
+  [llength $bumps] $columns $rows $first_x $first_y]
+
+# CHECKPOINT
+save_checkpoint $::env(GRID_DIR) grid

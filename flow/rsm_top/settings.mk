@@ -1,0 +1,108 @@
+DESIGN_TOP = rsm_top
+DESIGN_JSON = designs/rsm_top.json
+SDC_FILE = constraints/rsm_top.sdc
+THREADS = 4
+
+# DESIGN
+# The slices are hardened blocks, so synthesis reads only the spine's RTL and
+# takes rsm_slice from its timing view.
+design_files := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_FILES = $(sort $(filter-out rtl/slice/%,$(design_files)) $(wildcard rtl/top/*.sv))
+SLICE = rsm_slice
+SLICE_INSTANCES = u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7
+
+# LIBRARIES
+# The same cells as the slice: RVT first, LVT for late paths, no SLVT.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* ICG* DHL* DLL*
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS = RVT LVT
+lib_set = $(foreach vt,$(VT_FLAVOURS),$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
+CELL_LIB_FILES = $(call lib_set,SS)
+CELL_FAST_LIB_FILES = $(call lib_set,FF)
+MACRO_LIB_FILES = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+TRACKS_SCRIPT = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SLICE VIEWS
+# The abstract comes from the slice's placed database, or its power grid
+# checkpoint before placement. Each timing view is written in a session that
+# holds one corner.
+SLICE_BUILD = build/rsm_slice
+SLICE_SDC = constraints/rsm_slice.sdc
+SLICE_VIEWS = build/rsm_top/abstract
+SLICE_LEF = $(SLICE_VIEWS)/rsm_slice.lef
+SLICE_LIB = $(SLICE_VIEWS)/rsm_slice_ss.lib
+SLICE_FAST_LIB = $(SLICE_VIEWS)/rsm_slice_ff.lib
+LIB_FILES = $(CELL_LIB_FILES) $(SLICE_LIB)
+FAST_LIB_FILES = $(CELL_FAST_LIB_FILES) $(SLICE_FAST_LIB)
+MACRO_LEFS = $(SLICE_LEF)
+
+# FLOORPLAN
+# Slices stand in one row over the spine. Positions are kept on a 0.432 um
+# grid, which holds whole sites and the M3 and M5 tracks of the slice pins.
+SITE = asap7sc7p5t
+SLICE_CHANNEL = 8.0
+SLICE_GRID = 0.432
+STRIP_END_MARGIN = 8.0
+SPINE_HEIGHT = 30.0
+NORTH_MARGIN = 5.0
+CORE_MARGIN = 1.08
+SLICE_HALO = 1.0
+TAP_CELL = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE = 25
+ROW_MIN_WIDTH = 2
+SIGNAL_LAYERS = M2-M7
+CLOCK_LAYERS = M4-M7
+EDGE_LAYERS = M4 M6
+SIDE_LAYERS = M5 M7
+
+# POWER GRID
+# Spine grid as in the slice: M1 and M2 rails, M5 and M6 straps. M7 straps
+# cover the die and land on the slices' M6 pins. M8 and M9 straps lie under
+# the bump rows and columns of their own rail, and over the spine the M8
+# straps of the two rails take turns.
+RAIL_WIDTH = 0.018
+STRAP_M5_WIDTH = 0.12
+STRAP_M5_SPACING = 0.072
+STRAP_M5_PITCH = 5.4
+STRAP_M5_OFFSET = 1.0
+STRAP_M6_WIDTH = 0.288
+STRAP_M6_SPACING = 0.096
+STRAP_M6_PITCH = 5.4
+STRAP_M6_OFFSET = 0.513
+STRAP_M7_WIDTH = 0.544
+STRAP_M7_SPACING = 0.352
+STRAP_M7_PITCH = 10.8
+STRAP_M7_OFFSET = 2.0
+BUMP_PITCH = 50.0
+BUMP_PAD = 16.0
+BUMP_STRAPS = 4
+BUMP_STRAP_WIDTH = 1.6
+BUMP_STRAP_PITCH = 4.0
+CUT_PITCH_V5 = 0.078 0.078
+CUT_PITCH_V6 = 0.08 0.08
+CUT_PITCH_V7 = 0.08 0.08
+CUT_PITCH_V8 = 0.114 0.114
+M8_RESISTANCE = 8.4e-3
+M9_RESISTANCE = 8.9e-3
+
+# The flow's own drop estimate lets each slice draw its memories' power
+# under the power virus, at 1.25 times (10 x 4.0 mW + 1.2 mW), in watts.
+SUPPLY_VOLTAGE = 0.63
+SLICE_POWER = 0.0515
+
+# SCAN
+# Bits 4s to 4s+3 belong to slice s. The top's own clk flops make four
+# chains and its pclk flops one.
+SCAN_CHAINS = 37
+SLICE_SCAN_CHAINS = 4
+CORE_SCAN_CHAINS = 32 33 34 35
+APB_SCAN_CHAIN = 36
+SCAN_EXCLUDE = *reset_sync* *_sync.*
+
+# PLACEMENT
+PLACE_DENSITY = 0.6
