@@ -6,7 +6,8 @@
 CHECKS_DIR = build/checks
 CHECKS_SEED ?= 1
 CHECKS_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
-checks_design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+# The guard keeps the expansion quiet when a level's make exports every variable.
+checks_design_files = $(if $(1),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
 
 four_state_options = --timescale 1ns/1ps --seed $(CHECKS_SEED)
 four_state_options_rsm_slice =
