@@ -38,3 +38,10 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the slice's own two-stage reset synchronizer"

@@ -1,0 +1,48 @@
+# CONTINUOUS INTEGRATION
+# Three lanes run side by side: the slice's sign-off benches, the top's, and
+# the slice's flow through placement with its checks. Each step writes its
+# verdict to build/ci/, and the summary fails if any step failed or did not
+# run.
+
+CI_DIR := build/ci
+CI_LANES := ci-lane-slice ci-lane-top ci-lane-flow
+CI_STEPS := bench-slice bench-top place-slice check-floorplan equiv-slice early-slice synth-top early-top
+
+.PHONY: ci ci-summary $(CI_LANES)
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	-@$(MAKE) --no-print-directory -j 3 -k $(CI_LANES)
+	@$(MAKE) --no-print-directory ci-summary
+
+# $(1) is the step's name, $(2) its command.
+define ci_step
+	@echo "ci: $(1) started"
+	@if $(2) >$(CI_DIR)/$(1).log 2>&1; then echo pass >$(CI_DIR)/$(1).verdict; else echo fail >$(CI_DIR)/$(1).verdict; fi
+	@echo "ci: $(1) $$(cat $(CI_DIR)/$(1).verdict)"
+	@tail -n 4 $(CI_DIR)/$(1).log
+endef
+
+ci-lane-slice:
+	$(call ci_step,bench-slice,signoff run signoff/rsm_slice.toml --only lock,design,bench -j 4 --out $(CI_DIR)/signoff_slice_bench)
+
+ci-lane-top:
+	$(call ci_step,bench-top,signoff run signoff/rsm_top.toml --only lock,design,bench -j 4 --out $(CI_DIR)/signoff_top_bench)
+
+ci-lane-flow:
+	$(call ci_step,place-slice,$(MAKE) --no-print-directory place-slice)
+	$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
+	$(call ci_step,equiv-slice,$(MAKE) --no-print-directory equiv-slice)
+	$(call ci_step,early-slice,signoff run signoff/rsm_slice.toml --early build/rsm_slice/place/place.def -j 4 --out $(CI_DIR)/signoff_slice_early)
+	$(call ci_step,synth-top,$(MAKE) --no-print-directory synth-top)
+	$(call ci_step,early-top,signoff run signoff/rsm_top.toml --early build/rsm_top/synth/synth.v -j 4 --out $(CI_DIR)/signoff_top_early)
+
+ci-summary:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ "$$(cat $(CI_DIR)/$$step.verdict 2>/dev/null)" = pass ]; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "failed or not run: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
