@@ -11,7 +11,7 @@ instance           module              contents
 ``u_cell_store``   ``rsm_cell_store``  eight banks ``u_cell_bank_0`` to ``_7``,
                                        eight ``rsm_bank_ctrl``, read arbiter
 ``u_msg_queue``    ``rsm_msg_queue``   ``MSG_QUEUE_DEPTH`` entries, head-beat
-                                       prefetch
+                                       prefetch and ring
 ``u_reader``       ``rsm_reader``      stream issue, realignment, beat buffer,
                                        message port, cell return
 =================  ==================  ==========================================
@@ -64,6 +64,11 @@ stream (internal)         4 cycles from grant to the half-cell return register
 accepted slow-path request is registered and granted in the next cycle ahead
 of every other read, so its latency is fixed.
 
+The half-cell and prefetch return registers load in every cycle, whether or
+not a read returns. They are used only in the cycle after a return, and a
+word that was not read lies outside the bytes that the realigners keep, so
+they need no load enable.
+
 Bank schedule
 ~~~~~~~~~~~~~
 
@@ -76,9 +81,11 @@ operations. The reads come in this priority:
 2. the head-beat prefetch (up to three words in three different banks),
 3. the stream read of one half-cell (two banks).
 
+The prefetch gives way to the stream on a bank that both want while three or
+more head beats wait in the ring (``prefetch_yield``, see Head-beat ring).
 The prefetch and the stream are held off every bank whose controller asserts
-``urgent`` (see below). The stream is also held off a bank that it read in the
-previous cycle. A stream reads half-cells alternately, so this rule costs
+``urgent`` (see below). The stream is also held off a bank that it read in
+the previous cycle. A stream reads half-cells alternately, so this rule costs
 nothing inside a piece, and it guarantees every bank a cycle without a stream
 read at least every second cycle. We use it in place of the fixed schedule of
 the plan (half 0 read on odd cycles and half 1 on even cycles). The fixed
@@ -117,13 +124,18 @@ wait            3      cycles spent waiting for a merge read
 ==============  =====  ==================================================
 
 A write to a row that already has an entry is merged into that entry (newer
-bytes win), so a row has at most one entry. A write with an all-zero word mask
-does not reach the bank. An entry whose mask is full is written to the macro
-directly. A partial entry first reads the old word (merge read). Three cycles
-later the old word arrives in stage ``r+3`` and fills the bytes outside the
-mask, and the entry is then full. A write merged into an entry while its merge
-read is in flight is kept, because the returning old bytes only fill bytes
-that are still outside the mask.
+bytes win), so a row has at most one entry. A write with an all-zero word
+mask does not reach the bank. An entry whose mask is full is written to the
+macro directly. A partial entry first reads the old word (merge read). Three
+cycles later the old word arrives in stage ``r+3`` and fills the bytes outside
+the mask, and the entry is then full. A write merged into an entry while its
+merge read is in flight is kept, because the returning old bytes only fill
+bytes that are still outside the mask.
+
+A write also merges into an entry that is written to the macro in the same
+cycle, because the write data relay register loads the entry after the
+merge. The write path therefore does not wait for the choice of operation,
+which would otherwise be the longest path of the controller.
 
 In a cycle without a read the controller does, in this order:
 
@@ -144,6 +156,8 @@ bytes. This covers the prefetch, the stream and the slow path alike (design
 review R5). The argument is short:
 
 - A write handed over in cycle ``w`` is in the pending store from ``w+1`` on.
+  If it merged into an entry written to the macro in cycle ``w``, it reaches
+  the macro in ``w+1``, before any read granted from ``w+1`` on.
 - If the entry leaves the store before the read's grant cycle, its macro
   write happened before the read's macro access.
 - If the entry is still present at the grant, pinning keeps it present until
@@ -173,15 +187,17 @@ the merge read. Only a slow-path read can take that cycle instead.
 
 We measured writer stalls in a block-level simulation in which six
 connections hand over interleaved half-cells, so that many words are partial.
-The table gives the cycles in which a write waited for ``wr_ready``, against
-the length of the run:
+The table gives the share of cycles in which a write waited for
+``wr_ready``, summed over six seeds at a queue depth of 16:
 
-==============================  ================  ================
-segments                        two entries       three entries
-==============================  ================  ================
-1 to 96 bytes                   3,210 of 10,821   320 of 7,368
-1 to 1,024 bytes                1,327 of 9,612    95 of 8,466
-==============================  ================  ================
+=====================================  ===========  =============  =============
+traffic                                two entries  three entries  three entries,
+                                                                   merge on retire
+=====================================  ===========  =============  =============
+bodies to 600 bytes, segments to 96    29.5%        4.2%           3.8%
+bodies to 70 bytes, segments to 40     32.4%        4.6%           4.3%
+one bank group, segments to 24         43.9%        15.4%          12.7%
+=====================================  ===========  =============  =============
 
 Three entries per bank are therefore used. ``PENDING_DEPTH`` in
 ``rsm_bank_ctrl`` sets the number.
@@ -214,8 +230,9 @@ without an offer, and that every offered cell is cleared in the map.
 Completed-message queue
 -----------------------
 
-An entry holds the descriptor in 160 bits and the realigned head beat in
-256 bits, 416 bits in all, plus seven progress flags.
+An entry holds the descriptor in 150 bits plus seven progress flags. The
+realigned head beats are kept apart, in a ring of seven slots for the oldest
+entries (see Head-beat ring).
 
 =================  =====  =================================================
 field              bits   source
@@ -225,20 +242,35 @@ queue              6      descriptor
 flags              8      descriptor
 msg_len            24     descriptor, bits 23:0 (bodies are below 2^24)
 piece              2      descriptor
-piece_bytes        10     descriptor
 body_offset        6      descriptor
 cell_count         4      descriptor
 skip_first         1      ``read_mask[0]`` clear on a non-empty piece
 keep_last          1      ``free_mask`` clear on the last listed cell
 cells              90     descriptor
-head beat          256    prefetch
 =================  =====  =================================================
 
 The two masks are kept as two bits because a cell with only prefix bytes can
-only be the first one, and a lent cell only the last one. The queue checks
-this shape on every enqueue (``descriptor_check``): ``free_mask`` is set below
-the last cell, and on a non-empty piece ``read_mask`` covers exactly the cells
-from ``skip_first`` that the body spans, up to ``cell_count``.
+only be the first one, and a lent cell only the last one. ``piece_bytes`` is
+not kept. Every piece but the last holds 512 bytes, and the last (or whole)
+piece holds the rest of the message, so the queue uses ``msg_len[9:0]`` when
+``piece[0]`` is set and 512 otherwise. The queue checks these shapes on every
+enqueue (``descriptor_check``): ``free_mask`` is set below the last cell, on
+a non-empty piece ``read_mask`` covers exactly the cells from ``skip_first``
+that the body spans, up to ``cell_count``, and ``piece_bytes`` matches the
+rule above.
+
+The storage of the queue, in flip-flops:
+
+=================  ====================  =====  =====  =====
+part               bits                  8      16     32
+=================  ====================  =====  =====  =====
+entries            157 each              1,256  2,512  5,024
+head-beat ring     7 x 256               1,792  1,792  1,792
+total                                    3,048  4,304  6,816
+=================  ====================  =====  =====  =====
+
+With a head beat in every entry and ``piece_bytes`` kept, the same depths
+needed 3,384, 6,768 and 13,536 flip-flops.
 
 The progress flags are valid, prefetch requested, head beat present, taken by
 the stream issue, stream done, sent and cells returned. Each unit keeps its
@@ -263,9 +295,65 @@ in the same group, so the whole head beat is read in one cycle.
 
 The prefetch request register loads straight from the enqueue port when no
 older entry waits for its prefetch, otherwise from the entry at the prefetch
-pointer. The returned words are placed by word number ``w`` in a 64-byte
-window, and ``rsm_realign`` rotates that window by ``body_offset`` and zeroes
-the bytes past ``n``. The result is written into the entry.
+pointer. It loads only while the ring has a free slot. The returned words are
+placed by word number ``w`` in a 64-byte window, and ``rsm_realign`` rotates
+that window by ``body_offset`` and zeroes the bytes past ``n``. The result is
+written into the ring.
+
+Head-beat ring
+~~~~~~~~~~~~~~
+
+A ring slot is taken when the prefetch request register loads and is given
+back when the piece's last beat is loaded into the output registers.
+Requests, returns and pieces all keep queue order, so the slot of an entry
+is its prefetch count modulo the ring size, and the prefetch tag carries no
+slot number. ``ring_room`` is a register computed from the slot count after
+this cycle's requests and releases.
+
+The ring size follows from the prefetch loop. For a piece of one beat whose
+request loads in cycle ``c``, the head beat is written in ``c+5``, the
+output registers load it in ``c+6``, and the slot can take a new request in
+``c+7``. Pieces of one beat leaving at one a cycle therefore hold seven
+slots. ``HEAD_SLOTS`` in ``rsm_msg_queue`` sets the size (7), and the ring is
+never larger than the queue. In the block-level simulation with bodies of up
+to 32 bytes and a backlog, the reader moved a beat in this share of the
+cycles that ``msg_ready`` permitted (six seeds, depth 16, with the yield rule
+below):
+
+=====  =====
+slots  share
+=====  =====
+5      85.6%
+6      92.6%
+7      96.4%
+8      97.9%
+=====  =====
+
+Seven slots already do better than a head beat in every entry (95.2%). An
+eighth slot only absorbs prefetches delayed by merges and by the stream, so
+we keep seven and save its 256 flip-flops.
+
+With fewer slots than entries, some prefetches run while the stream is
+already draining the queue, and the prefetch, which comes first at the
+arbiter, takes banks that the stream needs. The queue therefore asserts
+``prefetch_yield`` (a register) while at least three head beats wait in the
+ring. The output then has work for at least three cycles, and the prefetch
+waits for a cycle in which the stream does not want its banks. With an empty
+ring the prefetch keeps its priority, so the latency below is unchanged. A
+threshold of two moved the stream faster still, but then the small merging
+writes of the review run of the slice testbench (design review R10) took 52
+cycles against the 51 allowed, as they did with a head beat in every entry.
+Three gives 49. The share of permitted cycles in which a beat moved, with a
+backlog (six seeds, depth 16):
+
+===============  ========================  ==========================
+bodies           head beat in every entry  ring of seven slots,
+                 and prefetch first        prefetch yields
+===============  ========================  ==========================
+1 to 512 bytes   95.8%                     99.0%
+1 to 100 bytes   95.4%                     98.6%
+1 to 32 bytes    95.2%                     96.4%
+===============  ========================  ==========================
 
 Reader
 ------
@@ -346,8 +434,38 @@ e+7    ``msg_sop`` beat at the port
 =====  ===========================================================
 
 The storage half therefore spends seven of the twelve cycles of the
-completion latency budget. A prefetch can be delayed only by a slow-path read
-or by an urgent merge in one of its banks.
+completion latency budget. With the queue empty, a prefetch can be delayed
+only by a slow-path read or by an urgent merge in one of its banks. A full
+ring and ``prefetch_yield`` delay only prefetches of entries that have older
+entries ahead of them.
+
+Alternatives measured
+---------------------
+
+These changes would have saved flip-flops but cost stalls or beats, so we
+did not take them. The figures come from the block-level simulation, six
+seeds at depth 16.
+
+- Two pending entries per bank save 157 flip-flops a bank, but the share of
+  cycles in which a write waits for ``wr_ready`` rises from 4.2% to 29.5%
+  (bodies to 600 bytes, segments to 96).
+- Using the write data relay register as a pending entry, with two entries
+  of its own, saves 128 flip-flops a bank. Only the relay entry can then be
+  written to the macro, and an entry takes a cycle to move into it, so the
+  waiting share rises to 21.9% when the relay holds only full words, and to
+  13.5% when it can also merge (against 3.8%).
+- A beat buffer of five places saves 256 flip-flops if a beat popped in a
+  cycle frees its place for a token issued in the same cycle. The stream
+  then cannot run a beat ahead, which it needs at a piece boundary where the
+  first half only fills the rotator and the head beat pops nothing. The
+  sustained stream took 1.0% more cycles.
+- A ring of five or six slots (see Head-beat ring).
+
+Two others were rejected without a run. Removing a relay register would
+put the bank bus or logic between a register and a macro pin, against the
+timing of the read pipeline. Keeping only the three needed prefetch words
+(384 bits of 512) needs a word rotator in stage ``r+3``, which is already
+the most loaded stage.
 
 Checks in the RTL
 -----------------
@@ -365,5 +483,6 @@ assertion                         condition
 ``descriptor_check``              descriptor mask shapes and ``msg_len`` range
 ``enqueue_full_check``            an enqueue never finds its entry in use
 ``prefetch_order_check``          the prefetch bypass only serves the newest entry
+``ring_order_check``              a piece leaves only with its head beat in the ring
 ``buffer_overflow_check``         the beat buffer never overflows
 ================================  ===================================================

@@ -107,9 +107,12 @@ module rsm_bank_ctrl #(
   assign op_retire = !read_valid && !(|need_merge) && (|retire_ready);
 
   // WRITE INSERT
+  // A write to the row of an entry that retires in this cycle still merges
+  // into it, and the relay takes the merged word, so the write path does not
+  // wait for the operation select.
   always_comb begin
     for (int i = 0; i < PENDING_DEPTH; i++) begin
-      coalesce_hit[i] = write_valid && entry_valid[i] && entry_row[i] == write_row && !(op_retire && retire_index == INDEX_BITS'(i));
+      coalesce_hit[i] = write_valid && entry_valid[i] && entry_row[i] == write_row;
     end
   end
 
@@ -245,7 +248,7 @@ module rsm_bank_ctrl #(
     end else begin
       sram_address <= entry_row[retire_index];
     end
-    sram_write_data <= entry_data[retire_index];
+    sram_write_data <= data_next[retire_index];
     read_data_q <= sram_read_data;
   end
 

@@ -39,6 +39,7 @@ module rsm_cell_store #(
   input  logic [3:0][7:0]              prefetch_row,
   input  logic [3:0]                   prefetch_group,
   input  logic [PREFETCH_TAG_BITS-1:0] prefetch_tag,
+  input  logic                         prefetch_yield,     // the prefetch is ahead and gives way to the stream
   output logic                         prefetch_grant,
   output logic                         prefetch_return_valid,
   output logic [PREFETCH_TAG_BITS-1:0] prefetch_return_tag,
@@ -96,8 +97,12 @@ module rsm_cell_store #(
   // A bank read by the stream waits a cycle before the stream reads it again,
   // which leaves it a slot for writes and merges at least every second cycle.
   logic [7:0] stream_recent;
+  logic       stream_first;
 
-  assign prefetch_grant = prefetch_valid && !slow_valid && (prefetch_banks & urgent) == '0;
+  // A yielding prefetch gives up a bank only to a stream read that
+  // will be granted, so the bank is never left idle.
+  assign stream_first = prefetch_yield && stream_valid && (prefetch_banks & stream_banks) != '0 && (stream_banks & (urgent | stream_recent)) == '0;
+  assign prefetch_grant = prefetch_valid && !slow_valid && (prefetch_banks & urgent) == '0 && !stream_first;
   assign stream_slot_free = (stream_banks & (urgent | stream_recent | (prefetch_grant ? prefetch_banks : 8'h00))) == '0;
   assign stream_grant = stream_valid && !slow_valid && (!stream_read || stream_slot_free);
 
@@ -257,12 +262,10 @@ module rsm_cell_store #(
   // Grant to return register is four cycles: relay in, macro, relay out, forward.
   logic [2:0]                         half_slow;
   logic [2:0]                         half_stream;
-  logic [2:0]                         half_read;
   logic [2:0]                         half_group;
   logic [2:0]                         half_half;
   logic [STREAM_TAG_BITS-1:0]         half_tag [3];
   logic [2:0]                         fetch_valid;
-  logic [3:0]                         fetch_need [3];
   logic [3:0]                         fetch_group [3];
   logic [PREFETCH_TAG_BITS-1:0]       fetch_tag [3];
   logic [255:0]                       half_data;
@@ -286,35 +289,29 @@ module rsm_cell_store #(
   end
 
   always_ff @(posedge clk) begin
-    half_read[0] <= slow_valid || stream_read;
     half_group[0] <= slow_valid ? slow_cell[0] : stream_cell[0];
     half_half[0] <= slow_valid ? slow_half : stream_half;
     half_tag[0] <= stream_tag;
-    fetch_need[0] <= prefetch_need;
     fetch_group[0] <= prefetch_group;
     fetch_tag[0] <= prefetch_tag;
     for (int s = 1; s < 3; s++) begin
-      half_read[s] <= half_read[s-1];
       half_group[s] <= half_group[s-1];
       half_half[s] <= half_half[s-1];
       half_tag[s] <= half_tag[s-1];
-      fetch_need[s] <= fetch_need[s-1];
       fetch_group[s] <= fetch_group[s-1];
       fetch_tag[s] <= fetch_tag[s-1];
     end
   end
 
   // RETURN REGISTERS
+  // These load in every cycle. They are read only in the cycle after a
+  // return, and the realigners drop the bytes of a word that was not read.
   always_ff @(posedge clk) begin
-    if ((half_slow[2] || half_stream[2]) && half_read[2]) begin
-      half_data[127:0] <= bank_word[{half_group[2], half_half[2], 1'b0}];
-      half_data[255:128] <= bank_word[{half_group[2], half_half[2], 1'b1}];
-    end
+    half_data[127:0] <= bank_word[{half_group[2], half_half[2], 1'b0}];
+    half_data[255:128] <= bank_word[{half_group[2], half_half[2], 1'b1}];
     stream_return_tag <= half_tag[2];
     for (int w = 0; w < 4; w++) begin
-      if (fetch_valid[2] && fetch_need[2][w]) begin
-        prefetch_return_data[128*w +: 128] <= bank_word[{fetch_group[2][w], 2'(w)}];
-      end
+      prefetch_return_data[128*w +: 128] <= bank_word[{fetch_group[2][w], 2'(w)}];
     end
     prefetch_return_tag <= fetch_tag[2];
   end

@@ -1,10 +1,11 @@
-// Completed-message queue with the prefetched head beat of every entry.
+// Completed-message queue with a ring of prefetched head beats for its oldest entries.
 module rsm_msg_queue
   import rsm_slice_pkg::*;
 #(
   parameter int DEPTH = 16,
   parameter int PTR_BITS = $clog2(DEPTH),
-  parameter int PREFETCH_TAG_BITS = PTR_BITS + 12
+  parameter int PREFETCH_TAG_BITS = PTR_BITS + 12,
+  parameter int HEAD_SLOTS = 7
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -21,6 +22,7 @@ module rsm_msg_queue
   output logic [3:0][7:0]              prefetch_row,
   output logic [3:0]                   prefetch_group,
   output logic [PREFETCH_TAG_BITS-1:0] prefetch_tag,
+  output logic                         prefetch_yield,
   input  logic                         prefetch_grant,
   input  logic                         prefetch_return_valid,
   input  logic [PREFETCH_TAG_BITS-1:0] prefetch_return_tag,
@@ -61,6 +63,8 @@ module rsm_msg_queue
 );
 
   localparam logic [PTR_BITS-1:0] LAST = PTR_BITS'(DEPTH - 1);
+  localparam int SLOTS = (HEAD_SLOTS < DEPTH) ? HEAD_SLOTS : DEPTH;
+  localparam int SLOT_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
 
   // ENTRY STORAGE
   logic [7:0]            entry_conn        [DEPTH];
@@ -68,13 +72,11 @@ module rsm_msg_queue
   logic [7:0]            entry_flags       [DEPTH];
   logic [23:0]           entry_msg_len     [DEPTH];   // bodies are below 2^24 bytes
   logic [1:0]            entry_piece       [DEPTH];
-  logic [9:0]            entry_piece_bytes [DEPTH];
   logic [5:0]            entry_offset      [DEPTH];
   logic [3:0]            entry_cell_count  [DEPTH];
   logic                  entry_skip_first  [DEPTH];   // first cell holds only prefix bytes
   logic                  entry_keep_last   [DEPTH];   // last cell is lent to the next piece
   logic [9:0][8:0]       entry_cells       [DEPTH];
-  logic [255:0]          entry_beat        [DEPTH];
 
   // ENTRY PROGRESS
   logic [DEPTH-1:0]      entry_valid;
@@ -95,6 +97,13 @@ module rsm_msg_queue
 
   function automatic logic [PTR_BITS-1:0] next_ptr(input logic [PTR_BITS-1:0] ptr);
     return (ptr == LAST) ? '0 : ptr + 1'b1;
+  endfunction
+
+  // PIECE SIZE
+  // Every piece but the last holds 512 bytes and the last holds the rest of
+  // the message, so the entry keeps msg_len and no separate byte count.
+  function automatic logic [9:0] piece_size(input logic last, input logic [9:0] remaining);
+    return last ? remaining : 10'd512;
   endfunction
 
   // ENQUEUE FIELDS
@@ -119,7 +128,9 @@ module rsm_msg_queue
   logic [5:0]          source_offset;
   logic [9:0]          source_piece_bytes;
 
-  assign fetch_free = !prefetch_valid || prefetch_grant;
+  logic                ring_room;
+
+  assign fetch_free = (!prefetch_valid || prefetch_grant) && ring_room;
   assign fetch_waiting = entry_valid[fetch_ptr] && !entry_requested[fetch_ptr];
   assign load_from_store = fetch_free && fetch_waiting;
   assign load_from_enq = fetch_free && !fetch_waiting && enq_valid;
@@ -132,7 +143,7 @@ module rsm_msg_queue
       source_cells[2] = entry_cells[fetch_ptr][2];
       source_skip = entry_skip_first[fetch_ptr];
       source_offset = entry_offset[fetch_ptr];
-      source_piece_bytes = entry_piece_bytes[fetch_ptr];
+      source_piece_bytes = piece_size(entry_piece[fetch_ptr][0], entry_msg_len[fetch_ptr][9:0]);
     end else begin
       source_entry = tail;
       source_cells[0] = enq_desc.cells[0];
@@ -175,13 +186,13 @@ module rsm_msg_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_valid <= 1'b0;
-    end else if (fetch_free) begin
+    end else if (!prefetch_valid || prefetch_grant) begin
       prefetch_valid <= load_from_store || load_from_enq;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_free) begin
+    if (load_from_store || load_from_enq) begin
       prefetch_need <= slot_need;
       prefetch_row <= slot_row;
       prefetch_group <= slot_group;
@@ -204,6 +215,56 @@ module rsm_msg_queue
     .beat       (fetched_beat)
   );
 
+  // HEAD-BEAT RING
+  // A slot is taken when the prefetch request loads and given back when the
+  // piece has left. Requests and returns keep queue order, so the slot of an
+  // entry is its prefetch count modulo SLOTS and needs no tag.
+  logic [255:0]         ring_beat [SLOTS];
+  logic [SLOT_BITS-1:0] ring_write;
+  logic [SLOT_BITS-1:0] ring_read;
+  logic [SLOT_BITS:0]   ring_used;
+  logic [SLOT_BITS:0]   ring_used_next;
+  logic [SLOT_BITS:0]   ring_filled;       // head beats present and not yet sent
+  logic [SLOT_BITS:0]   ring_filled_next;
+
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+    return (slot == SLOT_BITS'(SLOTS - 1)) ? '0 : slot + 1'b1;
+  endfunction
+
+  assign ring_used_next = ring_used + (SLOT_BITS+1)'(load_from_store || load_from_enq) - (SLOT_BITS+1)'(head_advance);
+  assign ring_filled_next = ring_filled + (SLOT_BITS+1)'(prefetch_return_valid) - (SLOT_BITS+1)'(head_advance);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_write <= '0;
+      ring_read <= '0;
+      ring_used <= '0;
+      ring_filled <= '0;
+      ring_room <= 1'b1;
+      prefetch_yield <= 1'b0;
+    end else begin
+      if (prefetch_return_valid) begin
+        ring_write <= next_slot(ring_write);
+      end
+      if (head_advance) begin
+        ring_read <= next_slot(ring_read);
+      end
+      ring_used <= ring_used_next;
+      ring_filled <= ring_filled_next;
+      ring_room <= ring_used_next != (SLOT_BITS+1)'(SLOTS);
+      // Three waiting head beats cover the output for at least three cycles,
+      // so the next prefetch can leave a bank to the stream. With two, the
+      // faster stream left too few bank slots for merging writes.
+      prefetch_yield <= ring_filled_next >= (SLOT_BITS+1)'(3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_return_valid) begin
+      ring_beat[ring_write] <= fetched_beat;
+    end
+  end
+
   // ENTRY WRITE
   always_ff @(posedge clk) begin
     if (enq_valid) begin
@@ -212,15 +273,11 @@ module rsm_msg_queue
       entry_flags[tail] <= enq_desc.flags;
       entry_msg_len[tail] <= enq_desc.msg_len[23:0];
       entry_piece[tail] <= enq_desc.piece;
-      entry_piece_bytes[tail] <= enq_desc.piece_bytes;
       entry_offset[tail] <= enq_desc.body_offset;
       entry_cell_count[tail] <= enq_desc.cell_count;
       entry_skip_first[tail] <= enq_skip_first;
       entry_keep_last[tail] <= enq_keep_last;
       entry_cells[tail] <= enq_desc.cells;
-    end
-    if (prefetch_return_valid) begin
-      entry_beat[fetched_entry] <= fetched_beat;
     end
   end
 
@@ -323,14 +380,14 @@ module rsm_msg_queue
   assign head_flags = entry_flags[out_ptr];
   assign head_msg_len = entry_msg_len[out_ptr];
   assign head_piece = entry_piece[out_ptr];
-  assign head_piece_bytes = entry_piece_bytes[out_ptr];
-  assign head_beat = entry_beat[out_ptr];
+  assign head_piece_bytes = piece_size(entry_piece[out_ptr][0], entry_msg_len[out_ptr][9:0]);
+  assign head_beat = ring_beat[ring_read];
 
   assign issue_ready = entry_valid[load_ptr] && !entry_loaded[load_ptr];
   assign issue_entry = load_ptr;
   assign issue_skip_first = entry_skip_first[load_ptr];
   assign issue_offset = entry_offset[load_ptr];
-  assign issue_piece_bytes = entry_piece_bytes[load_ptr];
+  assign issue_piece_bytes = piece_size(entry_piece[load_ptr][0], entry_msg_len[load_ptr][9:0]);
   assign issue_cell = entry_cells[issue_cell_entry][issue_cell_index];
 
   assign return_ready = entry_valid[return_ptr] && entry_fetched[return_ptr] && entry_streamed[return_ptr] && !entry_returned[return_ptr];
@@ -351,7 +408,7 @@ module rsm_msg_queue
   assign free_expected = (10'd1 << enq_last_cell) - 10'd1;
 
   always_comb begin
-    descriptor_ok = enq_desc.msg_len[31:24] == '0;
+    descriptor_ok = enq_desc.msg_len[31:24] == '0 && enq_desc.piece_bytes == piece_size(enq_desc.piece[0], enq_desc.msg_len[9:0]);
     if (enq_desc.cell_count == '0 || enq_desc.cell_count > 4'(DESC_CELLS)) begin
       descriptor_ok = 1'b0;
     end
@@ -369,5 +426,6 @@ module rsm_msg_queue
   descriptor_check: assert property (@(posedge clk) disable iff (!rst_n) !enq_valid || descriptor_ok);
   enqueue_full_check: assert property (@(posedge clk) disable iff (!rst_n) !enq_valid || !entry_valid[tail]);
   prefetch_order_check: assert property (@(posedge clk) disable iff (!rst_n) !load_from_enq || fetch_ptr == tail);
+  ring_order_check: assert property (@(posedge clk) disable iff (!rst_n) !head_advance || (ring_used != '0 && entry_fetched[out_ptr]));
 
 endmodule

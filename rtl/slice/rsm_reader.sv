@@ -167,25 +167,28 @@ module rsm_reader #(
   logic [4:0]          return_shift;
   logic [4:0]          return_tail;
   logic [PTR_BITS-1:0] return_entry;
-  logic [255:0]        previous;
-  logic [5:0]          stream_start;
+  logic [255:8]        previous;        // byte 0 is never part of a shifted beat
+  logic [255:0]        stream_low;
   logic [5:0]          stream_keep;
   logic [255:0]        stream_beat;
 
   assign {return_emit, return_last, return_shift, return_tail, return_entry} = stream_return_tag;
-  assign stream_start = (return_shift == '0) ? 6'd32 : {1'b0, return_shift};
+  // With no shift the new half is the beat. Putting it in both halves of the
+  // window keeps the rotation below 32 bytes, so the rotator needs one stage
+  // less.
+  assign stream_low = (return_shift == '0) ? stream_return_data : {previous, 8'h00};
   assign stream_keep = (return_last && return_tail != '0) ? {1'b0, return_tail} : 6'd32;
 
   rsm_realign u_stream_realign (
-    .window     ({stream_return_data, previous}),
-    .start      (stream_start),
+    .window     ({stream_return_data, stream_low}),
+    .start      ({1'b0, return_shift}),
     .keep_bytes (stream_keep),
     .beat       (stream_beat)
   );
 
   always_ff @(posedge clk) begin
     if (stream_return_valid) begin
-      previous <= stream_return_data;
+      previous <= stream_return_data[255:8];
     end
   end
 

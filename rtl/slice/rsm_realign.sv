@@ -7,13 +7,15 @@ module rsm_realign (
 );
 
   // ROTATE
+  // The largest step comes first. Each later step then reaches fewer window
+  // bytes that can still land in the beat, and synthesis drops the rest.
   logic [511:0] rotated [7];
 
   assign rotated[0] = window;
 
   for (genvar k = 0; k < 6; k++) begin : g_stage
-    localparam int SHIFT = 8 << k;
-    assign rotated[k+1] = start[k] ? {rotated[k][SHIFT-1:0], rotated[k][511:SHIFT]} : rotated[k];
+    localparam int SHIFT = 256 >> k;
+    assign rotated[k+1] = start[5-k] ? {rotated[k][SHIFT-1:0], rotated[k][511:SHIFT]} : rotated[k];
   end
 
   // ZERO TAIL

@@ -62,6 +62,7 @@ module rsm_storage
   logic [3:0][7:0]     prefetch_row;
   logic [3:0]          prefetch_group;
   logic [TAG_BITS-1:0] prefetch_tag;
+  logic                prefetch_yield;
   logic                prefetch_grant;
   logic                prefetch_return_valid;
   logic [TAG_BITS-1:0] prefetch_return_tag;
@@ -156,6 +157,7 @@ module rsm_storage
     .prefetch_row          (prefetch_row),
     .prefetch_group        (prefetch_group),
     .prefetch_tag          (prefetch_tag),
+    .prefetch_yield        (prefetch_yield),
     .prefetch_grant        (prefetch_grant),
     .prefetch_return_valid (prefetch_return_valid),
     .prefetch_return_tag   (prefetch_return_tag),
@@ -178,6 +180,7 @@ module rsm_storage
     .prefetch_row          (prefetch_row),
     .prefetch_group        (prefetch_group),
     .prefetch_tag          (prefetch_tag),
+    .prefetch_yield        (prefetch_yield),
     .prefetch_grant        (prefetch_grant),
     .prefetch_return_valid (prefetch_return_valid),
     .prefetch_return_tag   (prefetch_return_tag),
