@@ -66,6 +66,8 @@ module rsm_bank_ctrl #(
   logic [127:0]             data_next     [PENDING_DEPTH];
   logic [15:0]              mask_next     [PENDING_DEPTH];
   logic [WAIT_BITS-1:0]     wait_next     [PENDING_DEPTH];
+  logic [PENDING_DEPTH-1:0] merging_kept;
+  logic [WAIT_BITS-1:0]     wait_kept     [PENDING_DEPTH];
   logic                     urgent_next;
 
   // ENTRY STATE
@@ -164,6 +166,9 @@ module rsm_bank_ctrl #(
         end
       end
 
+      merging_kept[i] = merging_next[i];
+      wait_kept[i] = wait_next[i];
+
       if (coalesce_hit[i]) begin
         mask_next[i] = mask_next[i] | write_mask;
         for (int b = 0; b < 16; b++) begin
@@ -183,10 +188,15 @@ module rsm_bank_ctrl #(
     end
   end
 
+  // URGENT MERGE
+  // Judged on the entries as they stood before this cycle's write, so the
+  // write from the far end of the slice stays off this path. A write that
+  // completes an entry's mask can leave urgent set one cycle longer, which
+  // only keeps the reader off the bank for that cycle.
   always_comb begin
     urgent_next = 1'b0;
     for (int i = 0; i < PENDING_DEPTH; i++) begin
-      if (valid_next[i] && !merging_next[i] && !(&mask_next[i]) && wait_next[i] == WAIT_BITS'(URGENT_WAIT)) begin
+      if (entry_valid[i] && !merging_kept[i] && !(&entry_mask[i]) && wait_kept[i] == WAIT_BITS'(URGENT_WAIT)) begin
         urgent_next = 1'b1;
       end
     end

@@ -9,6 +9,7 @@ module rsm_msg_queue
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // ENQUEUE
   input  logic                         enq_valid,
@@ -252,32 +253,49 @@ module rsm_msg_queue
       ring_used <= ring_used_next;
       ring_filled <= ring_filled_next;
       ring_room <= ring_used_next != (SLOT_BITS+1)'(SLOTS);
-      // Three waiting head beats cover the output for at least three cycles,
-      // so the next prefetch can leave a bank to the stream. With two, the
-      // faster stream left too few bank slots for merging writes.
+      // Two waiting head beats cover the output for at least two cycles, so
+      // the next prefetch can give a shared bank to the stream.
       prefetch_yield <= ring_filled_next >= (SLOT_BITS+1)'(3);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prefetch_return_valid) begin
-      ring_beat[ring_write] <= fetched_beat;
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic slot_clk;
+
+    rsm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (prefetch_return_valid && ring_write == SLOT_BITS'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      ring_beat[k] <= fetched_beat;
     end
   end
 
   // ENTRY WRITE
-  always_ff @(posedge clk) begin
-    if (enq_valid) begin
-      entry_conn[tail] <= enq_desc.conn;
-      entry_queue[tail] <= enq_desc.queue;
-      entry_flags[tail] <= enq_desc.flags;
-      entry_msg_len[tail] <= enq_desc.msg_len[23:0];
-      entry_piece[tail] <= enq_desc.piece;
-      entry_offset[tail] <= enq_desc.body_offset;
-      entry_cell_count[tail] <= enq_desc.cell_count;
-      entry_skip_first[tail] <= enq_skip_first;
-      entry_keep_last[tail] <= enq_keep_last;
-      entry_cells[tail] <= enq_desc.cells;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    rsm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (enq_valid && tail == PTR_BITS'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_conn[i] <= enq_desc.conn;
+      entry_queue[i] <= enq_desc.queue;
+      entry_flags[i] <= enq_desc.flags;
+      entry_msg_len[i] <= enq_desc.msg_len[23:0];
+      entry_piece[i] <= enq_desc.piece;
+      entry_offset[i] <= enq_desc.body_offset;
+      entry_cell_count[i] <= enq_desc.cell_count;
+      entry_skip_first[i] <= enq_skip_first;
+      entry_keep_last[i] <= enq_keep_last;
+      entry_cells[i] <= enq_desc.cells;
     end
   end
 

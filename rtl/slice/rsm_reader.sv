@@ -5,6 +5,7 @@ module rsm_reader #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // MESSAGE PORT
   output logic                       msg_valid,
@@ -205,9 +206,18 @@ module rsm_reader #(
 
   assign buffer_push = stream_return_valid && return_emit;
 
-  always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer[buffer_write] <= stream_beat;
+  for (genvar k = 0; k < BUFFER_DEPTH; k++) begin : g_buffer
+    logic buffer_clk;
+
+    rsm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (buffer_push && buffer_write == 3'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer[k] <= stream_beat;
     end
   end
 

@@ -145,6 +145,7 @@ module rsm_slice #(
   ) u_storage (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
     .msg_valid        (msg_valid),
     .msg_ready        (msg_ready),
     .msg_data         (msg_data),

@@ -6,6 +6,7 @@ module rsm_storage
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // MESSAGES OUT
   output logic            msg_valid,
@@ -171,6 +172,7 @@ module rsm_storage
   ) u_msg_queue (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .enq_valid             (enq_valid),
     .enq_ready             (enq_ready),
     .enq_desc              (enq_desc),
@@ -220,6 +222,7 @@ module rsm_storage
   ) u_reader (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .msg_valid           (msg_valid),
     .msg_ready           (msg_ready),
     .msg_data            (msg_data),
