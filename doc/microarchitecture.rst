@@ -150,6 +150,9 @@ on every enqueue:
   bytes) to the cell holding the last body byte. With ``piece_bytes`` of 0 it
   is ignored.
 - ``msg_len[31:24]`` is 0, because a body is shorter than 2^24 bytes.
+- ``piece_bytes`` is 512 on every piece but the last, and equals ``msg_len``
+  on the last (or whole) piece, so the queue derives it instead of storing
+  it.
 
 The ingress hands the piece's last half-cell to the cell store no later than
 the cycle after the piece's ``enq_valid``. That is safe because the queue
