@@ -1,0 +1,63 @@
+import fnmatch
+import os
+import sys
+
+import klayout.db as kdb
+
+# INPUTS
+def_file = os.environ["LAYOUT_DEF"]
+gds_out = os.environ["LAYOUT_GDS"]
+lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+platform = os.environ["PLATFORM_DIR"]
+cell_gds = sorted(
+    os.path.join(platform, "gds", name)
+    for name in os.listdir(os.path.join(platform, "gds"))
+    if name.endswith(".gds") or name.endswith(".gds.gz")
+)
+allow_empty = os.environ.get("GDS_ALLOW_EMPTY", "").split()
+
+# DEF WITH THE KIT'S LAYER MAP
+# The technology file names its LEF relative to the flow's folder, so the
+# list is replaced by absolute paths.
+technology = kdb.Technology()
+technology.load(os.environ["LAYOUT_TECH"])
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = [os.path.abspath(path) for path in lef_files]
+config.read_lef_with_def = False
+options.lefdef_config = config
+
+layout = kdb.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# CELL LAYOUTS
+# Every cell that the DEF places is filled from the kit's GDS. The memories
+# have no GDS in the kit and stay empty, as in a stock block.
+library = kdb.Layout()
+for path in cell_gds:
+    library.read(path)
+
+macros = set()
+for path in lef_files[1:]:
+    with open(path) as lef:
+        macros.update(line.split()[1] for line in lef if line.startswith("MACRO "))
+
+placed = {layout.cell(index).name for index in top.each_child_cell()} & macros
+missing = []
+for name in sorted(placed):
+    cell = layout.cell(name)
+    source = library.cell(name)
+    cell.clear()
+    if source is None:
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in allow_empty):
+            continue
+        missing.append(name)
+        continue
+    cell.copy_tree(source)
+
+if missing:
+    sys.exit("merge_gds: no layout for " + " ".join(missing))
+
+layout.write(gds_out)
+print(f"merge_gds: {len(placed)} cells, {len(cell_gds)} libraries, written to {gds_out}")
