@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
-# Three lanes run side by side: the slice's sign-off benches, the top's, and
-# the slice's flow through placement with its checks. Each step writes its
+# Three lanes run side by side: the slice's sign-off benches and mutants,
+# the top's, and the slice's flow through placement with its checks. Each step writes its
 # verdict to build/ci/, and the summary fails if any step failed or did not
 # run.
 
@@ -24,11 +24,17 @@ define ci_step
 	@tail -n 4 $(CI_DIR)/$(1).log
 endef
 
+# The check lists hold commas, which a call would split, so they are kept in
+# variables.
+CI_BENCH_CHECKS := lock,design,bench,mutants
+CI_BENCH_SLICE = signoff run signoff/rsm_slice.toml --only $(CI_BENCH_CHECKS) -j 4 --out $(CI_DIR)/signoff_slice_bench
+CI_BENCH_TOP = signoff run signoff/rsm_top.toml --only $(CI_BENCH_CHECKS) -j 4 --out $(CI_DIR)/signoff_top_bench
+
 ci-lane-slice:
-	$(call ci_step,bench-slice,signoff run signoff/rsm_slice.toml --only lock,design,bench -j 4 --out $(CI_DIR)/signoff_slice_bench)
+	$(call ci_step,bench-slice,$(CI_BENCH_SLICE))
 
 ci-lane-top:
-	$(call ci_step,bench-top,signoff run signoff/rsm_top.toml --only lock,design,bench -j 4 --out $(CI_DIR)/signoff_top_bench)
+	$(call ci_step,bench-top,$(CI_BENCH_TOP))
 
 ci-lane-flow:
 	$(call ci_step,place-slice,$(MAKE) --no-print-directory place-slice)
