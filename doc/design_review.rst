@@ -7,12 +7,11 @@ one kind of failure: ordinary operation, limits and errors and mode changes,
 or the budgets. The readers worked concrete cases through the plan step by
 step, recomputed its budgets, and reported only faults they could show with a
 failing case. Each finding was fixed in the plan, and no requirement was
-eased. The revised plan was then reviewed again in the same way, which found
-R12 to R17.
+eased. A second reading of the revised plan, again from the plan and the
+requirements alone and with nothing run, found R12 to R17.
 
 The last column names the model, bench case or run that covers each finding.
-It says what will cover it, not that it has passed. Results are kept in the
-run table.
+The results on the design as it stands follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +214,41 @@ run table.
      - State reads in any cycle, and write-backs in cycles without a read.
      - Cycle-level model with that schedule. Slice bench, back-to-back
        three-beat segments taken one beat a cycle.
+
+Results
+-------
+
+Results on commit 532a310 (the sign-off bench check of each level, the two
+Murphi models, and the slice flow's run S6).
+
+====  ==========================================================================
+id    result
+====  ==========================================================================
+R1    Passes: slice review run; pipeline model (228,219 states, no error).
+R2    Passes: slice drops run with 1,024-byte unaligned resends.
+R3    Passes: slice pieces run at every prefix offset; cells all free when idle.
+R4    Passes: packing in Slice ingress; slice config run and the four-state
+      run each raise the protocol error.
+R5    Passes: slice review run; forwarding mutants in the storage half's own
+      testbench are caught.
+R6    Passes: slice drops run (64 connections, 192 pieces delivered).
+R7    Passes: slice config run; both models.
+R8    Passes: top core_reset and apb_reset runs, each reset alone in
+      mid-traffic with accesses swept across the stated windows.
+R9    Not run: the top's static drop with the bump sources has not been
+      through sign-off. The flow's own estimate was 1.37% and 1.13%.
+R10   Passes: slice review, stream (244 Gb/s) and virus runs.
+R11   Superseded by the first synthesis: the slice is 97.7 um by 575.6 um at
+      53% utilization (run S6); see the run record on slice size.
+R12   Passes: pipeline model with the third source, and it fails without it;
+      slice review run, the A, B, C pattern.
+R13   Passes: top ack run (85 reports, none lost) and slice drops run.
+R14   Open, as the table says.
+R15   Passes: slice review run, including small writes all into one bank.
+      The pending-store overflow assertion is not enabled in the sign-off
+      bench build, so it has not been seen to hold.
+R16   Passes: boundary permission checks in every slice run; top runs with
+      random stalls.
+R17   Passes: slice rate run, 0.987 beats a cycle with 96-byte segments.
+====  ==========================================================================
+

@@ -432,8 +432,14 @@ The slice outline follows from its area budget:
 - A 1:6 outline of that area is 81 um by 490 um. The core is set to 1,500
   sites by 1,815 rows, 81.0 um by 490.05 um.
 
-The first synthesis replaces these estimates. ``MSG_QUEUE_DEPTH`` is then set
-to come nearest this size, and the outline follows.
+The first synthesis replaced these estimates. The slice synthesizes to
+72,500 cells, 18,860 of them registers, and 11,043 um2 of standard cells
+beside the memories (run S6 in the run records), far above the plan, mostly
+because the cell store's bank controllers hold masked writes and forward
+them into every read. The core is therefore 1,770 sites by 2,124 rows,
+95.6 um by 573.5 um, still about 1:6, which gives 51% utilization after
+placement and 53% after the clock tree, hold repair and routing. The
+outline is not frozen yet.
 
 The SRAMs stand in two columns against the west and east edges, unrotated in
 the east and mirrored in the west. The macros have their pins on their west
@@ -703,5 +709,7 @@ busy at once, the one it streams and the next one's head-beat prefetch, so
 eight entries already keep it fed. More entries let more completed pieces
 wait while ``msg_ready`` is low before the slice lowers ``seg_ready``.
 
-We plan 16 entries. The depth is set from the first synthesis to bring the
-slice nearest the planned size, and the outline follows it.
+We plan 16 entries, and the first synthesis kept them. A depth of 8 would
+come nearest the planned size, but the slice testbench's review run hangs
+at that depth, which is an open fault (see the run record on slice size). At
+16 entries the slice meets sign-off's size bar of 78,000 cells.
