@@ -54,3 +54,12 @@ equiv: $(PLACE_STAMP)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; echo "equivalence exit $$status"; exit $$status
 endif
+
+# LAYOUT TOOL OPTIONS
+# The tree builder spends skew on timing unless it is bounded. The slice's
+# share of the core-clock skew is 40 ps, and 30 ps leaves room for routing.
+CTS_TOOL_ARGS = -max_skew 30
+
+# The layout tool's repair on routed wires, sourced by flow/route.tcl after
+# detailed routing.
+ROUTED_REPAIR_HOOKS = tools/routed_repair.tcl
