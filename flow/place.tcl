@@ -19,6 +19,13 @@ detailed_placement
 # of logic takes SI pins for ordinary loads and would put gates into the
 # chains. Later repairs must leave them alone (-skip_remap).
 source flow/scan_stitch.tcl
+
+# PORT BUFFERS
+# Every port meets a buffer before any logic, so the pins present one known
+# load and drive to the level above. It runs after stitching, so that the
+# chain ends are buffered too.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
