@@ -11,21 +11,25 @@ and its budgets in the Ericeira-RSM specification.
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from a clean
-checkout, after the layout of each level. They are written under
-``build/rsm_top/views/`` and ``build/rsm_slice/views/``, and are not
-committed. NAME below is ``rsm_top`` or ``rsm_slice``.
+``make views-slice`` builds the slice's hand-off views from a clean
+checkout, after the slice's layout, under ``build/rsm_slice/views/``. The
+top's views are not built yet (its flow reaches placement). Views are not
+committed. NAME below is ``rsm_slice``.
 
 ============  ========================  ==============================================
 view          file                      notes
 ============  ========================  ==============================================
-layout        ``NAME.gds``              merged with the standard cells and SRAMs
+layout        ``NAME.gds``              merged with the standard cells; the SRAMs
+                                        are empty cells, as the kit ships no
+                                        SRAM layout
 abstract      ``NAME.lef``              outline, pins, supply pins and obstructions
 timing        ``NAME_ss.lib``,          one file per corner: SS 0.63 V 100 C,
               ``NAME_tt.lib``,          TT 0.70 V 25 C, FF 0.77 V 0 C
               ``NAME_ff.lib``
 netlist       ``NAME.v``                final netlist, scan chains stitched
-parasitics    ``NAME.spef``             extracted from the routed layout
+parasitics    ``NAME_ss.spef``,         extracted from the routed layout, one
+              ``NAME_tt.spef``,         file per corner (ASAP7 has one set of
+              ``NAME_ff.spef``          rules, so the three are equal)
 constraints   ``NAME_func.sdc``,        the committed constraints read in each mode
               ``NAME_shift.sdc``
 ============  ========================  ==============================================

@@ -12,22 +12,22 @@ stream between the top and a slice uses ready with a latency of two cycles.
 Units
 -----
 
-=========================  ==========================================================
-module                     contents
-=========================  ==========================================================
-``rsm_spine_ingress``      west-edge input registers and four ingress stages
-``rsm_spine_ingress_stage``  skid buffer and the taps of two slices
-``rsm_spine_egress``       receiving buffers, arbiter and the four merge stages
-``rsm_egress_buffer``      three-beat receiving buffer of one slice
-``rsm_egress_arbiter``     round robin over pieces, each grant made just in time
-``rsm_spine_egress_stage``   order FIFO and skid buffer of one merge stage
-``rsm_slice_control``      command register, configuration sender, event capture
-``rsm_counters``           seven 32-bit counters of one slice
-``rsm_ack_merge``          report FIFOs and the round robin onto ``ing_ack_*``
-``rsm_core_regs``          core side of the crossing, STATUS, CMD_OP, counter reads
-``rsm_apb_slave``          APB slave, APB-side registers, request to the core side
-``rsm_pipe``               relay registers on long spine wires
-=========================  ==========================================================
+============================  ==========================================================
+module                        contents
+============================  ==========================================================
+``rsm_spine_ingress``         west-edge input registers and four ingress stages
+``rsm_spine_ingress_stage``   skid buffer and the taps of two slices
+``rsm_spine_egress``          receiving buffers, arbiter and the four merge stages
+``rsm_egress_buffer``         three-beat receiving buffer of one slice
+``rsm_egress_arbiter``        round robin over pieces, each grant made just in time
+``rsm_spine_egress_stage``    order FIFO and skid buffer of one merge stage
+``rsm_slice_control``         command register, configuration sender, event capture
+``rsm_counters``              seven 32-bit counters of one slice
+``rsm_ack_merge``             report FIFOs and the round robin onto ``ing_ack_*``
+``rsm_core_regs``             core side of the crossing, STATUS, CMD_OP, counter reads
+``rsm_apb_slave``             APB slave, APB-side registers, request to the core side
+``rsm_pipe``                  relay registers on long spine wires
+============================  ==========================================================
 
 Reset synchronizers ``u_core_reset_sync`` (``clk``) and ``u_apb_reset_sync``
 (``pclk``) drive every register of their domain. The slices take ``rst_n``
