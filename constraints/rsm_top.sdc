@@ -12,7 +12,8 @@ if {$mode ni {func shift}} {
 
 # CLOCKS
 # The ASAP7 libraries count in ps and fF, and so does every figure here.
-set core_period [expr {$mode eq "shift" ? 10000 : 1000}]
+set shift_period 10000
+set core_period [expr {$mode eq "shift" ? $shift_period : 1000}]
 set apb_period 10000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period $apb_period [get_ports pclk]
@@ -103,14 +104,14 @@ set_input_delay {*}$apb_outside -min 0 $apb_scan_input
 set_output_delay {*}$apb_outside -max $apb_budget $apb_scan_output
 set_output_delay {*}$apb_outside -min 0 $apb_scan_output
 
-# scan_en switches only between shift and capture, at the shift rate, and its
-# tree spans the die. The flow therefore gives the tree a full functional
-# period against both clocks and still checks its hold.
+# scan_en changes state only while both clocks run at the shift period, so
+# in the flow's combined session it is timed from clk with half that period
+# as input delay and bounded by the full period. The port bound outranks the
+# crossing bounds below, which would otherwise hold its paths to 1 ns.
 if {$mode eq "func" && $both_modes} {
-  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -max [expr {$shift_period / 2}] [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  set_input_delay {*}$apb_outside -max 0 -add_delay [get_ports scan_en]
-  set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+  set_max_delay $shift_period -from [get_ports scan_en]
 }
 
 # CLOCK CROSSINGS

@@ -1,9 +1,8 @@
 # TOP LEVEL TARGETS
 # The top runs in a make of its own, like each level, with its settings
-# exported to the tools. The slice views are made first from the slice's
-# latest database.
-TOP_STAGES = synth floorplan place
-TOP_VIEW_TARGETS = abstract-slice bumps-top check-top-floorplan
+# exported to the tools.
+TOP_STAGES = synth floorplan place cts global-route
+TOP_VIEW_TARGETS = slice-views-top bumps-top check-top-floorplan
 
 .PHONY: $(addsuffix -top,$(TOP_STAGES)) $(TOP_VIEW_TARGETS)
 $(addsuffix -top,$(TOP_STAGES)) $(TOP_VIEW_TARGETS):
@@ -18,7 +17,7 @@ BUILD_DIR = build/rsm_top
 # Every setting and stage folder goes to the tools' environment, and nothing
 # else, because other includes hold functions that fail when expanded alone.
 export $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *[:?]*=.*/\1/p' flow/rsm_top/settings.mk)
-export FLOW_HOME SLICE_DATABASE ABSTRACT_DIR SYNTH_DIR FLOORPLAN_DIR SCAN_DIR GRID_DIR PLACE_DIR
+export FLOW_HOME SLICE_DATABASE SYNTH_DIR FLOORPLAN_DIR SCAN_DIR GRID_DIR PLACE_DIR CTS_DIR GLOBAL_ROUTE_DIR
 
 # STAGE KEYS
 # A key is a hash of the stage's input files, the key of the stage before it
@@ -28,25 +27,28 @@ stage_key = $(shell (echo '$(2)'; sha256sum $(1) 2>&1; echo '$(3)') | sha256sum 
 top_settings = flow/rsm_top/settings.mk mk/flow_top.mk tools/tools.mk flow/load.tcl
 
 # SLICE VIEWS
-# The abstract is taken from the placed slice when there is one, else from
-# its power grid checkpoint. The timing views need the placed slice.
-SLICE_DATABASE = $(firstword $(wildcard $(SLICE_BUILD)/place/place.odb $(SLICE_BUILD)/grid/grid.odb))
-SLICE_PLACED = $(wildcard $(SLICE_BUILD)/place/place.odb)
-ABSTRACT_DIR = $(BUILD_DIR)/abstract
-ABSTRACT_KEY := $(call stage_key,$(SLICE_DATABASE) $(SLICE_SDC) $(TOP_SCRIPTS)/abstract.tcl $(TOP_SCRIPTS)/timing_view.tcl $(top_settings),,$(SLICE_DATABASE))
-ABSTRACT_STAMP = $(ABSTRACT_DIR)/key.$(ABSTRACT_KEY)
-
-# A view folder given on the command line is taken as it is.
-ifeq ($(SLICE_VIEWS),$(ABSTRACT_DIR))
-SLICE_VIEWS_STAMP = $(ABSTRACT_STAMP)
+# The slice's hand-off views are taken when its flow has written all of them.
+# Otherwise the abstract and timing views are made here from its routed, or
+# else placed, database. Either way they are copied into the top's build, so
+# that a slice run in progress cannot change them under a top stage. Later
+# stages are keyed by the source files, which exist before the copy does.
+SLICE_HANDOFF_FILES = $(addprefix $(SLICE_HANDOFF)/$(SLICE),.lef _ss.lib _tt.lib _ff.lib)
+ifeq ($(words $(wildcard $(SLICE_HANDOFF_FILES))),4)
+SLICE_DATABASE =
+SLICE_SOURCE = $(SLICE_HANDOFF_FILES)
+else
+SLICE_DATABASE = $(firstword $(wildcard $(SLICE_BUILD)/route/route.odb $(SLICE_BUILD)/place/place.odb))
+SLICE_SOURCE = $(SLICE_DATABASE)
 endif
+SLICE_KEY := $(call stage_key,$(SLICE_SOURCE) $(SLICE_SDC) $(TOP_SCRIPTS)/abstract.tcl $(TOP_SCRIPTS)/timing_view.tcl $(top_settings),,$(SLICE_SOURCE))
+SLICE_STAMP = $(SLICE_VIEWS)/key.$(SLICE_KEY)
 
 SYNTH_DIR = $(BUILD_DIR)/synth
-SYNTH_KEY := $(call stage_key,$(RTL_FILES) $(SDC_FILE) $(SLICE_LIB) tools/synth.tcl $(top_settings),,$(VT_FLAVOURS))
+SYNTH_KEY := $(call stage_key,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(top_settings),$(SLICE_KEY),$(VT_FLAVOURS))
 SYNTH_STAMP = $(SYNTH_DIR)/key.$(SYNTH_KEY)
 
 FLOORPLAN_DIR = $(BUILD_DIR)/floorplan
-FLOORPLAN_KEY := $(call stage_key,$(TOP_SCRIPTS)/floorplan.tcl $(SLICE_LEF) $(SLICE_FAST_LIB) $(SDC_FILE) $(top_settings),$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call stage_key,$(TOP_SCRIPTS)/floorplan.tcl $(SDC_FILE) $(top_settings),$(SYNTH_KEY))
 FLOORPLAN_STAMP = $(FLOORPLAN_DIR)/key.$(FLOORPLAN_KEY)
 
 SCAN_DIR = $(BUILD_DIR)/scan
@@ -61,27 +63,40 @@ PLACE_DIR = $(BUILD_DIR)/place
 PLACE_KEY := $(call stage_key,$(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_chains.tcl $(TOP_SCRIPTS)/picture.tcl $(SDC_FILE) $(top_settings),$(GRID_KEY))
 PLACE_STAMP = $(PLACE_DIR)/key.$(PLACE_KEY)
 
+CTS_DIR = $(BUILD_DIR)/cts
+CTS_KEY := $(call stage_key,$(TOP_SCRIPTS)/cts.tcl $(SDC_FILE) $(top_settings),$(PLACE_KEY))
+CTS_STAMP = $(CTS_DIR)/key.$(CTS_KEY)
+
+GLOBAL_ROUTE_DIR = $(BUILD_DIR)/global_route
+GLOBAL_ROUTE_KEY := $(call stage_key,$(TOP_SCRIPTS)/global_route.tcl $(top_settings),$(CTS_KEY))
+GLOBAL_ROUTE_STAMP = $(GLOBAL_ROUTE_DIR)/key.$(GLOBAL_ROUTE_KEY)
+
 # STAGES
-.PHONY: top-abstract-slice top-synth-top top-floorplan-top top-place-top top-bumps-top top-check-top-floorplan
-top-abstract-slice: $(ABSTRACT_STAMP)
+.PHONY: top-slice-views-top top-synth-top top-floorplan-top top-place-top top-cts-top top-global-route-top
+.PHONY: top-bumps-top top-check-top-floorplan
+top-slice-views-top: $(SLICE_STAMP)
 top-synth-top: $(SYNTH_STAMP)
 top-floorplan-top: $(GRID_STAMP)
 top-place-top: $(PLACE_STAMP)
+top-cts-top: $(CTS_STAMP)
+top-global-route-top: $(GLOBAL_ROUTE_STAMP)
 
-$(ABSTRACT_STAMP):
-	@test -n "$(SLICE_DATABASE)" || (echo "abstract-slice: no slice database under $(SLICE_BUILD)"; exit 1)
-	rm -rf $(ABSTRACT_DIR) && mkdir -p $(ABSTRACT_DIR)
-	$(call top_stage,$(ABSTRACT_DIR),abstract,$(TOP_SCRIPTS)/abstract.tcl)
-	@if [ -n "$(SLICE_PLACED)" ]; then \
-	  $(call top_stage,$(ABSTRACT_DIR),timing_ss,$(TOP_SCRIPTS)/timing_view.tcl,VIEW_CORNER=slow) && \
-	  $(call top_stage,$(ABSTRACT_DIR),timing_ff,$(TOP_SCRIPTS)/timing_view.tcl,VIEW_CORNER=fast); \
-	else \
-	  echo "abstract-slice: the slice is not placed yet, so no timing views were written"; \
-	fi
+$(SLICE_STAMP):
+	@test -n "$(SLICE_SOURCE)" || (echo "slice-views-top: no views in $(SLICE_HANDOFF) and no slice database under $(SLICE_BUILD)"; exit 1)
+	rm -rf $(SLICE_VIEWS) && mkdir -p $(SLICE_VIEWS)
+ifeq ($(SLICE_DATABASE),)
+	cp $(SLICE_HANDOFF_FILES) $(SLICE_VIEWS)/
+	echo "slice views copied from $(SLICE_HANDOFF)" > $(SLICE_VIEWS)/source.txt
+else
+	$(call top_stage,$(SLICE_VIEWS),abstract,$(TOP_SCRIPTS)/abstract.tcl)
+	$(call top_stage,$(SLICE_VIEWS),timing_ss,$(TOP_SCRIPTS)/timing_view.tcl,VIEW_CORNER=slow)
+	$(call top_stage,$(SLICE_VIEWS),timing_tt,$(TOP_SCRIPTS)/timing_view.tcl,VIEW_CORNER=typical)
+	$(call top_stage,$(SLICE_VIEWS),timing_ff,$(TOP_SCRIPTS)/timing_view.tcl,VIEW_CORNER=fast)
+	echo "slice views made from $(SLICE_DATABASE)" > $(SLICE_VIEWS)/source.txt
+endif
 	touch $@
 
-$(SYNTH_STAMP): | $(SLICE_VIEWS_STAMP)
-	@test -f $(SLICE_LIB) || (echo "synth-top: no slice timing view $(SLICE_LIB), so the slice must be placed first"; exit 1)
+$(SYNTH_STAMP): | $(SLICE_STAMP)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	/usr/bin/time -f '%e s %M kB' -o $(SYNTH_DIR)/time.txt $(run_synthesis) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -107,6 +122,16 @@ $(PLACE_STAMP): | $(GRID_STAMP)
 	$(call top_stage,$(PLACE_DIR),stage,$(TOP_SCRIPTS)/place.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(TOP_SCRIPTS)/picture.tcl \
 	  > $(PLACE_DIR)/picture.log 2>&1 || (tail -20 $(PLACE_DIR)/picture.log; exit 1)
+	touch $@
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	$(call top_stage,$(CTS_DIR),stage,$(TOP_SCRIPTS)/cts.tcl)
+	touch $@
+
+$(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
+	rm -rf $(GLOBAL_ROUTE_DIR) && mkdir -p $(GLOBAL_ROUTE_DIR)
+	$(call top_stage,$(GLOBAL_ROUTE_DIR),stage,$(TOP_SCRIPTS)/global_route.tcl)
 	touch $@
 
 # BUMPS AND CHECKS

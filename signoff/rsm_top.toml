@@ -1,10 +1,16 @@
-include = "signoff/rsm_top.limits.toml"
+include = ["signoff/rsm_top.limits.toml", "flow/rsm_top/power_sources.toml"]
 design = "designs/rsm_top.json"
 
 [files]
 synth = "build/rsm_top/synth/synth.v"
 def = "build/rsm_top/final/final.def"
 gds = "build/rsm_top/final/final.gds"
+
+[[macro]]
+name = "rsm_slice"
+lef = "build/rsm_top/slice/rsm_slice.lef"
+gds = "build/rsm_slice/views/rsm_slice.gds"
+lib = { slow = "build/rsm_top/slice/rsm_slice_ss.lib", typical = "build/rsm_top/slice/rsm_slice_tt.lib", fast = "build/rsm_top/slice/rsm_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -29,3 +35,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added after the floorplan"
+
+# Scan ports are timed against the clock of their chain, with half the
+# period on each side of the top's pins.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# In shift mode every port keeps at least the functional budget of the
+# ingress, the tightest of the locked ones.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Clocks, resets and test controls are driven like the other inputs.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"

@@ -5,8 +5,51 @@ set stage_dir $::env(PLACE_DIR)
 
 # GLOBAL PLACEMENT
 # The pins and slices are fixed by the floorplan.
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -skip_io
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 save_checkpoint $stage_dir global
+
+# SLICE OUTPUT BUFFERS
+# The slice's port wires are long (its views give output pins up to 42 fF),
+# so the pin alone takes most of the slew limit. Each slice output therefore
+# drives one buffer placed right under the pin, and the buffer drives the net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(SLICE_OUTPUT_BUFFER)]
+set output_buffers {}
+foreach name $::env(SLICE_INSTANCES) {
+  set slice [$block findInst $name]
+  set buffer_y [expr {[[$slice getBBox] yMin] - round(($::env(SLICE_HALO) + 0.5) * $dbu) - [$buffer_master getHeight]}]
+  foreach pin [$slice getITerms] {
+    set net [$pin getNet]
+    if {![$pin isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_out_[llength $output_buffers]"]
+    set buffered_net [odb::dbNet_create $block "${name}_out_[llength $output_buffers]"]
+    foreach load [$net getITerms] {
+      if {$load ne $pin} {
+        $load disconnect
+        $load connect $buffered_net
+      }
+    }
+    foreach port [$net getBTerms] {
+      $port disconnect
+      $port connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] $buffer_y
+    $buffer setPlacementStatus PLACED
+    lappend output_buffers [$buffer getName]
+  }
+}
+
+# Timing repair removes buffers from paths with slack, these too, so they are
+# kept as placed.
+set_dont_touch [get_cells $output_buffers]
+puts "place: [llength $output_buffers] slice outputs buffered"
+detailed_placement
 
 # SCAN CHAINS
 source flow/rsm_top/scan_chains.tcl

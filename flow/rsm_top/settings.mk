@@ -12,14 +12,16 @@ SLICE = rsm_slice
 SLICE_INSTANCES = u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7
 
 # LIBRARIES
-# The same cells as the slice: RVT first, LVT for late paths, no SLVT.
+# RVT first and LVT for late paths. The top's own cells take no SLVT.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* ICG* DHL* DLL*
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 VT_FLAVOURS = RVT LVT
-lib_set = $(foreach vt,$(VT_FLAVOURS),$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
-CELL_LIB_FILES = $(call lib_set,SS)
-CELL_FAST_LIB_FILES = $(call lib_set,FF)
+lib_set = $(foreach vt,$(2),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib))
+CELL_LIB_FILES = $(call lib_set,SS,$(VT_FLAVOURS))
+CELL_FAST_LIB_FILES = $(call lib_set,FF,$(VT_FLAVOURS))
 MACRO_LIB_FILES = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -28,12 +30,17 @@ RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
 TRACKS_SCRIPT = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # SLICE VIEWS
-# The abstract comes from the slice's placed database, or its power grid
-# checkpoint before placement. Each timing view is written in a session that
-# holds one corner.
+# The slice's hand-off views, or else an abstract and timing views made from
+# its database, are copied into SLICE_VIEWS before synthesis. Views made here
+# read every flavour that the slice uses.
+SLICE_VT_FLAVOURS = RVT LVT SLVT
+SLICE_CELL_LIB_FILES = $(call lib_set,SS,$(SLICE_VT_FLAVOURS))
+SLICE_CELL_TYPICAL_LIB_FILES = $(call lib_set,TT,$(SLICE_VT_FLAVOURS))
+SLICE_CELL_FAST_LIB_FILES = $(call lib_set,FF,$(SLICE_VT_FLAVOURS))
 SLICE_BUILD = build/rsm_slice
+SLICE_HANDOFF = $(SLICE_BUILD)/views
 SLICE_SDC = constraints/rsm_slice.sdc
-SLICE_VIEWS = build/rsm_top/abstract
+SLICE_VIEWS = build/rsm_top/slice
 SLICE_LEF = $(SLICE_VIEWS)/rsm_slice.lef
 SLICE_LIB = $(SLICE_VIEWS)/rsm_slice_ss.lib
 SLICE_FAST_LIB = $(SLICE_VIEWS)/rsm_slice_ff.lib
@@ -44,6 +51,11 @@ MACRO_LEFS = $(SLICE_LEF)
 # FLOORPLAN
 # Slices stand in one row over the spine. Positions are kept on a 0.432 um
 # grid, which holds whole sites and the M3 and M5 tracks of the slice pins.
+# The outline follows the slice's LEF. With the slice at 97.74 x 575.64 um:
+#   pitch   97.74 + 8.0 rounded up to the grid = 105.84 um, channel 8.10 um
+#   spine   30.0 um rounded up to 112 rows of 0.27 um = 30.24 um
+#   width   7 x 105.84 + 97.74 + 2 x 8.0 = 854.62 um, on whole sites 854.93 um
+#   height  1.08 + 30.24 + 575.64 + 5.0 = 611.96 um, on whole rows 612.09 um
 SITE = asap7sc7p5t
 SLICE_CHANNEL = 8.0
 SLICE_GRID = 0.432
@@ -106,3 +118,17 @@ SCAN_EXCLUDE = *reset_sync* *_sync.*
 
 # PLACEMENT
 PLACE_DENSITY = 0.6
+SLICE_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_R
+
+# CLOCK TREE
+# Skew in ps, a share of the 100 ps that the flat design allows, since each
+# slice's own tree spends part of it.
+CLOCK_WIRE_LAYER = M5
+CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+CTS_BUFFERS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_MAX_SKEW = 50
+SETUP_MARGIN = 10
+HOLD_MARGIN = 10
+
+# GLOBAL ROUTING
+ROUTE_ADJUSTMENTS = M2 0.3 M3-M7 0.15
