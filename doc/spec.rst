@@ -709,7 +709,10 @@ busy at once, the one it streams and the next one's head-beat prefetch, so
 eight entries already keep it fed. More entries let more completed pieces
 wait while ``msg_ready`` is low before the slice lowers ``seg_ready``.
 
-We plan 16 entries, and the first synthesis kept them. A depth of 8 would
-come nearest the planned size, but the slice testbench's review run hangs
-at that depth, which is an open fault (see the run record on slice size). At
-16 entries the slice meets sign-off's size bar of 78,000 cells.
+We plan 16 entries, and the first pass keeps them. A depth of 8 comes
+nearest the planned size. At 8 the slice testbench's review run first hung;
+the cause was the testbench (it held ``msg_ready`` low while a task that
+needed ``seg_ready`` was blocked), not the slice, and the testbench has
+been changed. Moving to 8 shrinks the slice core by about 5%, which moves
+the top's outline, so the change is made with the outline freeze. At 16
+entries the slice meets sign-off's size bar of 78,000 cells.

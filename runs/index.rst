@@ -1,0 +1,114 @@
+Runs
+====
+
+Every run below was made on this machine with the flow in this repository.
+Timing is the flow's own analysis at the slow corner (SS, 0.63 V, 100 C),
+5% OCV and the SRAMs' typical-only view derated by 10%, so it is an estimate
+until sign-off extracts the layout. Hold is at the fast corner after the
+clock tree, and with ideal clocks before it. Area is the standard cells,
+taps and macros over the core. A dash means the stage did not produce the
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 14 9 9 8 8 6 14
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - utilization
+   * - S1
+     - slice
+     - placement
+     - -335
+     - -2,239
+     - -
+     - -
+     - -
+     - -
+   * - S2
+     - slice
+     - placement
+     - -180
+     - -611
+     - -
+     - -
+     - -
+     - -
+   * - S3
+     - slice
+     - placement
+     - -53
+     - -24
+     - -
+     - -
+     - -
+     - -
+   * - S4
+     - slice
+     - placement
+     - -73
+     - -55
+     - -9
+     - -
+     - -
+     - 53%
+   * - S5
+     - slice
+     - detailed route
+     - -5
+     - -0.15
+     - 13
+     - -
+     - 0
+     - 53%
+   * - S6
+     - slice
+     - detailed route, GDS
+     - +2.5
+     - 0
+     - 4.7
+     - 0
+     - 0
+     - 53%
+   * - S7
+     - slice
+     - detailed route, GDS, views
+     - +0.8
+     - 0
+     - 13.2
+     - 0
+     - 0
+     - 53%
+   * - T1
+     - top
+     - placement
+     - -230
+     - -242
+     - -6
+     - -
+     - -
+     - 15% outside the slices
+   * - T2
+     - top
+     - global route
+     - -14.6
+     - -0.03
+     - 10.2
+     - 1,875 tracks
+     - -
+     - 16% outside the slices
+
+Records
+-------
+
+- `Slice size and the queue depth <slice_size.rst>`_ (S1 to S6)
+- `Slice timing from placement to routing <slice_timing.rst>`_ (S1 to S6)
+- `Byte rotation read past its vector <four_state_rotation.rst>`_
+- `Completion latency of the spill case <latency_spill.rst>`_
+- `Top area and placement <top_first_pass.rst>`_ (T1, T2)
