@@ -218,7 +218,7 @@ The results on the design as it stands follow the table.
 Results
 -------
 
-Results on commit 532a310 (the sign-off bench check of each level, the two
+Results on commit e65a761 (the sign-off bench check of each level, the two
 Murphi models, and the slice flow's run S6).
 
 ====  ==========================================================================

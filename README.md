@@ -19,7 +19,7 @@ east. A routed slice is in `runs/pictures/rsm_slice_routed.png`.*
 
 Figures come from the runs named in the last column: the RTL of commit
 `3dfe9ac`, the slice's flow of `c03d367`, the top's flow of `5dd4a3a` and
-the benches of `0c9904d`; [runs/index.rst](runs/index.rst) has the run table and a
+the benches of `e65a761`; [runs/index.rst](runs/index.rst) has the run table and a
 record of each run. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and the SRAMs' typical-only view derated 10%, so timing figures that
 involve the SRAMs are estimates.
@@ -105,7 +105,7 @@ with room (a full slice run takes about 2 GB).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off benches of both levels, the slice's flow through placement, floorplan and scan check, equivalence, early sign-off of both levels |
+| `make ci` | the test command: sign-off benches and mutants of both levels, the slice's flow through placement, floorplan and scan check, equivalence, early sign-off of both levels |
 | `make model` | the two Murphi models (outside CI) |
 | `make place-slice`, `cts-slice`, `route-slice`, `gds-slice`, `views-slice` | the slice's flow, stage by stage |
 | `make place-top`, `check-top-floorplan` | the top's flow with the slice's views |
