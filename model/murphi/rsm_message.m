@@ -132,7 +132,7 @@ begin
   return LENGTH_LIMIT + 1 + x % 4;
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 function slot_of(x: Wide): SlotIndex;
 begin

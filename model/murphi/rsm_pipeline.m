@@ -53,7 +53,7 @@ var
   side_conn: Conn;
   side_words: Words;
 
--- HELPERS
+-- FUNCTIONS
 
 function advance(v: Version): Version;
 begin
