@@ -98,7 +98,7 @@ levels:
 run                    result       run time    notes
 =====================  ===========  ==========  ===========================
 scan shift, slice      pass         6 to 15 s   about 25 s with tracing
-four-state, slice      fail         under 1 s   861 cycles, see below
+four-state, slice      pass         under 1 s   861 cycles, see below
 four-state, top        pass         under 1 s   2,204 cycles
 =====================  ===========  ==========  ===========================
 
@@ -123,13 +123,15 @@ was also run on a broken input and failed:
 - ``ack_valid`` of ``rsm_ack_merge`` without its reset: ``ing_ack_valid`` is
   unknown through the reset, and the top run fails.
 
-The slice run fails on the current RTL. Message bytes that two writes share
-in one half-cell come out unknown (for example bytes 19 to 26 of the first
-message, at the first cell boundary), and ``evt_trim_bytes`` is unknown on
-the segment that carries a length of 2^24, for which no
-``evt_proto_error`` is raised. The unknown bytes remain when the memory
-models hold their output and when all registers start at zero, which points
-at cell-store words read before they were written.
+The slice run first failed on the RTL of 17d8545. Message bytes that two
+writes share in one half-cell came out unknown (for example bytes 19 to 26
+of the first message, at the first cell boundary), and ``evt_trim_bytes``
+was unknown on the segment that carries a length of 2^24, for which no
+``evt_proto_error`` was raised. The cause was the byte rotation before the
+tracker, whose index ran past the end of the beat for lanes below the
+rotation (the run record on the byte rotation has the trace). Since
+0020759 the rotation is a logarithmic shifter and the run passes, with the
+protocol error raised.
 
 Limits
 ------
