@@ -26,8 +26,8 @@ involve the SRAMs are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slice, setup at SS with OCV | 1.0 ns | +0.8 ps routed (flow's analysis); sign-off's slack check: see below | S7 |
-| clock, slice, hold at FF | >= 0 | +13.2 ps routed (flow's analysis) | S7 |
+| clock, slice, setup and hold, every mode and corner | 1.0 ns | sign-off's slack check passes, 42 of 42 items, on extracted parasitics (estimate: the SRAMs have a typical view only); +0.8 ps by the flow's own analysis | S7 |
+| slice slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass except one port: `rst_n` meets the reset synchronizer with no buffer | S7 |
 | clock, top, setup at SS with OCV | 1.0 ns | +81.7 ps placed; +23.0 ps after the tree; -14.6 ps at global route | T2 |
 | uncertainty, setup / hold | 30 / 8 ps | in both SDCs; early sign-off's sdc check passes | CI |
 | input / output / APB budgets | 400 / 500 ps, 4 ns | in the top SDC at mean clock arrival; early sdc check passes with the project's port entries | T2 |
