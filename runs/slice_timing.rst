@@ -72,3 +72,19 @@ detailed routing         +0.8        0           +13.2       53%
 Detailed routing ended with no violations. The clock's latency at the slow
 corner, derates included, runs from 267 ps to 357 ps (90 ps), the latest
 pin being ``u_cell_bank_7``'s clock.
+
+Sign-off's timing on S7 (``signoff run signoff/rsm_slice.toml --only
+slack,electrical,clocks``, 29 minutes, on parasitics it extracted afresh):
+
+::
+
+  FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+  PASS  slack        42 of 42 items passed
+          note: paths that touch fakeram7_256x32, fakeram_256x128 are estimates: the timing views are typical only
+
+Setup and hold pass in both modes at every corner. The reset port goes
+straight to the reset synchronizer, which the port buffering leaves alone;
+it stays on the pending list. The clocks check had not finished when this
+record was written.
+
