@@ -2,7 +2,8 @@
 
 .PHONY: help
 help:
-	@echo "targets: model sim-slice sim-top synth-slice place-slice synth-top place-top check-floorplan ci signoff"
+	@echo "targets: ci model synth-slice floorplan-slice place-slice check-floorplan equiv-slice cts-slice route-slice gds-slice views-slice"
+	@echo "         synth-top floorplan-top place-top check-top-floorplan cts-top global-route-top bumps-top four-state scan-shift"
 
 include tools/tools.mk
 include tools/checks.mk

@@ -483,6 +483,12 @@ end, all in the same orientation with their south edges on the spine.
 - The outline is fixed at RTL freeze, after the first full pass, so that the
   slice positions and the bump map move only once.
 
+The first pass uses the slice outline that the first synthesis needs,
+97.74 um by 575.64 um. With 8.10 um channels the slice pitch is 105.84 um,
+and the die is 854.93 um by 612.09 um with the same 30.24 um spine (run T2
+in the run records). The derivation is kept beside the top's floorplan
+settings.
+
 Top pins are placed by interface:
 
 =========  =========================================  ===========
