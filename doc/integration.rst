@@ -159,3 +159,14 @@ Status
 
 Nothing is signed off yet. This section gives the sign-off state of each
 level and the open items at each hand-off.
+
+- Slice: routed, with GDS and views (run S7). Sign-off's slack check
+  passes every mode and corner; its electrical check fails only on
+  ``rst_n``, which reaches the reset synchronizer unbuffered. No whole
+  sign-off run has been made, so DRC, LVS, power and IR drop are open. The
+  GDS holds the SRAMs as empty cells.
+- Top: placed, with its clock tree and global route (run T2). It is not
+  routed, and its views are not built. Skew across the hierarchy has not
+  been measured.
+- The outlines are not frozen: a move of ``MSG_QUEUE_DEPTH`` from 16 to 8
+  would shrink the slice by about 5% and the die with it.
