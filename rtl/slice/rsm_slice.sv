@@ -1,6 +1,6 @@
 // One reassembly slice: 256 connections, cell store, completed-message queue and reader.
 module rsm_slice #(
-  parameter int MSG_QUEUE_DEPTH = 16
+  parameter int MSG_QUEUE_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

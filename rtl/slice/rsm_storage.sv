@@ -2,7 +2,7 @@
 module rsm_storage
   import rsm_slice_pkg::*;
 #(
-  parameter int MSG_QUEUE_DEPTH = 16
+  parameter int MSG_QUEUE_DEPTH = 8
 ) (
   input  logic            clk,
   input  logic            rst_n,
