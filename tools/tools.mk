@@ -60,6 +60,10 @@ endif
 # share of the core-clock skew is 40 ps, and 30 ps leaves room for routing.
 CTS_TOOL_ARGS = -max_skew 30
 
+# The layout tool's repair settings, sourced by the clock tree and routing
+# stages before their repairs.
+REPAIR_SETTINGS_HOOKS = tools/repair_settings.tcl
+
 # The layout tool's repair on routed wires, sourced by flow/route.tcl after
 # detailed routing.
 ROUTED_REPAIR_HOOKS = tools/routed_repair.tcl
