@@ -58,8 +58,8 @@ APB reset            ``presetn``          active low, top only
 functional mode      ``func``             ``scan_en`` = 0, ``test_mode`` = 0
 scan shift mode      ``shift``            ``scan_en`` = 1, ``test_mode`` = 1, ``clk``
                                           and ``pclk`` at 10 ns
-sizing parameter     ``MSG_QUEUE_DEPTH``  completed-message queue entries, 16
-                                          planned, 8 to 32 allowed
+sizing parameter     ``MSG_QUEUE_DEPTH``  completed-message queue entries, 8
+                                          (16 planned, 8 to 32 allowed)
 ===================  ===================  ==========================================
 
 Constraints are written by mode (``constraints/rsm_slice.sdc`` and
@@ -715,10 +715,9 @@ busy at once, the one it streams and the next one's head-beat prefetch, so
 eight entries already keep it fed. More entries let more completed pieces
 wait while ``msg_ready`` is low before the slice lowers ``seg_ready``.
 
-We plan 16 entries, and the first pass keeps them. A depth of 8 comes
-nearest the planned size. At 8 the slice testbench's review run first hung;
-the cause was the testbench (it held ``msg_ready`` low while a task that
-needed ``seg_ready`` was blocked), not the slice, and the testbench has
-been changed. Moving to 8 shrinks the slice core by about 5%, which moves
-the top's outline, so the change is made with the outline freeze. At 16
-entries the slice meets sign-off's size bar of 78,000 cells.
+The plan had 16 entries. We use 8, the depth that comes nearest the
+planned size: synthesis gives 67,766 cells and 17,586 registers, against
+72,500 and 18,860 at 16. At 8 the slice testbench's review run first hung.
+The cause was the testbench (it held ``msg_ready`` low while a task that
+needed ``seg_ready`` was blocked), not the slice, and the testbench has been
+changed. Every slice testbench run passes at 8, with the same throughput.

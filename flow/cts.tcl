@@ -2,6 +2,9 @@ source flow/load.tcl
 source flow/stage_reports.tcl
 load_checkpoint $::env(PLACE_DIR) place
 set_dont_use $::env(DONT_USE)
+foreach hook $::env(REPAIR_SETTINGS_HOOKS) {
+  source $hook
+}
 set stage_dir $::env(CTS_DIR)
 set block [ord::get_db_block]
 

@@ -26,6 +26,23 @@ source flow/scan_stitch.tcl
 # chain ends are buffered too.
 buffer_ports -inputs -outputs
 
+# Later repairs remove buffers from paths with slack, and took the reset's
+# port buffer in run S7, so every buffer on a port net is kept.
+set port_buffers {}
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    if {[string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      lappend port_buffers [[$pin getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

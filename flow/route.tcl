@@ -3,6 +3,9 @@ source flow/stage_reports.tcl
 set ::clock_tree_built 1
 load_checkpoint $::env(CTS_DIR) cts
 set_dont_use $::env(DONT_USE)
+foreach hook $::env(REPAIR_SETTINGS_HOOKS) {
+  source $hook
+}
 set stage_dir $::env(ROUTE_DIR)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 

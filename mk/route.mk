@@ -41,6 +41,7 @@ ROUTE_THREADS ?= 8
 ROUTE_ITERATIONS ?= 64
 ROUTE_SEED ?= 0
 ROUTED_REPAIR_HOOKS ?=
+REPAIR_SETTINGS_HOOKS ?=
 DIODE_CELL ?=
 ANTENNA_MARGIN ?= 10
 FILL_CELLS ?= FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
@@ -57,13 +58,13 @@ PICTURE_RESOLUTION ?= 0.15
 # The picture script is keyed with the final stage only, since the pictures of
 # the other stages are no input to anything.
 CTS_DIR = $(BUILD_DIR)/cts
-CTS_KEY := $(call content_key,flow/load.tcl flow/cts.tcl flow/stage_reports.tcl $(SDC_FILE) $(level_settings),$(PLACE_KEY),\
+CTS_KEY := $(call content_key,flow/load.tcl flow/cts.tcl flow/stage_reports.tcl $(SDC_FILE) $(level_settings) $(REPAIR_SETTINGS_HOOKS),$(PLACE_KEY),\
   $(run_layout) $(CLOCK_WIRE_LAYER) $(MEMORY_CLOCK_PIN) $(MEMORY_CLOCK_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
   $(CTS_CLUSTER_DIAMETER) $(CTS_TOOL_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 CTS_STAMP = $(CTS_DIR)/key.$(CTS_KEY)
 
 ROUTE_DIR = $(BUILD_DIR)/route
-ROUTE_KEY := $(call content_key,flow/load.tcl flow/route.tcl flow/stage_reports.tcl $(ROUTED_REPAIR_HOOKS),$(CTS_KEY),\
+ROUTE_KEY := $(call content_key,flow/load.tcl flow/route.tcl flow/stage_reports.tcl $(ROUTED_REPAIR_HOOKS) $(REPAIR_SETTINGS_HOOKS),$(CTS_KEY),\
   $(ROUTE_ADJUSTMENTS) $(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ROUTE_SEED) $(ROUTED_SETUP_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) \
   $(FILL_CELLS) $(EXTRACTION_RULES))
 ROUTE_STAMP = $(ROUTE_DIR)/key.$(ROUTE_KEY)

@@ -52,9 +52,18 @@ with eight more completions. The testbench now sends its opens first and
 its completions after, and all eleven runs pass at 8 and at 16 on a copy.
 A stress case with a full queue and 40 connections passed at both depths.
 
-The slice stays at the planned 16 entries for this pass, which meets the
-size bar. Moving to 8 shrinks the core by about 5% and with it the top's
-outline, so it is made together with the outline freeze.
+The first pass (S1 to S7) kept the planned 16 entries. For the outline
+freeze the depth moved to 8 (commit 7da9b77):
+
+==============================================  ========  =========  ==========
+netlist                                         cells     registers  cell area
+==============================================  ========  =========  ==========
+S7, depth 16                                     72,500    18,860     11,043 um2
+S8, depth 8                                      67,766    17,586     10,327 um2
+==============================================  ========  =========  ==========
+
+All eleven slice testbench runs pass at depth 8 under sign-off, with
+243 Gb/s and a completion latency of 12 cycles (244 and 12 at 16).
 
 The slice is still about 2.8 times the plan's 26,000 instances, and its
 outline grew from the planned 81 by 490 um to 97.7 by 575.6 um (run S6).
