@@ -26,7 +26,7 @@ endef
 
 # The check lists hold commas, which a call would split, so they are kept in
 # variables.
-CI_BENCH_CHECKS := lock,design,bench,mutants
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 CI_BENCH_SLICE = signoff run signoff/rsm_slice.toml --only $(CI_BENCH_CHECKS) -j 4 --out $(CI_DIR)/signoff_slice_bench
 CI_BENCH_TOP = signoff run signoff/rsm_top.toml --only $(CI_BENCH_CHECKS) -j 4 --out $(CI_DIR)/signoff_top_bench
 
