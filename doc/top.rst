@@ -40,6 +40,12 @@ both spines, the report FIFO entries, the command and crossing registers and
 each counter. Registers that carry data beside a valid bit (the report
 relays, the command fields of each slice) have no reset.
 
+The pin stages enable their gates differently, because ``ing_valid`` and
+``egr_ready`` arrive too late in the cycle for a gate enable. Ingress stage 0
+opens its gates on ``ing_ready`` alone, so an empty entry may take a beat
+that is not valid. Egress stage 3 opens its gates on registered state alone,
+and its head holds through a multiplexer while ``egr_ready`` is low.
+
 Spine pipeline
 --------------
 
@@ -257,8 +263,8 @@ and each answer is one toggle of a level.
   does so only while ``ack`` (seen through ``rsm_sync``) equals ``req``, so
   that no request is pending, and ``alive`` is high.
 - The core side sees ``req`` through ``rsm_sync``. When it differs from
-  ``ack``, the core side captures ``req_data``, executes the request in the
-  next cycle, and sets ``ack`` to the synchronized ``req`` together with the
+  ``ack``, the core side captures ``req_data``, decodes the address in the
+  next cycle, executes the request in the cycle after, and sets ``ack`` to the synchronized ``req`` together with the
   read data and error bit (``ack_data``).
 - The APB side sees ``ack`` equal to ``req`` and, one cycle later, ends the
   transfer with the answer if ``alive`` is still high.
@@ -270,7 +276,7 @@ synchronizers of the crossing have no reset.
 
 A core-side access has four wait states, back to back and at any phase of
 the two clocks: ``req`` toggles at the end of the setup phase, the core side
-answers within five ``clk`` cycles, ``ack`` takes two ``pclk`` edges to cross,
+answers within six ``clk`` cycles, ``ack`` takes two ``pclk`` edges to cross,
 one cycle confirms ``alive``, and ``apb_pready`` is registered.
 
 Reset of one side

@@ -35,6 +35,7 @@ module rsm_core_regs
     SETTLE_REQ,
     RAISE,
     IDLE,
+    DECODE,
     EXEC
   } state_t;
 
@@ -57,6 +58,10 @@ module rsm_core_regs
   logic              command_ok;
   logic [31:0]       read_value;
   logic              read_error;
+  logic              decode_clk;
+  logic [7:0][6:0]   read_counter;   // one-hot, all zero unless a counter is read
+  logic              read_status;
+  logic              read_ack_lost;
   logic [3:0]        lost_q;
 
   // SYNCHRONIZERS
@@ -83,18 +88,43 @@ module rsm_core_regs
   assign command_ok = !busy[target] && ((request.op == 2'd2) || ((request.op == 2'd1) && (request.queue != 6'd63)));
 
   // READ DECODE
+  // The address is decoded into one-hot selects in a cycle of its own, so that
+  // EXEC holds only the AND-OR of the counters in front of ack_data. One select
+  // for each counter keeps the fan-out of every select bit at 32.
+  rsm_clock_gate u_decode_gate (
+    .clk       (clk),
+    .enable    (rst_n && (state == DECODE)),
+    .scan_en   (scan_en),
+    .gated_clk (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    read_status <= request.addr == ADDR_STATUS;
+    read_ack_lost <= request.addr == ADDR_ACK_LOST;
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 7; k++) begin
+        read_counter[s][k] <= (request.addr[9:6] == 4'b0001) && (request.addr[5:3] == 3'(s)) && (request.addr[2:0] == 3'(k));
+      end
+    end
+  end
+
+  // READ MUX
   always_comb begin
     read_value = '0;
-    read_error = 1'b0;
-    if (request.addr == ADDR_STATUS) begin
+    if (read_status) begin
       read_value = {16'd0, initialized, busy};
-    end else if (request.addr == ADDR_ACK_LOST) begin
-      read_value = ack_lost;
-    end else if ((request.addr[9:6] == 4'b0001) && (request.addr[2:0] != 3'd7)) begin
-      read_value = count[request.addr[5:3]][request.addr[2:0]];
-    end else begin
-      read_error = 1'b1;
     end
+    if (read_ack_lost) begin
+      read_value = read_value | ack_lost;
+    end
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 7; k++) begin
+        if (read_counter[s][k]) begin
+          read_value = read_value | count[s][k];
+        end
+      end
+    end
+    read_error = !(read_status || read_ack_lost || (|read_counter));
   end
 
   // HANDSHAKE
@@ -133,8 +163,11 @@ module rsm_core_regs
         end
         IDLE: begin
           if (pending) begin
-            state <= EXEC;
+            state <= DECODE;
           end
+        end
+        DECODE: begin
+          state <= EXEC;
         end
         EXEC: begin
           state <= IDLE;

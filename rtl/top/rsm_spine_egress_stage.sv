@@ -33,6 +33,7 @@ module rsm_spine_egress_stage
 
   localparam int ORDER_DEPTH = GRANTS_AHEAD;
   localparam int INDEX_BITS = $clog2(ORDER_DEPTH);
+  localparam bit PORT_STAGE = GROUP == 3;
 
   logic [ORDER_DEPTH-1:0][1:0] order;
   logic [INDEX_BITS-1:0]       order_write;
@@ -41,8 +42,8 @@ module rsm_spine_egress_stage
   logic                        order_push;
   logic [1:0]                  order_source;
   logic                        order_pop;
-  logic [1:0]                  order_head;
-  logic                        order_valid;
+  logic                        from_upstream;   // order head, one-hot and registered
+  logic [1:0]                  from_local;
   logic [INDEX_BITS:0]         order_count_next;
   logic [1:0]                  order_head_next;
   logic                        order_valid_next;
@@ -62,6 +63,9 @@ module rsm_spine_egress_stage
   logic                        ready_next;
   logic                        head_load;
   logic                        skid_load;
+  logic                        head_enable;
+  logic                        skid_enable;
+  rsm_egr_beat_t               head_next;
   logic                        head_clk;
   logic                        skid_clk;
 
@@ -80,20 +84,24 @@ module rsm_spine_egress_stage
   end
 
   // ORDER FIFO
-  assign order_valid = order_count != '0;
-  assign order_head = order[order_read];
-
+  // The head entry is kept decoded in its own register, so that the source select
+  // of the beat registers never goes through the FIFO read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
+      from_upstream <= 1'b0;
+      from_local <= '0;
     end else begin
       if (order_push) begin
         order_write <= order_write + 1'b1;
       end
       order_read <= order_read_next;
       order_count <= order_count_next;
+      from_upstream <= order_valid_next && (order_head_next == SOURCE_UPSTREAM);
+      from_local[0] <= order_valid_next && (order_head_next == SOURCE_LOCAL_0);
+      from_local[1] <= order_valid_next && (order_head_next == SOURCE_LOCAL_1);
     end
   end
 
@@ -105,15 +113,15 @@ module rsm_spine_egress_stage
 
   // SOURCE SELECT
   assign take_up = up_valid && up_ready;
-  assign local_pop[0] = order_valid && (order_head == SOURCE_LOCAL_0) && !skid_valid && local_valid[0];
-  assign local_pop[1] = order_valid && (order_head == SOURCE_LOCAL_1) && !skid_valid && local_valid[1];
+  assign local_pop[0] = from_local[0] && !skid_valid && local_valid[0];
+  assign local_pop[1] = from_local[1] && !skid_valid && local_valid[1];
   assign push = take_up || (|local_pop);
 
   always_comb begin
     in_beat = up_beat;
-    if (!take_up) begin
-      in_beat.msg = local_pop[1] ? local_beat[1] : local_beat[0];
-      in_beat.slice = {2'(GROUP), local_pop[1]};
+    if (!from_upstream) begin
+      in_beat.msg = from_local[1] ? local_beat[1] : local_beat[0];
+      in_beat.slice = {2'(GROUP), from_local[1]};
     end
   end
 
@@ -190,22 +198,37 @@ module rsm_spine_egress_stage
   end
 
   // BEAT REGISTERS
+  // At the egress port out_ready is egr_ready, which arrives too late for a clock
+  // gate enable. There the gates open on registered state alone, the head holds
+  // through a multiplexer on head_free, and the skid takes every beat pushed.
+  // A push never meets a full skid entry, because both the pops and up_ready
+  // need it empty.
+  if (PORT_STAGE) begin : g_port_enable
+    assign head_enable = skid_valid || push;
+    assign skid_enable = push;
+    assign head_next = !head_free ? head : skid_valid ? skid : in_beat;
+  end else begin : g_spine_enable
+    assign head_enable = head_load;
+    assign skid_enable = skid_load;
+    assign head_next = skid_valid ? skid : in_beat;
+  end
+
   rsm_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (head_enable),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   rsm_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (skid_enable),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head <= skid_valid ? skid : in_beat;
+    head <= head_next;
   end
 
   always_ff @(posedge skid_clk) begin

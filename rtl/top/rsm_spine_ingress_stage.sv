@@ -26,6 +26,8 @@ module rsm_spine_ingress_stage
   output logic [1:0]    initialized
 );
 
+  localparam bit PORT_STAGE = GROUP == 0;
+
   logic          head_valid;
   rsm_seg_beat_t head;
   logic          skid_valid;
@@ -41,6 +43,8 @@ module rsm_spine_ingress_stage
   logic          next_local;
   logic          head_clk;
   logic          skid_clk;
+  logic          head_enable;
+  logic          skid_enable;
 
   // HEAD ROUTING
   assign head_local = head.slice[2:1] == 2'(GROUP);
@@ -96,16 +100,28 @@ module rsm_spine_ingress_stage
   end
 
   // DATA
+  // At the west edge in_valid is ing_valid, which arrives too late for a clock
+  // gate enable. There the gates open on in_ready in place of the accept, so
+  // an empty head or skid entry may take a beat that is not valid. Its valid
+  // bit stays low, and the taps and the next stage look at neither entry then.
+  if (PORT_STAGE) begin : g_port_enable
+    assign head_enable = head_free && (skid_valid || in_ready);
+    assign skid_enable = !head_free && in_ready;
+  end else begin : g_spine_enable
+    assign head_enable = head_free && (skid_valid || accept);
+    assign skid_enable = !head_free && accept;
+  end
+
   rsm_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_free && (skid_valid || accept)),
+    .enable    (head_enable),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   rsm_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (!head_free && accept),
+    .enable    (skid_enable),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
