@@ -27,13 +27,12 @@ TRACKS_SCRIPT = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* ICG* DHL* DLL*
 
 # FLOORPLAN
-# Core 93.96 x 563.76 um (1740 sites by 2088 rows), 1:6. At a queue depth of
-# 16 the slice routed at 29,000 um2 of macros, cells and taps, 1.32 times its
-# synthesized cell area. Depth 8 synthesizes 716 um2 smaller, so about
-# 28,050 um2 is expected, and this core gives 53% utilization.
+# Core 93.96 x 573.48 um (1740 sites by 2124 rows), 1:6.1. At a queue depth
+# of 8 the slice routed at 28,570 um2 of macros, cells and taps on a core of
+# 2088 rows (54%), so the core is 36 rows taller for 53%.
 SITE = asap7sc7p5t
 CORE_SITES = 1740
-CORE_ROWS = 2088
+CORE_ROWS = 2124
 CORE_MARGIN = 1.08
 FLOORPLAN_PLAN = flow/rsm_slice/floorplan.tcl
 UTILIZATION_TARGET = 53
