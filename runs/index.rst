@@ -85,6 +85,24 @@ figure.
      - 0
      - 0
      - 53%
+   * - S8
+     - slice, depth 8
+     - detailed route, GDS, views
+     - -10.3
+     - -0.17
+     - 13.9
+     - 0
+     - 0
+     - 54%
+   * - S9
+     - slice, depth 8
+     - detailed route, GDS, views
+     - +21.1
+     - 0
+     - 13.3
+     - 0
+     - 0
+     - 53%
    * - T1
      - top
      - placement
@@ -112,3 +130,4 @@ Records
 - `Byte rotation read past its vector <four_state_rotation.rst>`_
 - `Completion latency of the spill case <latency_spill.rst>`_
 - `Top area and placement <top_first_pass.rst>`_ (T1, T2)
+- `Slice at queue depth 8 <slice_depth8.rst>`_ (S8, S9)
