@@ -91,8 +91,8 @@ figure.
      - -10.3
      - -0.17
      - 13.9
-     - 0
-     - 0
+     - -
+     - -
      - 54%
    * - S9
      - slice, depth 8
