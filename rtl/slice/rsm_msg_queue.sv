@@ -68,16 +68,16 @@ module rsm_msg_queue
   localparam int SLOT_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
 
   // ENTRY STORAGE
-  logic [7:0]            entry_conn        [DEPTH];
-  logic [5:0]            entry_queue       [DEPTH];
-  logic [7:0]            entry_flags       [DEPTH];
-  logic [23:0]           entry_msg_len     [DEPTH];   // bodies are below 2^24 bytes
-  logic [1:0]            entry_piece       [DEPTH];
-  logic [5:0]            entry_offset      [DEPTH];
-  logic [3:0]            entry_cell_count  [DEPTH];
-  logic                  entry_skip_first  [DEPTH];   // first cell holds only prefix bytes
-  logic                  entry_keep_last   [DEPTH];   // last cell is lent to the next piece
-  logic [9:0][8:0]       entry_cells       [DEPTH];
+  logic [DEPTH-1:0][7:0]        entry_conn;
+  logic [DEPTH-1:0][5:0]        entry_queue;
+  logic [DEPTH-1:0][7:0]        entry_flags;
+  logic [DEPTH-1:0][23:0]       entry_msg_len;      // bodies are below 2^24 bytes
+  logic [DEPTH-1:0][1:0]        entry_piece;
+  logic [DEPTH-1:0][5:0]        entry_offset;
+  logic [DEPTH-1:0][3:0]        entry_cell_count;
+  logic [DEPTH-1:0]             entry_skip_first;   // first cell holds only prefix bytes
+  logic [DEPTH-1:0]             entry_keep_last;    // last cell is lent to the next piece
+  logic [DEPTH-1:0][9:0][8:0]   entry_cells;
 
   // ENTRY PROGRESS
   logic [DEPTH-1:0]      entry_valid;
@@ -220,7 +220,7 @@ module rsm_msg_queue
   // A slot is taken when the prefetch request loads and given back when the
   // piece has left. Requests and returns keep queue order, so the slot of an
   // entry is its prefetch count modulo SLOTS and needs no tag.
-  logic [255:0]         ring_beat [SLOTS];
+  logic [SLOTS-1:0][255:0] ring_beat;
   logic [SLOT_BITS-1:0] ring_write;
   logic [SLOT_BITS-1:0] ring_read;
   logic [SLOT_BITS:0]   ring_used;

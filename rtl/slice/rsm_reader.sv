@@ -197,7 +197,7 @@ module rsm_reader #(
   assign stream_done_entry = return_entry;
 
   // BEAT BUFFER
-  logic [255:0] buffer [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0][255:0] buffer;
   logic [2:0]   buffer_write;
   logic [2:0]   buffer_read;
   logic [2:0]   buffer_count;
