@@ -66,6 +66,30 @@ proc signal_pin {inst direction} {
   error "cts: [$inst getName] has no $direction pin"
 }
 
+# Nets of the free-running tree, followed from the clock port through
+# buffers and inverters only. A memory fed from a leaf behind a clock gate
+# would be clocked only when that gate opens, which run S9 did to u_slot_aux.
+set free_nets {}
+set pending [list [[$block findBTerm $::env(CLOCK_PORT)] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $free_nets [$net getName]]} {
+    continue
+  }
+  dict set free_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || ![regexp {^(BUF|INV)} [$master getName]]} {
+      continue
+    }
+    set output [[signal_pin [$iterm getInst] Output] getNet]
+    if {$output ne "NULL"} {
+      lappend pending $output
+    }
+  }
+}
+
 set leaf_buffers {}
 set leaf_nets {}
 foreach inst [$block getInsts] {
@@ -79,14 +103,16 @@ foreach inst [$block getInsts] {
     }
     dict set leaf_nets [$net getName] 1
     foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
+      set feed [[signal_pin [$driver getInst] Input] getNet]
+      if {[$driver isOutputSignal] && [dict exists $free_nets [$net getName]] && $feed ne "NULL" \
+          && [dict exists $free_nets [$feed getName]]} {
         lappend leaf_buffers [list [$driver getInst] {*}[pin_location $driver]]
       }
     }
   }
 }
 if {![llength $leaf_buffers]} {
-  error "cts: no leaf buffers of the register tree found"
+  error "cts: no leaf buffers of the free-running register tree found"
 }
 
 set dbu [$block getDbUnitsPerMicron]

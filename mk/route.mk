@@ -15,6 +15,7 @@ PYTHON_EXE ?= python3
 # and with it the part of the 5% derates that the tree's common path does not
 # cancel. Empty settings leave the choice to the tree builder.
 CLOCK_WIRE_LAYER ?= M5
+CLOCK_PORT ?= clk
 MEMORY_CLOCK_PIN ?= clk
 MEMORY_CLOCK_BUFFER ?= BUFx24_ASAP7_75t_SL
 CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
@@ -59,7 +60,7 @@ PICTURE_RESOLUTION ?= 0.15
 # the other stages are no input to anything.
 CTS_DIR = $(BUILD_DIR)/cts
 CTS_KEY := $(call content_key,flow/load.tcl flow/cts.tcl flow/stage_reports.tcl $(SDC_FILE) $(level_settings) $(REPAIR_SETTINGS_HOOKS),$(PLACE_KEY),\
-  $(run_layout) $(CLOCK_WIRE_LAYER) $(MEMORY_CLOCK_PIN) $(MEMORY_CLOCK_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
+  $(run_layout) $(CLOCK_WIRE_LAYER) $(CLOCK_PORT) $(MEMORY_CLOCK_PIN) $(MEMORY_CLOCK_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) \
   $(CTS_CLUSTER_DIAMETER) $(CTS_TOOL_ARGS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 CTS_STAMP = $(CTS_DIR)/key.$(CTS_KEY)
 
