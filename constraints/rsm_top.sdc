@@ -129,5 +129,5 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # reset synchronizer of their own domain, so they have no hold requirement.
 # The bound keeps their spread to the synchronizers and, in shift, to the
 # bypassed reset logic within one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

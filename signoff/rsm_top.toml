@@ -10,6 +10,7 @@ gds = "build/rsm_top/final/final.gds"
 name = "rsm_slice"
 lef = "build/rsm_top/slice/rsm_slice.lef"
 gds = "build/rsm_slice/views/rsm_slice.gds"
+report = "build/signoff_runs/rsm_slice/report.json"
 lib = { slow = "build/rsm_top/slice/rsm_slice_ss.lib", typical = "build/rsm_top/slice/rsm_slice_tt.lib", fast = "build/rsm_top/slice/rsm_slice_ff.lib" }
 
 [[macro]]
