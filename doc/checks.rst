@@ -1,13 +1,62 @@
-Scan shift and four-state checks
-================================
+Own checks
+==========
 
-Two checks of our own sit beside the sign-off command. The four-state run
-shows that no control output of the slice or the top is unknown once the
-reset has acted. The scan shift run shows that every chain of a placed
-netlist shifts a pattern from its ``scan_in`` to its ``scan_out`` in exactly
-its own length. Both print a closing line (``FOUR STATE PASS`` or
-``SCAN SHIFT PASS``) and exit non-zero on any failure, including a run that
-could not start.
+The sign-off command judges each level alone. A few targets of the design
+lie outside what it measures, and our own checks cover them:
+
+- timing of the flat design across the hierarchy, in both modes;
+- skew of the core clock over every register and memory of the flat design;
+- the share of SLVT cells at each level;
+- utilization, slice channels, pin sides and routing layers of the final
+  layouts;
+- scan shift through every chain of the final netlists;
+- the four-state runs of both levels' RTL;
+- the worst IR drop of each supply net, and where it lies.
+
+Each check prints a closing line with ``PASS`` or ``FAIL`` and exits
+non-zero on a failure. A check that cannot run (a missing input, a crash, a
+report it cannot read) fails as well. Each was also run on a bad input and
+failed, as its section says.
+
+Sign-off run
+------------
+
+``make signoff`` rebuilds both levels from a clean checkout and judges
+them. It builds the slice to its views, then the top to GDS and views, and
+runs the sign-off command on the slice and then on the top. The two whole
+runs go one after the other, never side by side, because each can take up
+to 36 GB. Our own checks follow. Every step runs whatever failed before it.
+Each prints one line with its verdict and the closing lines of its log, and
+the summary goes to ``build/checks/signoff_summary.txt``. The target exits
+non-zero if any step failed, stayed open or did not run.
+
+==================  ====================================================
+step                command
+==================  ====================================================
+views-slice         ``make views-slice``
+route-top           ``make route-top``
+gds-top             ``make gds-top``
+views-top           ``make views-top``
+signoff-slice       ``signoff run signoff/rsm_slice.toml``, whole
+signoff-top         ``signoff run signoff/rsm_top.toml``, whole
+flat-timing         ``make flat-timing``
+clock-skew          ``make clock-skew``
+vt-share            ``make vt-share``
+layout-slice        ``make layout-slice``
+layout-top          ``make layout-top``
+scan-shift-slice    ``make scan-shift-slice``
+scan-shift-top      ``make scan-shift-top``
+four-state          ``make four-state``
+ir-slice            ``make ir-slice``
+ir-top              ``make ir-top``
+==================  ====================================================
+
+The sign-off runs take ``-j 4`` and write to ``build/signoff_runs/rsm_slice``
+and ``build/signoff_runs/rsm_top``. A sign-off step passes only on
+``SIGNOFF PASS``. ``SIGNOFF OPEN`` exits 0 but is recorded as open, since
+the design is signed off only when one such run passes at every level and
+every own check passes. Logs and verdicts of the steps are in
+``build/checks/signoff``.
 
 Four-state run
 --------------
@@ -87,6 +136,152 @@ run time in ``build/checks``.
    make scan-shift                       # slice, build/rsm_slice/place/place.v
    make scan-shift SHIFT_LEVEL=rsm_top SHIFT_CHAINS=37 \
      SHIFT_NETLIST="TOP_NETLIST SLICE_NETLIST"
+   make scan-shift-slice                 # final netlist of the slice, 4 chains
+   make scan-shift-top                   # final netlists of the top and the slice, 37 chains
+
+Flat timing
+-----------
+
+Sign-off times the top with the slice's Liberty views, which leave out the
+paths inside the slices and their share of the clock tree. The flat run
+links both levels' final netlists into one design and times it with the
+top's SDC. It reads:
+
+- the final netlists that the sign-off runs wrote (``layout/final.v`` under
+  ``build/signoff_runs/rsm_top`` and ``build/signoff_runs/rsm_slice``);
+- the SPEF of each corner from the same runs (``parasitics/SS.spef`` and so
+  on), the top's for its own nets and the slice's once for each instance,
+  by ``read_spef -path``;
+- the cell Liberty of the corner in all three flavours, and the memory views;
+- ``constraints/rsm_top.sdc`` in the mode (``SIGNOFF_MODE``), with
+  propagated clocks.
+
+``scripts/flat_timing.tcl`` runs in the layout tool, which has OpenSTA
+built in, in one session for each mode (func, shift) and corner (slow,
+typical, fast). Several corners in one session would give the fast corner
+the slow clock latency. ``scripts/flat_summary.py`` then judges the sessions.
+The run fails on a negative worst setup or hold slack in any mode at any
+corner (recovery and removal count with them), on a loaded net that no SPEF
+annotates, and on a session that did not finish. Hold inside a slice reads
+4 to 6 ps worse flat than in the slice alone, which the slice's hold margin
+allows for.
+
+The netlists, SPEFs and SDC are make variables (``FLAT_TOP_NETLIST``,
+``FLAT_SLICE_NETLIST``, ``FLAT_TOP_SPEF_slow`` and so on, ``FLAT_SDC``), as
+are ``FLAT_MODES`` and ``FLAT_CORNERS``. A session takes about a minute and
+4 GB. Reports of the worst paths, the annotation and the clock latency are
+in ``build/checks/flat``.
+
+.. code-block:: sh
+
+   make flat-timing
+   make flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+     FLAT_SDC=tests/cases/flat_setup_uncertainty.sdc      # bad input, fails
+
+The bad input adds 400 ps of setup uncertainty to ``clk``. On the top after
+its clock tree, with the slices of run S7, the worst setup slack of func at
+the slow corner went from 0.8 to -369.2 ps, and the run failed.
+
+Clock skew
+----------
+
+The func sessions of the flat run also measure the spread of the core
+clock. It is the latest late arrival minus the earliest early arrival of
+``clk``, with the SDC's derates, over every register clock pin and memory
+clock pin of the flat design (all 88 memories are among them). The rising
+edge is judged, since every register and memory takes it. The check fails
+above 100 ps at any corner, or when a func session did not run, and it
+names the earliest and the latest pin.
+
+.. code-block:: sh
+
+   make clock-skew                       # after make flat-timing
+   make flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+     FLAT_SDC=tests/cases/flat_slow_slice_tree.sdc        # bad input
+   make clock-skew FLAT_MODES=func FLAT_CORNERS=slow      # fails
+
+The bad input makes every cell of ``u_slice_3`` half as slow again on late
+paths. On the same inputs the spread at the slow corner went from 218.1 to
+318.8 ps, with the latest pin moved into ``u_slice_3``.
+
+SLVT share
+----------
+
+``scripts/vt_share.py`` counts the standard cells of a level's own module
+in its final netlist by flavour, from the cell names (``_R``, ``_L``,
+``_SL``). Taps, fill and decap are set aside, and memories and slice
+instances are no standard cells. It fails when SLVT is over 28% of the
+rest, and when the module or its cells cannot be found. At the top only the
+top's own cells count.
+
+.. code-block:: sh
+
+   make vt-share                         # build/rsm_slice/final/final.v, build/rsm_top/final/final.v
+   python3 scripts/vt_share.py --netlist tests/cases/vt_share_slvt_heavy.v \
+     --module rsm_slice                  # bad input, 50%, fails
+
+The bad input holds two SLVT cells in four, and four taps. With the taps
+counted it would read 25% and pass.
+
+Final layouts
+-------------
+
+The floorplan checks of both levels run again on the final DEFs. For the
+slice, ``scripts/check_floorplan.tcl`` reads ``build/rsm_slice/final/final.def``
+(``CHECK_DEF``) and checks utilization (cells, taps and macros over the
+core, 53% within 5 points, from ``UTILIZATION_TARGET`` and
+``UTILIZATION_TOLERANCE``), the memories' orientation and keep-outs, every
+port on the south edge, signal wires up to M5 and the scan chains. For the
+top, ``scripts/check_top_floorplan.tcl`` checks the row of slices, channels
+of at most 10 um, the pin sides (ingress west, egress east, APB north,
+clocks, resets and test south), signal wires up to M7 and the chains, on
+``build/rsm_top/final/final.def``. The slice's layer check walks every path
+and shape of each routed signal wire, vias included, and the top's reads
+the layer of every routed piece in the DEF.
+
+.. code-block:: sh
+
+   make layout-slice
+   make layout-top
+   python3 tests/cases/damage_def.py build/rsm_slice/final/final.def \
+     build/checks/bad/final.def --pin clk
+   make layout-slice LAYOUT_SLICE_DEF=build/checks/bad/final.def   # fails
+   python3 tests/cases/damage_def.py build/rsm_top/final/final.def \
+     build/checks/bad/top.def --instance u_slice_1 --east 5
+   make layout-top LAYOUT_TOP_DEF=build/checks/bad/top.def         # fails
+
+``tests/cases/damage_def.py`` writes a copy of a DEF with one port moved to
+the middle of the die (``--pin``) or one instance moved east
+(``--instance u_slice_1 --east 5``). With ``clk`` moved, the slice check
+failed with ``1 port shapes off the south edge``. With ``u_slice_1`` moved
+in the top's final layout, the channel west of it read 13.42 um against
+8.42 um for the others, and the top check failed on that channel and on
+the cells now under the slice's halo.
+
+IR drop per rail
+----------------
+
+The sign-off command's ir check gives one drop for each level. A hot-spot
+repair needs to know which rail drops most and where, before the change and
+after it. ``scripts/ir_rails.py`` reads the voltage of every pin that the ir
+check wrote (``ir/NET.voltage.csv`` under the run's ``--out`` folder) and
+prints, for each supply net, the worst drop, its share of the 0.7 V supply
+at the typical corner, the pin and layer where it lies with its position,
+and how many pins are over the limit. The limit is ``ir_drop_pct`` of the
+level's limits file: 0.8% for the slice and 1.6% for the top. A net over
+its limit fails, and so does a run folder without voltages, a file without
+the expected columns or a row that cannot be read.
+
+.. code-block:: sh
+
+   make ir-slice                          # build/signoff_runs/rsm_slice
+   make ir-top IR_TOP_RUN=RUN_FOLDER      # any run folder, before or after a repair
+   python3 scripts/ir_rails.py --run tests/cases/ir_high_drop \
+     --limits signoff/rsm_slice.limits.toml   # bad input, fails
+
+The bad input holds a VDD pin at 0.693 V, a drop of 1.0%, and the check
+failed on VDD against the slice's 0.8% while VSS passed at 0.3%. Against
+the top's 1.6% the same input passes.
 
 Results
 -------
@@ -133,6 +328,45 @@ rotation (the run record on the byte rotation has the trace). Since
 0020759 the rotation is a logarithmic shifter and the run passes, with the
 protocol error raised.
 
+The new checks have so far run on the flow's own files, before any whole
+sign-off run: the top's final netlist and DEF with the SPEF of its routing
+stage, and the final slice at a queue depth of 8 with the views that the
+top was built from (netlist and SPEF of each corner). They were passed by
+the make variables above.
+
+=======================  ===========================================================
+run                      result
+=======================  ===========================================================
+flat timing, 6 sessions  fail, see below; 47 to 54 s and 3.8 GB a session
+clock skew               fail, 170.1, 113.1 and 120.5 ps (slow, typical, fast)
+SLVT share, top          pass, 0% of 60,065 cells
+SLVT share, slice        fail, 33.0% of 91,519 cells (an earlier depth-8 layout had
+                         22.7%)
+final layout, slice      pass, utilization 52.9%, no signal wire above M5
+final layout, top        pass, 90 items, channels of 8.42 um, no signal wire above M7
+scan shift, slice        pass, 4 chains of 4,396, 2 s
+scan shift, top          pass, 37 chains, 157,893 flops, 23 s
+IR per rail              not run, see below
+=======================  ===========================================================
+
+Every loaded net carried parasitics, and no path between registers failed.
+In func mode setup failed by 12.9 ps at the slow corner into
+``scan_out[35]``, and hold by 18.8 ps at the fast corner into
+``egr_data[185]``, both from egress registers of the top. In shift mode
+setup failed by 396.7 ps at the slow corner and 40.1 ps at the typical one,
+on paths from ``rst_n`` into ``u_slice_0``. The top's SDC bounds ``rst_n``
+to 1,000 ps in both modes, where the slice's SDC bounds it to the period,
+and only the flat run sees the path inside the slice. The clock skew at the
+slow corner ran from registers of ``u_slice_2`` at 524 ps to egress
+registers of the top at 694 ps. At the other two corners the egress
+registers came first and the memories of ``u_slice_4`` last.
+
+The IR check needs the sign-off power workload, which failed on the final
+slice netlist at both depth 16 and depth 8 (``piece mismatch ... body byte
+17 is 00, expected 41`` within the first 1,200 cycles), so no run has IR
+output yet. The script was run only on the bad input under
+``tests/cases``.
+
 Limits
 ------
 
@@ -147,5 +381,14 @@ Limits
 - The shift run uses no timing. Hold on the shift paths is for the sign-off
   command. The capture cycle and the clock tree are not simulated, because
   the netlist is taken after placement.
-- The top's chains are not yet run, since its flow is not finished. The
-  tracing through a slice instance was tried on a test netlist of two slices.
+- The top's chains ran on its netlist after the tree, not yet on a final
+  one, since its flow is not finished.
+- The flat run reads the top's SDC alone. Constraints that only the slice's
+  SDC holds are not applied inside the slices.
+- The SLVT share is taken from cell names, which follow the kit's suffixes.
+- The port budgets of the top's SDC count from the mean clock arrival, which
+  the flat run takes over the registers of the slices too. Port paths there
+  can differ by a few ps from the top's own sign-off run, while paths
+  between registers are timed as they are.
+- The IR script takes the supply as 0.7 V, the typical corner at which the
+  sign-off command computes power.

@@ -179,14 +179,27 @@ if {[catch {
       fail "$name reaches $highest"
     }
   }
+  # Each path of a routed wire and every shape along it, vias included,
+  # carry the layer they lie on.
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      set layers [list [$path cget -layer]]
+      while {[$paths getNextShape $shape]} {
+        lappend layers [$shape cget -layer]
+      }
+      foreach layer [lsort -unique $layers] {
+        if {[$layer getRoutingLevel] > $top_level} {
           incr too_high
         }
       }

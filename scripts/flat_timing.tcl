@@ -1,0 +1,168 @@
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+  puts "FAIL $text"
+}
+proc setting {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "setting $name is missing"
+  }
+  return $::env($name)
+}
+proc record {args} {
+  puts $::result [join $args "\t"]
+}
+proc readable {path} {
+  if {![file readable $path]} {
+    error "cannot read $path"
+  }
+  return $path
+}
+
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set out_dir [setting FLAT_OUT]
+file mkdir $out_dir
+set name ${mode}_$corner
+set result [open $out_dir/$name.result w]
+
+# Any input that cannot be read fails the session, and leaves its result
+# file without a verdict.
+if {[catch {
+  # LIBRARIES AND NETLISTS
+  foreach lib [setting FLAT_LIBERTY] {
+    read_liberty [readable $lib]
+  }
+  set top [setting FLAT_TOP]
+  set block [setting FLAT_BLOCK]
+  read_verilog [readable [setting FLAT_TOP_NETLIST]]
+  read_verilog [readable [setting FLAT_BLOCK_NETLIST]]
+  if {![link_design $top]} {
+    error "link_design $top failed"
+  }
+
+  # PARASITICS
+  # The top's own nets first, then each copy of the block at its instance.
+  set instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $block" *] {get_full_name $cell}]]
+  set expected [setting FLAT_BLOCK_INSTANCES]
+  if {$instances ne [lsort -dictionary $expected]} {
+    error "instances of $block are {$instances}, expected {$expected}"
+  }
+  read_spef [readable [setting FLAT_TOP_SPEF]]
+  set block_spef [readable [setting FLAT_BLOCK_SPEF]]
+  foreach instance $instances {
+    read_spef -path $instance $block_spef
+  }
+
+  # CONSTRAINTS
+  # The SDC reads its mode from the same variable as in sign-off's sessions.
+  set ::env(SIGNOFF_MODE) $mode
+  set ::MODE $mode
+  set ::clock_tree_built 1
+  read_sdc [readable [setting FLAT_SDC]]
+  set_propagated_clock [all_clocks]
+
+  # ANNOTATION
+  # A loaded net that no SPEF covers would be timed as an ideal wire. Drivers
+  # of nets without loads, and outputs left open (unused outputs of adders
+  # and memories), are passed. A pin that cannot be found again counts.
+  report_parasitic_annotation -report_unannotated > $out_dir/$name.annotation.rpt
+  set annotation [open $out_dir/$name.annotation.rpt]
+  set unannotated 0
+  foreach line [split [read $annotation] "\n"] {
+    if {![regexp {^ (\S+)$} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $pin_name]
+    }
+    if {![llength $pin]} {
+      incr unannotated
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && ([llength [get_pins -quiet -of_objects $net]] > 1
+        || [llength [get_ports -quiet -of_objects $net]])} {
+      incr unannotated
+    }
+  }
+  close $annotation
+
+  # SLACK
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/$name.hold.rpt
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      error "no $check paths found"
+    }
+    set worst [lindex $paths 0]
+    set slack [get_property $worst slack]
+    set endpoint [get_full_name [get_property $worst endpoint]]
+    set text [format "%s %s %s: worst slack %.1f ps at %s" $check $mode $corner $slack $endpoint]
+    record $check $mode $corner $slack $endpoint
+    if {$slack < 0} {
+      fail $text
+    } else {
+      puts "pass $text"
+    }
+  }
+  if {$unannotated} {
+    fail "$unannotated nets without parasitics, see $name.annotation.rpt"
+  }
+  record unannotated $mode $corner $unannotated
+
+  # CLOCK ARRIVAL
+  # The latest late and the earliest early arrival of the core clock, with
+  # derates, over every register and memory clock pin of the flat design.
+  # The rising edge is judged, since every register and memory takes it.
+  if {$mode eq [setting FLAT_SKEW_MODE]} {
+    set clock [setting FLAT_SKEW_CLOCK]
+    set limit [setting FLAT_SKEW_LIMIT]
+    set sinks [all_registers -clock $clock -clock_pins]
+    set memories [llength [get_cells -quiet -hier -filter "is_memory == 1"]]
+    if {![llength $sinks]} {
+      error "no clock pins of $clock"
+    }
+    set latest {}
+    set earliest {}
+    foreach pin $sinks {
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {![string is double -strict $late] || ![string is double -strict $early]} {
+        error "no arrival of $clock at [get_full_name $pin]"
+      }
+      if {$latest eq "" || $late > [lindex $latest 0]} {
+        set latest [list $late [get_full_name $pin]]
+      }
+      if {$earliest eq "" || $early < [lindex $earliest 0]} {
+        set earliest [list $early [get_full_name $pin]]
+      }
+    }
+    set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    set text [format "skew %s %s: %.1f ps over %d clock pins (%d memories), limit %s ps; earliest %.1f ps at %s, latest %.1f ps at %s" \
+      $clock $corner $spread [llength $sinks] $memories $limit {*}$earliest {*}$latest]
+    record skew $mode $corner $spread [llength $sinks] {*}$earliest {*}$latest
+    if {$spread > $limit} {
+      fail $text
+    } else {
+      puts "pass $text"
+    }
+    report_clock_latency -clock $clock -digits 1 > $out_dir/$name.latency.rpt
+  }
+} message]} {
+  puts "FAIL flat timing $mode $corner could not run: $message"
+  record error $mode $corner [string map {"\n" " " "\t" " "} $message]
+  close $result
+  exit 2
+}
+
+record done $mode $corner
+close $result
+if {[llength $failures]} {
+  puts "FLAT SESSION FAIL $mode $corner: [llength $failures] failures"
+  exit 1
+}
+puts "FLAT SESSION PASS $mode $corner"
+exit 0
