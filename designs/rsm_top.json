@@ -85,7 +85,8 @@
       "+test=apb",
       "+test=ack",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=cells"
     ]
   },
   "spec": "doc/spec.rst",

@@ -670,6 +670,8 @@ top, steering          connections of all slices, egress arbitration,   R16
 top, APB               registers, commands, pslverr cases, counters     R8
 top, resets            each reset alone in mid-traffic, an access in    R8
                        the first cycle after each
+top, cell shortage     every slice out of cells with out-of-order       R6, R14
+                       data, drops by cause against the counters
 =====================  ===============================================  ==========
 
 The final run names are those in the benches. Each bench has at most twelve
