@@ -64,6 +64,12 @@ foreach hook $::env(ROUTED_REPAIR_HOOKS) {
 }
 set_thread_count $::env(THREADS)
 
+# Threshold flavours are settled on extracted wires, at both corners.
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $stage_dir/vt_share.spef
+read_spef $stage_dir/vt_share.spef
+source flow/vt_share.tcl
+
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 global_connect

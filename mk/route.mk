@@ -42,6 +42,14 @@ ROUTE_THREADS ?= 8
 ROUTE_ITERATIONS ?= 64
 ROUTE_SEED ?= 0
 ROUTED_REPAIR_HOOKS ?=
+
+# SLVT SHARE
+# The routed slice goes back from SLVT to LVT on cells with this much setup
+# slack, in ps, until SLVT is under the share, in percent. The limit is 28%;
+# a round overshoots, and 25 leaves room for later repairs.
+VT_SHARE_LIMIT ?= 25
+VT_SHARE_THRESHOLDS ?= 150 100 70 50
+VT_SHARE_SKIP ?= TAPCELL* FILLER*
 REPAIR_SETTINGS_HOOKS ?=
 DIODE_CELL ?=
 ANTENNA_MARGIN ?= 10
@@ -65,8 +73,8 @@ CTS_KEY := $(call content_key,flow/load.tcl flow/cts.tcl flow/stage_reports.tcl 
 CTS_STAMP = $(CTS_DIR)/key.$(CTS_KEY)
 
 ROUTE_DIR = $(BUILD_DIR)/route
-ROUTE_KEY := $(call content_key,flow/load.tcl flow/route.tcl flow/stage_reports.tcl $(ROUTED_REPAIR_HOOKS) $(REPAIR_SETTINGS_HOOKS),$(CTS_KEY),\
-  $(ROUTE_ADJUSTMENTS) $(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ROUTE_SEED) $(ROUTED_SETUP_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) \
+ROUTE_KEY := $(call content_key,flow/load.tcl flow/route.tcl flow/vt_share.tcl flow/stage_reports.tcl $(ROUTED_REPAIR_HOOKS) $(REPAIR_SETTINGS_HOOKS),$(CTS_KEY),\
+  $(VT_SHARE_LIMIT) $(VT_SHARE_THRESHOLDS) $(VT_SHARE_SKIP) $(ROUTE_ADJUSTMENTS) $(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ROUTE_SEED) $(ROUTED_SETUP_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) \
   $(FILL_CELLS) $(EXTRACTION_RULES))
 ROUTE_STAMP = $(ROUTE_DIR)/key.$(ROUTE_KEY)
 
