@@ -50,24 +50,13 @@ module rsm_spine_egress_stage
   logic [INDEX_BITS-1:0]       order_read_next;
 
   logic                        head_valid;
-  rsm_egr_beat_t               head;
-  logic                        head_sop;
-  logic                        head_eop;
   logic                        skid_valid;
-  rsm_egr_beat_t               skid;
   logic                        take_up;
   logic                        push;
   rsm_egr_beat_t               in_beat;
   logic                        head_free;
   logic                        skid_valid_next;
   logic                        ready_next;
-  logic                        head_load;
-  logic                        skid_load;
-  logic                        head_enable;
-  logic                        skid_enable;
-  rsm_egr_beat_t               head_next;
-  logic                        head_clk;
-  logic                        skid_clk;
 
   // GRANT DECODE
   always_comb begin
@@ -142,12 +131,6 @@ module rsm_spine_egress_stage
 
   // SKID BUFFER
   assign out_valid = head_valid;
-
-  always_comb begin
-    out_beat = head;
-    out_beat.msg.sop = head_sop;
-    out_beat.msg.eop = head_eop;
-  end
   assign head_free = !head_valid || out_ready;
 
   always_comb begin
@@ -183,56 +166,108 @@ module rsm_spine_egress_stage
     end
   end
 
-  // Framing bits are reset so that the egress port shows no unknown sop or eop after reset
-  assign head_load = head_free && (skid_valid || push);
-  assign skid_load = !head_free && push;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_sop <= 1'b0;
-      head_eop <= 1'b0;
-    end else if (head_load) begin
-      head_sop <= skid_valid ? skid.msg.sop : in_beat.msg.sop;
-      head_eop <= skid_valid ? skid.msg.eop : in_beat.msg.eop;
-    end
-  end
-
   // BEAT REGISTERS
-  // At the egress port out_ready is egr_ready, which arrives too late for a clock
-  // gate enable. There the gates open on registered state alone, the head holds
-  // through a multiplexer on head_free, and the skid takes every beat pushed.
-  // A push never meets a full skid entry, because both the pops and up_ready
-  // need it empty.
-  if (PORT_STAGE) begin : g_port_enable
-    assign head_enable = skid_valid || push;
-    assign skid_enable = push;
-    assign head_next = !head_free ? head : skid_valid ? skid : in_beat;
-  end else begin : g_spine_enable
-    assign head_enable = head_load;
-    assign skid_enable = skid_load;
-    assign head_next = skid_valid ? skid : in_beat;
-  end
+  // At the egress port out_ready is egr_ready, which arrives late in the cycle.
+  // There the head and skid are two entries with a read and a write pointer,
+  // so egr_ready reaches only the read pointer and the valid bits, never a
+  // clock gate enable or the select of a wide register. A push never meets a
+  // full skid entry, because both the pops and up_ready need it empty.
+  if (PORT_STAGE) begin : g_port_entries
+    logic [1:0]                entry_sop;   // reset, so that sop and eop are never unknown
+    logic [1:0]                entry_eop;
+    logic                      write_pointer;
+    logic                      read_pointer;
+    logic [1:0]                entry_clk;
 
-  rsm_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_enable),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+        entry_sop <= '0;
+        entry_eop <= '0;
+      end else begin
+        if (push) begin
+          write_pointer <= !write_pointer;
+          entry_sop[write_pointer] <= in_beat.msg.sop;
+          entry_eop[write_pointer] <= in_beat.msg.eop;
+        end
+        if (head_valid && out_ready) begin
+          read_pointer <= !read_pointer;
+        end
+      end
+    end
 
-  rsm_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_enable),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
+    for (genvar index = 0; index < 2; index++) begin : g_entry
+      rsm_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (push && (write_pointer == 1'(index))),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk[index])
+      );
 
-  always_ff @(posedge head_clk) begin
-    head <= head_next;
-  end
+      rsm_egr_beat_t value;
 
-  always_ff @(posedge skid_clk) begin
-    skid <= in_beat;
+      always_ff @(posedge entry_clk[index]) begin
+        value <= in_beat;
+      end
+    end
+
+    always_comb begin
+      out_beat = read_pointer ? g_entry[1].value : g_entry[0].value;
+      out_beat.msg.sop = entry_sop[read_pointer];
+      out_beat.msg.eop = entry_eop[read_pointer];
+    end
+  end else begin : g_spine_registers
+    logic                      head_load;
+    logic                      skid_load;
+    logic                      head_sop;
+    logic                      head_eop;
+    rsm_egr_beat_t             head;
+    rsm_egr_beat_t             skid;
+    logic                      head_clk;
+    logic                      skid_clk;
+
+    // Framing bits are reset so that no unknown sop or eop moves down the spine after reset
+    assign head_load = head_free && (skid_valid || push);
+    assign skid_load = !head_free && push;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_sop <= 1'b0;
+        head_eop <= 1'b0;
+      end else if (head_load) begin
+        head_sop <= skid_valid ? skid.msg.sop : in_beat.msg.sop;
+        head_eop <= skid_valid ? skid.msg.eop : in_beat.msg.eop;
+      end
+    end
+
+    rsm_clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (head_load),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    rsm_clock_gate u_skid_gate (
+      .clk       (clk),
+      .enable    (skid_load),
+      .scan_en   (scan_en),
+      .gated_clk (skid_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= skid_valid ? skid : in_beat;
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid <= in_beat;
+    end
+
+    always_comb begin
+      out_beat = head;
+      out_beat.msg.sop = head_sop;
+      out_beat.msg.eop = head_eop;
+    end
   end
 
 endmodule
