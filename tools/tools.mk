@@ -67,3 +67,4 @@ REPAIR_SETTINGS_HOOKS = tools/repair_settings.tcl
 # The layout tool's repair on routed wires, sourced by flow/route.tcl after
 # detailed routing.
 ROUTED_REPAIR_HOOKS = tools/routed_repair.tcl
+TOP_ROUTED_REPAIR_HOOKS = tools/routed_repair_top.tcl
