@@ -15,6 +15,7 @@ cell_gds = sorted(
     if name.endswith(".gds") or name.endswith(".gds.gz")
 )
 allow_empty = os.environ.get("GDS_ALLOW_EMPTY", "").split()
+macro_gds = os.environ.get("MACRO_GDS", "").split()
 
 # DEF WITH THE KIT'S LAYER MAP
 # The technology file names its LEF relative to the flow's folder, so the
@@ -44,11 +45,24 @@ for path in lef_files[1:]:
         macros.update(line.split()[1] for line in lef if line.startswith("MACRO "))
 
 placed = {layout.cell(index).name for index in top.each_child_cell()} & macros
+for name in placed:
+    layout.cell(name).clear()
+
+# HARDENED BLOCKS
+# A block's own GDS is read into the layout first, so that its cell and the
+# kit's cells inside it take its layout. A cell of the same name is replaced
+# rather than added to, so no shape is drawn twice, and cells that the block
+# fills are not filled again from the kit.
+block_options = kdb.LoadLayoutOptions()
+block_options.cell_conflict_resolution = kdb.LoadLayoutOptions.OverwriteCell
+for path in macro_gds:
+    layout.read(path, block_options)
+filled = {name for name in placed if not layout.cell(name).is_empty()}
+
 missing = []
-for name in sorted(placed):
+for name in sorted(placed - filled):
     cell = layout.cell(name)
     source = library.cell(name)
-    cell.clear()
     if source is None:
         if any(fnmatch.fnmatchcase(name, pattern) for pattern in allow_empty):
             continue
@@ -60,4 +74,4 @@ if missing:
     sys.exit("merge_gds: no layout for " + " ".join(missing))
 
 layout.write(gds_out)
-print(f"merge_gds: {len(placed)} cells, {len(cell_gds)} libraries, written to {gds_out}")
+print(f"merge_gds: {len(placed)} cells, {len(filled)} from {len(macro_gds)} block layouts, {len(cell_gds)} libraries, written to {gds_out}")

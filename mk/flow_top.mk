@@ -1,7 +1,7 @@
 # TOP LEVEL TARGETS
 # The top runs in a make of its own, like each level, with its settings
 # exported to the tools.
-TOP_STAGES = synth floorplan place cts global-route
+TOP_STAGES = synth floorplan place cts global-route route gds views
 TOP_VIEW_TARGETS = slice-views-top bumps-top check-top-floorplan
 
 .PHONY: $(addsuffix -top,$(TOP_STAGES)) $(TOP_VIEW_TARGETS)
@@ -11,6 +11,7 @@ $(addsuffix -top,$(TOP_STAGES)) $(TOP_VIEW_TARGETS):
 ifdef TOP_FLOW
 include flow/rsm_top/settings.mk
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 TOP_SCRIPTS = flow/rsm_top
 BUILD_DIR = build/rsm_top
 
@@ -18,6 +19,7 @@ BUILD_DIR = build/rsm_top
 # else, because other includes hold functions that fail when expanded alone.
 export $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *[:?]*=.*/\1/p' flow/rsm_top/settings.mk)
 export FLOW_HOME SLICE_DATABASE SYNTH_DIR FLOORPLAN_DIR SCAN_DIR GRID_DIR PLACE_DIR CTS_DIR GLOBAL_ROUTE_DIR
+export ROUTE_DIR FINAL_DIR VIEWS_DIR VIEWS_WORK_DIR TOP_ROUTED_REPAIR_HOOKS
 
 # STAGE KEYS
 # A key is a hash of the stage's input files, the key of the stage before it
@@ -64,15 +66,34 @@ PLACE_KEY := $(call stage_key,$(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_chain
 PLACE_STAMP = $(PLACE_DIR)/key.$(PLACE_KEY)
 
 CTS_DIR = $(BUILD_DIR)/cts
-CTS_KEY := $(call stage_key,$(TOP_SCRIPTS)/cts.tcl $(SDC_FILE) $(top_settings),$(PLACE_KEY))
+CTS_KEY := $(call stage_key,$(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/scan_restitch.tcl $(TOP_SCRIPTS)/figures.tcl \
+  $(SDC_FILE) $(top_settings),$(PLACE_KEY))
 CTS_STAMP = $(CTS_DIR)/key.$(CTS_KEY)
 
 GLOBAL_ROUTE_DIR = $(BUILD_DIR)/global_route
-GLOBAL_ROUTE_KEY := $(call stage_key,$(TOP_SCRIPTS)/global_route.tcl $(top_settings),$(CTS_KEY))
+GLOBAL_ROUTE_KEY := $(call stage_key,$(TOP_SCRIPTS)/global_route.tcl $(TOP_SCRIPTS)/figures.tcl $(top_settings),$(CTS_KEY))
 GLOBAL_ROUTE_STAMP = $(GLOBAL_ROUTE_DIR)/key.$(GLOBAL_ROUTE_KEY)
+
+ROUTE_DIR = $(BUILD_DIR)/route
+ROUTE_KEY := $(call stage_key,$(TOP_SCRIPTS)/route.tcl $(TOP_SCRIPTS)/figures.tcl flow/stage_reports.tcl \
+  $(TOP_ROUTED_REPAIR_HOOKS) $(top_settings),$(GLOBAL_ROUTE_KEY),$(run_layout))
+ROUTE_STAMP = $(ROUTE_DIR)/key.$(ROUTE_KEY)
+
+# The slice's GDS is keyed by content, like its other views.
+SLICE_GDS = $(SLICE_HANDOFF)/$(SLICE).gds
+FINAL_DIR = $(BUILD_DIR)/final
+FINAL_KEY := $(call stage_key,flow/finish.tcl flow/merge_gds.py flow/layout_picture.tcl scripts/check_top_floorplan.tcl \
+  $(SLICE_GDS) $(top_settings),$(ROUTE_KEY))
+FINAL_STAMP = $(FINAL_DIR)/key.$(FINAL_KEY)
+
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_WORK_DIR = $(VIEWS_DIR)/log
+VIEWS_KEY := $(call stage_key,flow/views.tcl $(top_settings),$(FINAL_KEY))
+VIEWS_STAMP = $(VIEWS_DIR)/key.$(VIEWS_KEY)
 
 # STAGES
 .PHONY: top-slice-views-top top-synth-top top-floorplan-top top-place-top top-cts-top top-global-route-top
+.PHONY: top-route-top top-gds-top top-views-top
 .PHONY: top-bumps-top top-check-top-floorplan
 top-slice-views-top: $(SLICE_STAMP)
 top-synth-top: $(SYNTH_STAMP)
@@ -80,6 +101,9 @@ top-floorplan-top: $(GRID_STAMP)
 top-place-top: $(PLACE_STAMP)
 top-cts-top: $(CTS_STAMP)
 top-global-route-top: $(GLOBAL_ROUTE_STAMP)
+top-route-top: $(ROUTE_STAMP)
+top-gds-top: $(FINAL_STAMP)
+top-views-top: $(VIEWS_STAMP)
 
 $(SLICE_STAMP):
 	@test -n "$(SLICE_SOURCE)" || (echo "slice-views-top: no views in $(SLICE_HANDOFF) and no slice database under $(SLICE_BUILD)"; exit 1)
@@ -132,6 +156,37 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 $(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
 	rm -rf $(GLOBAL_ROUTE_DIR) && mkdir -p $(GLOBAL_ROUTE_DIR)
 	$(call top_stage,$(GLOBAL_ROUTE_DIR),stage,$(TOP_SCRIPTS)/global_route.tcl)
+	touch $@
+
+$(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	$(call top_stage,$(ROUTE_DIR),stage,$(TOP_SCRIPTS)/route.tcl)
+	touch $@
+
+# The merge fills the slices from their own GDS before the cells of the kit.
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	$(call top_stage,$(FINAL_DIR),stage,flow/finish.tcl)
+	LAYOUT_DEF=$(FINAL_DIR)/final.def LAYOUT_GDS=$(FINAL_DIR)/final.gds MACRO_GDS=$(SLICE_GDS) \
+	  /usr/bin/time -f '%e s %M kB' -o $(FINAL_DIR)/merge_time.txt $(PYTHON_EXE) flow/merge_gds.py \
+	  > $(FINAL_DIR)/merge.log 2>&1 || (tail -20 $(FINAL_DIR)/merge.log; exit 1)
+	PICTURE_DEF=$(FINAL_DIR)/final.def PICTURE_PNG=$(FINAL_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) flow/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
+	CHECK_DEF=$(FINAL_DIR)/final.def openroad -exit -no_splash -threads $(THREADS) scripts/check_top_floorplan.tcl \
+	  > $(FINAL_DIR)/check.log 2>&1 || (grep -v '^\[INFO' $(FINAL_DIR)/check.log | tail -20; exit 1)
+	touch $@
+
+# Every Liberty view is written in a session of its own corner.
+$(VIEWS_STAMP): | $(FINAL_STAMP)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK_DIR)
+	$(call top_stage,$(VIEWS_WORK_DIR),corner_ss,flow/views.tcl,VIEW_PART=corner VIEW_CORNER=ss)
+	$(call top_stage,$(VIEWS_WORK_DIR),corner_tt,flow/views.tcl,VIEW_PART=corner VIEW_CORNER=tt)
+	$(call top_stage,$(VIEWS_WORK_DIR),corner_ff,flow/views.tcl,VIEW_PART=corner VIEW_CORNER=ff)
+	$(call top_stage,$(VIEWS_WORK_DIR),sdc_func,flow/views.tcl,VIEW_PART=constraints VIEW_MODE=func)
+	$(call top_stage,$(VIEWS_WORK_DIR),sdc_shift,flow/views.tcl,VIEW_PART=constraints VIEW_MODE=shift)
+	$(call top_stage,$(VIEWS_WORK_DIR),abstract,flow/views.tcl,VIEW_PART=abstract)
+	cp $(FINAL_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
 	touch $@
 
 # BUMPS AND CHECKS

@@ -100,7 +100,8 @@ if {[catch {
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
-  set def $::env(PLACE_DIR)/place.def
+  # The placed layout by default; a later stage's DEF can be given instead.
+  set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(PLACE_DIR)/place.def"}]
   if {![file readable $def]} {
     error "cannot read $def"
   }
@@ -232,22 +233,24 @@ if {[catch {
   foreach layer [concat $::env(EDGE_LAYERS) $::env(SIDE_LAYERS)] {
     verdict [expr {[metal $layer] <= $top_layer}] "pin layer $layer" "limit M$top_layer"
   }
+
+  # Signal wiring is read from the DEF's NETS section, where each routed
+  # piece names its layer; a placed layout has none.
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  set nets_start [string first "\nNETS " $text]
+  set nets_end [string first "\nEND NETS" $text]
   set above 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    foreach layer [lsort -unique [lmap shape [odb::dbWire_getShapes $wire] {[$shape getTechLayer] getName}]] {
-      if {[regexp {^M(\d+)$} $layer -> number] && $number > $top_layer} {
+  if {$nets_start >= 0 && $nets_end > $nets_start} {
+    foreach {match number} [regexp -all -inline {(?:ROUTED|NEW) M(\d+) } [string range $text $nets_start $nets_end]] {
+      if {$number > $top_layer} {
         incr above
       }
     }
   }
-  verdict [expr {$above == 0}] "signal wires above M$top_layer" "$above nets"
+  unset text
+  verdict [expr {$nets_start >= 0 && $above == 0}] "signal wires above M$top_layer" "$above pieces"
 
   # SCAN CHAINS
   # Each chain is traced from its scan_in port to the scan_out port of the

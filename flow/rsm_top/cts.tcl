@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/rsm_top/figures.tcl
 load_checkpoint $::env(PLACE_DIR) place
 set_dont_use $::env(DONT_USE)
 set stage_dir $::env(CTS_DIR)
@@ -8,12 +9,88 @@ set stage_dir $::env(CTS_DIR)
 # tree is routed on.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# CLOCK TREE
-# Each slice's clock pin is a sink whose insertion delay comes from its
-# timing view, so the tree reaches the slices that much earlier than the
-# spine's registers.
+# SPINE TREE
+# The slices' clock pins are taken off while the spine's tree is built. On one
+# tree their pins spread over 26 ps, and the spine was padded to their
+# internal latency at the slow corner alone.
+set block [ord::get_db_block]
+set clock_port_net [[$block findBTerm clk] getNet]
+set slice_clock_pins {}
+foreach name $::env(SLICE_INSTANCES) {
+  set pin [[$block findInst $name] findITerm clk]
+  $pin disconnect
+  lappend slice_clock_pins $pin
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW)
+set spine_root ""
+foreach pin [$clock_port_net getITerms] {
+  if {[$pin isInputSignal]} {
+    set spine_root $pin
+  }
+}
+if {$spine_root eq "" || [llength [$clock_port_net getITerms]] != 1} {
+  error "cts: the clock port should drive the spine's root buffer alone"
+}
+
+# SLICE TREE
+# The slices get a tree of their own from a buffer at the clock port, so that
+# their pins arrive together.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set slice_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] slice_clock_root]
+$slice_root setLocation [$port_box xMin] [expr {round($::env(CORE_MARGIN) * $dbu)}]
+$slice_root setPlacementStatus PLACED
+set slice_clock_net [odb::dbNet_create $block slice_clock]
+$slice_clock_net setSigType CLOCK
+[$slice_root findITerm A] connect $clock_port_net
+[$slice_root findITerm Y] connect $slice_clock_net
+foreach pin $slice_clock_pins {
+  $pin connect $slice_clock_net
+}
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -clk_nets slice_clock
+detailed_placement
+
+# ALIGNMENT
+# A slice's internal tree scales less from the slow to the fast corner than
+# the top's buffers (0.72 against 0.6), so the two can match at one corner
+# only. Delay buffers go in front of the spine's root, one at a time, while
+# the larger of the two corners' flat skews falls.
+unset_timing_derate
+estimate_parasitics -placement
+set worst [expr {max([flat_skew slow], [flat_skew fast])}]
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+lassign [$spine_root getAvgXY] found root_x root_y
+set delay_buffers 0
+while {$delay_buffers < $::env(CLOCK_DELAY_LIMIT)} {
+  set feed [$spine_root getNet]
+  set buffer [odb::dbInst_create $block $delay_master spine_clock_delay_$delay_buffers]
+  set net [odb::dbNet_create $block spine_clock_delay_$delay_buffers]
+  $net setSigType CLOCK
+  $buffer setLocation $root_x $root_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  $spine_root disconnect
+  $spine_root connect $net
+  [$buffer findITerm Y] connect $net
+  estimate_parasitics -placement
+  set trial [expr {max([flat_skew slow], [flat_skew fast])}]
+  if {$trial >= $worst} {
+    $spine_root disconnect
+    $spine_root connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    break
+  }
+  set worst $trial
+  incr delay_buffers
+}
+puts [format "cts: %d delay buffers ahead of the spine's tree, flat skew %.1f ps slow, %.1f ps fast" $delay_buffers \
+  [flat_skew slow] [flat_skew fast]]
+detailed_placement
+
+# SCAN CHAINS IN TREE ORDER
+source flow/rsm_top/scan_restitch.tcl
 detailed_placement
 
 # PORT BUDGETS
@@ -51,16 +128,8 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 1 > $stage_dir/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 report_design_area > $stage_dir/area.rpt
-
-# Clock arrival at each slice's pin, to hold against the spine's latency.
-set arrivals [open $stage_dir/slice_arrival.rpt w]
-foreach name $::env(SLICE_INSTANCES) {
-  foreach corner {slow fast} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 1 [get_pins $name/clk]]
-    puts $arrivals "$corner $name/clk\n$text"
-  }
-}
-close $arrivals
+report_hold_buffers $stage_dir
+report_clock_figures $stage_dir
 
 # CHECKPOINT
 save_checkpoint $stage_dir cts

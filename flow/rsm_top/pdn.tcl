@@ -50,11 +50,13 @@ add_pdn_stripe -grid core -layer M5 -width $::env(STRAP_M5_WIDTH) -spacing $::en
 add_pdn_stripe -grid core -layer M6 -width $::env(STRAP_M6_WIDTH) -spacing $::env(STRAP_M6_SPACING) \
   -pitch $::env(STRAP_M6_PITCH) -offset $::env(STRAP_M6_OFFSET)
 
-# M7 straps cross the whole die, over the slices too, where they take the
+# M7 straps cross the whole core, over the slices too, where they take the
 # slices' M6 pins. They use a tenth of the M7 tracks, which leaves the rest
-# for the APB wires over the strip.
+# for the APB wires over the strip. They stop at the core's edge, because the
+# north and south ports on M7 sit at the die's edge on any track, and
+# straps carried to the boundary shorted ten of them.
 add_pdn_stripe -grid core -layer M7 -width $::env(STRAP_M7_WIDTH) -spacing $::env(STRAP_M7_SPACING) \
-  -pitch $::env(STRAP_M7_PITCH) -offset $::env(STRAP_M7_OFFSET) -extend_to_boundary
+  -pitch $::env(STRAP_M7_PITCH) -offset $::env(STRAP_M7_OFFSET)
 
 # M9 columns and M8 rows run under the bumps of their own rail, each lattice
 # line a set of narrow straps that spans most of a pad. The layers allow
@@ -134,6 +136,46 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells $::env(SLICE) \
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $::env(CUT_PITCH_V6)
 
 pdngen
+
+# DOUBLED V6 ARRAYS
+# Where a core M6 strap runs over a slice beside the slice's M6 obstruction,
+# pdngen lands the M7 strap on it twice: a full array, and a one-row array on
+# the 48 nm sliver left at the obstruction's edge, 8 nm from the first. The
+# router's check counts each such pair of cuts (4,116 on the first routed
+# top), so the one-row arrays next to a full one are removed.
+set m6 [[ord::get_db_tech] findLayer M6]
+set removed 0
+foreach net_name {VDD VSS} {
+  set full {}
+  set slivers {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      set via [expr {[$box isVia] ? [$box getBlockVia] : "NULL"}]
+      if {$via eq "NULL" || [$via getBottomLayer] ne $m6} {
+        continue
+      }
+      if {[$box getDY] < round(0.1 * $dbu)} {
+        lappend slivers $box
+      } else {
+        lappend full [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set reach [expr {round(0.05 * $dbu)}]
+  foreach box $slivers {
+    foreach other $full {
+      lassign $other x_min y_min x_max y_max
+      if {[$box xMax] > $x_min && [$box xMin] < $x_max \
+          && [$box yMax] + $reach > $y_min && [$box yMin] - $reach < $y_max} {
+        odb::dbSBox_destroy $box
+        incr removed
+        break
+      }
+    }
+  }
+}
+puts "pdn: $removed one-row V6 arrays beside full ones removed"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

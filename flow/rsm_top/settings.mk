@@ -51,16 +51,19 @@ MACRO_LEFS = $(SLICE_LEF)
 # FLOORPLAN
 # Slices stand in one row over the spine. Positions are kept on a 0.432 um
 # grid, which holds whole sites and the M3 and M5 tracks of the slice pins.
-# The outline follows the slice's LEF. With the slice at 97.74 x 575.64 um:
-#   pitch   97.74 + 8.0 rounded up to the grid = 105.84 um, channel 8.10 um
-#   spine   30.0 um rounded up to 112 rows of 0.27 um = 30.24 um
-#   width   7 x 105.84 + 97.74 + 2 x 8.0 = 854.62 um, on whole sites 854.93 um
-#   height  1.08 + 30.24 + 575.64 + 5.0 = 611.96 um, on whole rows 612.09 um
+# The outline follows the slice's LEF. With the slice at 96.12 x 575.64 um:
+#   pitch   96.12 + 8.0 rounded up to the grid = 104.544 um, channel 8.424 um
+#   spine   33.0 um rounded up to 123 rows of 0.27 um = 33.21 um
+#   width   7 x 104.544 + 96.12 + 2 x 8.0 = 843.93 um, on whole sites 844.13 um
+#   height  1.08 + 33.21 + 575.64 + 5.0 = 614.93 um, on whole rows 615.06 um
+# Nearly all east-west wiring runs in the spine. At 30.24 um, about 1,600
+# nets crossed its middle, and global routing ended 1 to 2% over the adjusted
+# capacity of M2, M4 and M6 there; 33 um gives that cut a tenth more tracks.
 SITE = asap7sc7p5t
 SLICE_CHANNEL = 8.0
 SLICE_GRID = 0.432
 STRIP_END_MARGIN = 8.0
-SPINE_HEIGHT = 30.0
+SPINE_HEIGHT = 33.0
 NORTH_MARGIN = 5.0
 CORE_MARGIN = 1.08
 SLICE_HALO = 1.0
@@ -122,13 +125,35 @@ SLICE_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_R
 
 # CLOCK TREE
 # Skew in ps, a share of the 100 ps that the flat design allows, since each
-# slice's own tree spends part of it.
+# slice's own tree spends part of it. The spine's tree is delayed by a chain
+# of at most CLOCK_DELAY_LIMIT buffers to meet the slices' own trees.
 CLOCK_WIRE_LAYER = M5
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 CTS_BUFFERS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW = 50
+CLOCK_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
+CLOCK_DELAY_LIMIT = 16
 SETUP_MARGIN = 10
 HOLD_MARGIN = 10
 
 # GLOBAL ROUTING
 ROUTE_ADJUSTMENTS = M2 0.3 M3-M7 0.15
+
+# DETAILED ROUTING
+# Detailed routing alone takes eight threads. The repair on routed wires aims
+# 20 ps past sign-off's setup, as in the slice.
+ROUTE_THREADS = 8
+ROUTE_ITERATIONS = 64
+ROUTE_SEED = 0
+DIODE_CELL =
+ANTENNA_MARGIN = 10
+ROUTED_SETUP_MARGIN = 20
+FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS AND VIEWS
+# The memories inside the slices have no layout in the kit.
+GDS_ALLOW_EMPTY = fakeram*
+LAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+PICTURE_RESOLUTION = 1.0
+TYPICAL_LIB_FILES = $(call lib_set,TT,$(VT_FLAVOURS)) $(SLICE_VIEWS)/$(SLICE)_tt.lib
