@@ -84,7 +84,10 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # scan, south edge
-# Chains 0 to 35 shift on clk and chain 36 on pclk.
+# Chains 0 to 35 shift on clk and chain 36 on pclk. In shift each side of the
+# pins has half the period. Chains 0 to 31 pass straight through the top into
+# the slices, whose own budgets already take half of a functional period, so
+# in func mode, where the pins carry nothing, the outside keeps a tenth.
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set bit 0} {$bit < 36} {incr bit} {
@@ -93,8 +96,9 @@ for {set bit 0} {$bit < 36} {incr bit} {
 }
 set apb_scan_input [get_ports {scan_in[36]}]
 set apb_scan_output [get_ports {scan_out[36]}]
-set core_budget [expr {$core_period / 2}]
-set apb_budget [expr {$apb_period / 2}]
+set scan_share [expr {$mode eq "shift" ? 2 : 10}]
+set core_budget [expr {$core_period / $scan_share}]
+set apb_budget [expr {$apb_period / $scan_share}]
 set_input_delay {*}$core_outside -max $core_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $core_budget $core_scan_outputs

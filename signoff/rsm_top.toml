@@ -38,11 +38,22 @@ stage = "layout"
 reason = "scan flip-flops and chains are added after the floorplan"
 
 # Scan ports are timed against the clock of their chain, with half the
-# period on each side of the top's pins.
+# period on each side of the top's pins in shift. In func they carry nothing,
+# and chains 0 to 31 run straight into the slices, whose budgets take half of
+# the period already, so the outside keeps a tenth.
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

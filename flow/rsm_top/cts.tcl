@@ -93,6 +93,51 @@ detailed_placement
 source flow/rsm_top/scan_restitch.tcl
 detailed_placement
 
+# PORT BUFFERS
+# Every signal port but the clocks meets one buffer placed at its pin, so the
+# pins present one known load and drive. This runs after the chains are
+# stitched again, so that their ends are buffered too, and the buffers are
+# kept through later repairs. An input's buffer takes over every load of the
+# port's net. An output's buffer drives the port alone, because the net of a
+# chain's last flop also has loads of its own far from the scan pins.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set port_buffers {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK"
+      || [lsearch -exact $::env(CLOCK_PORTS) [$port getName]] >= 0} {
+    continue
+  }
+  set pins [$net getITerms]
+  set only [expr {[llength $pins] == 1 ? [[lindex $pins 0] getInst] : ""}]
+  if {$only ne "" && [string match BUF* [[$only getMaster] getName]]} {
+    lappend port_buffers [$only getName]
+    continue
+  }
+  set name port_buffer_[llength $port_buffers]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffered [odb::dbNet_create $block $name]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $buffered
+    }
+  } else {
+    $port disconnect
+    $port connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers $name
+}
+set_dont_touch [get_cells $port_buffers]
+puts "cts: [llength $port_buffers] port buffers kept"
+detailed_placement
+
 # PORT BUDGETS
 # The port delays count from the mean clock arrival, so the constraints are
 # read again now that the tree sets it.

@@ -122,6 +122,8 @@ SCAN_EXCLUDE = *reset_sync* *_sync.*
 # PLACEMENT
 PLACE_DENSITY = 0.6
 SLICE_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_R
+PORT_BUFFER = BUFx4f_ASAP7_75t_R
+CLOCK_PORTS = clk pclk
 
 # CLOCK TREE
 # Skew in ps, a share of the 100 ps that the flat design allows, since each
