@@ -1,8 +1,9 @@
 Integration notes
 =================
 
-Ericeira-RSM is delivered as one hard block, ``rsm_top``, of about 720 um by
-530 um, which contains eight hardened ``rsm_slice`` blocks. It sits in the
+Ericeira-RSM is delivered as one hard block, ``rsm_top``, of 844.13 um by
+615.06 um, which contains eight hardened ``rsm_slice`` blocks of 96.12 um by
+575.64 um. It sits in the
 strip beside the packet buffer, with the offload engine against its west
 edge and the host delivery path leaving from its east edge. The ports and
 their behaviour are specified in the Ericeira-RSM interface, and the design
@@ -11,10 +12,11 @@ and its budgets in the Ericeira-RSM specification.
 Views
 -----
 
-``make views-slice`` builds the slice's hand-off views from a clean
-checkout, after the slice's layout, under ``build/rsm_slice/views/``. The
-top's views are not built yet (its flow reaches placement). Views are not
-committed. NAME below is ``rsm_slice``.
+``make views-slice`` and ``make views-top`` build the hand-off views of each
+level from a clean checkout, after its layout, under
+``build/rsm_slice/views/`` and ``build/rsm_top/views/``. The top's views
+take the slice's. Views are not committed. NAME below is ``rsm_slice`` or
+``rsm_top``.
 
 ============  ========================  ==============================================
 view          file                      notes

@@ -483,11 +483,12 @@ end, all in the same orientation with their south edges on the spine.
 - The outline is fixed at RTL freeze, after the first full pass, so that the
   slice positions and the bump map move only once.
 
-The first pass uses the slice outline that the first synthesis needs,
-97.74 um by 575.64 um. With 8.10 um channels the slice pitch is 105.84 um,
-and the die is 854.93 um by 612.09 um with the same 30.24 um spine (run T2
-in the run records). The derivation is kept beside the top's floorplan
-settings.
+The outline frozen with the RTL after the first pass is larger, because
+the slice synthesizes to about 2.6 times the planned instances. The slice is
+96.12 um by 575.64 um (core 93.96 um by 573.48 um, 53% utilization). With
+8.42 um channels the slice pitch is 104.544 um, the spine is 33.21 um tall,
+and the die is 844.13 um by 615.06 um (the RTL freeze record). The
+derivation is kept beside each level's floorplan settings.
 
 Top pins are placed by interface:
 
@@ -517,8 +518,8 @@ Each rail has its own bump lattice at a 50 um pitch. The VSS lattice is
 offset from the VDD lattice by 25 um in both directions. Each bump feeds the
 M9 straps under its pad, and these feed points are the top's power sources.
 A bump then serves 2,500 um2 of its rail, against 5,000 um2 in a shared
-checkerboard, which the top's share needs (Design review, R9). The 720 um by
-530 um die has about 14 x 10 bumps of each rail.
+checkerboard, which the top's share needs (Design review, R9). The frozen
+844 um by 615 um die has 17 x 12 bumps of each rail (204).
 
 The limit is a static drop of 3% per rail at 1.25 times the power-virus
 power, at both levels. Static drop scales with current, and the limit at the

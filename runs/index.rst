@@ -103,6 +103,24 @@ figure.
      - 0
      - 0
      - 53%
+   * - S10
+     - slice, depth 8
+     - detailed route, GDS, views
+     - +9.9
+     - 0
+     - 13.8
+     - -
+     - -
+     - 53%
+   * - S11
+     - slice, depth 8
+     - GDS, views, whole sign-off
+     - +9.9
+     - 0
+     - 13.7
+     - 7 tracks (global), 0 after detailed routing
+     - 0
+     - 53%
    * - T1
      - top
      - placement
@@ -121,6 +139,25 @@ figure.
      - 1,875 tracks
      - -
      - 16% outside the slices
+   * - T3
+     - top
+     - detailed route, GDS, views
+     - -101.7
+     - -23.4
+     - 15.9
+     - 643 tracks (global), 0 after detailed routing
+     - 0
+     - 15% outside the slices
+   * - T4
+     - top
+     - detailed route, GDS, views
+     - +21.2
+     - 0
+     - 14.6
+     - 510 tracks (global), 0 after detailed routing
+     - 0
+     - 15% outside the slices
+
 
 Records
 -------
@@ -130,4 +167,7 @@ Records
 - `Byte rotation read past its vector <four_state_rotation.rst>`_
 - `Completion latency of the spill case <latency_spill.rst>`_
 - `Top area and placement <top_first_pass.rst>`_ (T1, T2)
-- `Slice at queue depth 8 <slice_depth8.rst>`_ (S8, S9)
+- `Slice at queue depth 8 <slice_depth8.rst>`_ (S8 to S11)
+- `Top through routing <top_routed.rst>`_ (T3, T4)
+- `RTL freeze <rtl_freeze.rst>`_
+- `First whole sign-off <signoff_first.rst>`_

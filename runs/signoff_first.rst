@@ -1,0 +1,89 @@
+First whole sign-off
+====================
+
+The first whole sign-off runs were made on the frozen RTL (1bdf32d), the
+slice's layout S11 and the top's layout T4, one level at a time, with
+``signoff run signoff/NAME.toml -j 4 --record``. The project's own checks ran
+on the same layouts.
+
+Slice (S11)
+-----------
+
+SLICE_VERDICT
+
+Two runs before S11 showed faults that S11 carries the fixes for:
+
+- S9: the equivalence check found the clock pin of ``u_slot_aux`` different
+  from the synthesized netlist. The clock tree stage had hung the memory on
+  the nearest leaf buffer, which sat behind a clock gate, so the memory was
+  clocked only when that gate opened. Memory clock buffers now take their
+  feed from the free-running tree only. The gate-level power run on layouts
+  with that fault failed on wrong message bytes, and passes on S11.
+- S9: the RTL comparison stopped, because the queue entries and the
+  reader's beat buffer were unpacked arrays written under one clock gate an
+  entry, which its synthesis collected into memories that it cannot map.
+  They are packed arrays now.
+
+The slice's IR drop is the figure before the hot-spot ECO:
+
+::
+
+  pass VDD: worst drop 5.41 mV, 0.773% at FILLER_1634_349/VDD on M1 (19.98, 442.53) um
+  pass VSS: worst drop 5.54 mV, 0.792% at u_storage.u_cell_store.u_cell_bank_5.u_macro_clock_buffer/VSS on M1 (74.79, 400.14) um
+
+Both worst points lie at the edges of the central channel beside the cell
+banks (x 20 and 75 um, y 400 to 443 um). The figures rest on the statement
+of work's SRAM power, so they are estimates.
+
+Top (T4)
+--------
+
+TOP_VERDICT
+
+Own checks
+----------
+
+=================  =======================================================  ======
+check              result                                                   verdict
+=================  =======================================================  ======
+SLVT share         slice 23.9%, top 0% (limit 28%)                          pass
+final layouts      slice 53.1% utilization, ports south, signals to M5;     pass
+                   top 90 of 90 items, channels 8.42 um, signals to M7
+scan shift         slice 4 chains of 4,396 flops; top 37 chains through     pass
+                   both levels' final netlists
+four-state         both levels, no unknown control output after reset       pass
+flat timing        setup passes in both modes at every corner (+12.1 ps     fail
+                   worst, slow); hold -29.1 ps at ``scan_out[33]``, fast
+                   corner, both modes
+core-clock skew    147.7 ps slow, 149.8 ps typical, 153.2 ps fast           fail
+IR per rail        slice 0.773% VDD, 0.792% VSS (limit 0.8%)                pass
+=================  =======================================================  ======
+
+The skew runs from the spine's earliest registers (525.5 ps at the slow
+corner) to the clock pin of ``u_cell_bank_7`` in ``u_slice_3`` (673.3 ps).
+Inside a slice the memories arrive about 90 ps after the earliest
+registers, because each hangs on a buffer of its own after the tree, and
+the top's tree balances the slices against its own registers at one corner
+only, since the two trees scale differently between corners.
+
+The flat hold miss is on a port path: the last flop of the top's chain 33
+sits behind a clock gate, and the flat run takes the port's clock at the
+mean arrival over both levels, about 30 ps later than the top alone does.
+
+make signoff
+------------
+
+``make signoff`` on a fresh clone of 9f7dbf3 passed its first four steps:
+
+::
+
+  signoff: views-slice pass 00:38
+  signoff: route-top pass 00:48
+  signoff: gds-top pass 00:57
+  signoff: views-top pass 00:58
+
+It was stopped during the slice's sign-off run, because with two whole
+runs side by side the machine could not finish both levels' runs within the
+session. The whole runs above were made instead in the working checkout, on
+the same RTL and flow, with the top's fixes that followed 9f7dbf3 (port
+buffers and the scan pins' func budget, commit 0080a1c).

@@ -9,106 +9,119 @@ realigned and with a descriptor naming its core queue, on a 256-bit egress
 stream. The top (`rsm_top`) steers segments to the slices, arbitrates their
 messages onto the egress, counts events and holds the APB registers.
 
-<img src="runs/pictures/rsm_top_placed.png" alt="placed top" width="480">
+<img src="runs/pictures/rsm_top_routed.png" alt="routed top" width="480">
 
-*The top at placement (run T2): eight slices side by side, `u_slice_0` at
-the west, above the 30 um spine; ingress on the west edge, egress on the
-east. A routed slice is in `runs/pictures/rsm_slice_routed.png`.*
+*The routed top (run T4), 844 by 615 um: eight slices side by side,
+`u_slice_0` at the west, above the 33 um spine; ingress on the west edge,
+egress on the east, APB on the north. A routed slice is in
+`runs/pictures/rsm_slice_routed.png`.*
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column: the RTL of commit
-`3dfe9ac`, the slice's flow of `c03d367`, the top's flow of `5dd4a3a` and
-the benches of `e65a761`; [runs/index.rst](runs/index.rst) has the run table and a
-record of each run. Timing is at the slow corner (SS, 0.63 V, 100 C) with
-5% OCV and the SRAMs' typical-only view derated 10%, so timing figures that
-involve the SRAMs are estimates.
+The RTL is frozen at commit `1bdf32d`. The figures come from the runs named
+in the last column: the slice's layout S11 (flow of commit `0b5bca3`), the
+top's layout T4 (flow of commit `0080a1c`), and the benches of commit
+`11dc5a1`. [runs/index.rst](runs/index.rst) has the run table and a record of
+each run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold
+at the fast corner too. The SRAMs have a typical-only timing view derated by
+10%, so every timing figure that involves them is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slice, setup and hold, every mode and corner | 1.0 ns | sign-off's slack check passes, 42 of 42 items, on extracted parasitics (estimate: the SRAMs have a typical view only); +0.8 ps by the flow's own analysis | S7 |
-| slice slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass except one port: `rst_n` meets the reset synchronizer with no buffer | S7 |
-| clock, top, setup at SS with OCV | 1.0 ns | +81.7 ps placed; +23.0 ps after the tree; -14.6 ps at global route | T2 |
-| uncertainty, setup / hold | 30 / 8 ps | in both SDCs; early sign-off's sdc check passes | CI |
-| input / output / APB budgets | 400 / 500 ps, 4 ns | in the top SDC at mean clock arrival; early sdc check passes with the project's port entries | T2 |
-| slice utilization | 53% | 53% routed (51% placed) | S7 |
-| channels between slices | <= 10 um | 8.10 um | T2 |
-| pin sides: ingress west, egress east, APB north | as stated | 90 of 90 items of the top floorplan check | T2 |
-| core-clock skew across the hierarchy | <= 100 ps | not measured flat; 90 ps inside the slice (slow, derated); 128.7 ps among the top's own registers after its tree | S7, T2 |
-| SLVT share | <= 28% | slice 18.5%, top 0% (placed) | S7, T2 |
-| static IR drop at 1.25 x virus power | <= 3% per rail (0.8% slice, 1.6% top) | not signed off; the top flow's own estimate 1.22% VDD, 0.86% VSS | T2 |
-| slice throughput (`slice_gbps`) | >= 200 Gb/s | 244 | slice bench |
+| slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | sign-off's slack check passes 42 of 42 items on extracted parasitics (estimate: typical-only SRAM view); +9.9 ps by the flow's analysis | S11 |
+| top setup and hold, both modes, every corner | as above | +21.2 ps setup, +14.6 ps hold by the flow's analysis; sign-off's whole run: see below | T4 |
+| flat timing across the hierarchy | no negative slack | setup passes every mode and corner (+12.1 ps worst); hold -29.1 ps at port `scan_out[33]`, fast corner, both modes | S11 + T4, own check |
+| input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs; sign-off's sdc and slack checks on the slice; the top's in its run | S11, T4 |
+| slice utilization | 53% | 53.1% (routed, final layout check) | S11 |
+| channels between slices | <= 10 um | 8.42 um | T4 |
+| pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass (90 of 90 items at the top) | S11, T4 |
+| core-clock skew across the hierarchy | <= 100 ps | **147.7 ps slow, 149.8 typical, 153.2 fast: missed** | S11 + T4, own check |
+| SLVT share | <= 28% | slice 23.9%, top 0% | S11, T4 |
+| static IR drop at 1.25 x virus power | 3% per rail; 0.8% slice, 1.6% top at virus power | slice: sign-off's ir check passes, VDD 0.773%, VSS 0.792% (estimate: SRAM power from the statement of work's figures); top: see below | S11, T4 |
+| slice throughput (`slice_gbps`) | >= 200 Gb/s | 243 | slice bench |
 | completion latency (`complete_latency_cycles`) | <= 12 cycles | 12 | slice bench |
 | egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench |
-| slice size | about 26,000 instances (52,000 cells locked, 78,000 allowed) | 72,500 cells, 18,860 registers | S7 synthesis |
-| top size, own logic | about 16,000 instances (32,000 cells locked, 48,000 allowed) | 39,806 cells, 17,150 registers | T2 synthesis |
+| coverage, lines and branches | >= 90% | slice 98.4% and 98.4% | S11 |
+| mutants | 85% of 30, 70% of 20 | slice 29 of 30, 18 of 20; top 27 of 30, 18 of 20 | S11, top bench |
+| slice size | about 26,000 instances (52,000 cells locked, 78,000 allowed) | 67,766 cells, 17,586 registers | S11 synthesis |
+| top size, own logic | about 16,000 instances (32,000 cells locked, 48,000 allowed) | 38,454 cells, 17,235 registers | T4 synthesis |
 
 ## What is closed and what is open
+
+The design is not signed off. The RTL and the outline are frozen (see
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst)): slice 96.12 by 575.64 um, die
+844.13 by 615.06 um.
 
 Closed, in the sense that it has landed and its checks pass:
 
 - the specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
   the slice's internal contract and the review table with each case's
   result (`doc/design_review.rst`);
-- the two Murphi models (`make model`: 713,976 and 228,219 states, no
-  error);
-- the whole RTL of both levels at full size, with the slice's eleven SRAMs
-  behind wrappers (88 in all);
-- the slice testbench (11 runs) and the top testbench (8 runs), all passing
-  under the sign-off command, and the slice's mutant bars; the four-state
-  run of both levels; the scan shift through the slice's four chains;
-- the slice through routing to GDS and hand-off views, with no router
-  violations, and the placed slice proved equal to the RTL;
-- the top through placement and global routing with the slice's views.
+- the two Murphi models (`make model`);
+- the whole RTL of both levels at full size, with eleven SRAMs a slice
+  behind wrappers (88 in all), frozen at `1bdf32d`;
+- the slice testbench (11 runs) and the top testbench (9 runs), all passing
+  under the sign-off command, with coverage and mutants of both levels in
+  CI; the four-state runs of both levels;
+- the slice to GDS and views (run S11), with a whole sign-off run in which
+  every check passed that has a verdict so far: design, bench, coverage,
+  mutants, size, structure, equivalence, RTL comparison, crossings, gate
+  simulation, placement, grid, macros, LVS, DRC, power, IR, parasitics,
+  corners and slack;
+- the top to GDS and views (run T4), with no router violations, its 37 scan
+  chains shifting through the final netlists of both levels, and the final
+  floorplan check passing;
+- `make signoff`: on a fresh clone of `9f7dbf3` it built the slice and the
+  top to GDS and views, and was stopped inside the slice's sign-off run.
 
 Open:
 
-- No whole sign-off run has been made at either level, so DRC, LVS, power,
-  static IR drop, gate-level simulation and coverage are not signed off.
-- The top is not routed: global routing still overflows in the spine, hold
-  repair adds about 30,000 buffers on scan shift paths (the chains need
-  stitching again after the clock tree), and the spine's own registers are
-  129 ps apart after its tree, over the 100 ps skew budget. Flat timing and
-  skew across the hierarchy have not been measured.
-- Both levels are far above the planned instance counts (slice 72,500
-  cells against about 26,000, top 39,806 against about 16,000), though under
-  the sign-off size bars; the run record on slice size gives the cause.
-- `MSG_QUEUE_DEPTH` stays at the planned 16. A depth of 8 comes nearer the
-  planned size; it moves the outline, so it waits for the outline freeze.
+- Core-clock skew across the hierarchy is 148 to 153 ps against 100 ps.
+  The memories inside each slice hang on their own clock buffers and
+  arrive about 90 ps after the slice's earliest registers, and the top's
+  tree cannot pull the two levels closer at every corner at once.
+- Flat timing fails hold at the top's port `scan_out[33]` by 29.1 ps at
+  the fast corner, where the port is timed against the mean clock arrival
+  of both levels.
+- The top's whole sign-off run and `make signoff` end to end from a clean
+  checkout: see [runs/signoff_first.rst](runs/signoff_first.rst).
+- The hot-spot ECO has not been made; the slice's IR drop (0.79% against
+  0.8%) is the figure before it.
 - R14 of the review (the reserve does not guarantee progress for an
   oversized resend) has no fix.
-- The top's mutants: 25 of 30 caught, one short of the bar.
-- The hot-spot ECO, RTL freeze and the outline freeze have not been done.
+- Both levels are far above the planned instance counts, though under the
+  sign-off size bars.
 
-Nothing is signed off: no whole `signoff run` has been made yet, and the
-items that fail or have not run are listed in `signoff/pending`.
+Every failing item is listed in `signoff/pending` with its figure.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file: `common/` wrappers, `slice/`, `top/` |
-| `tb/`, `model/`, `tests/` | sign-off testbenches, the reference model, the Murphi models, own checks |
+| `tb/`, `model/`, `tests/` | sign-off testbenches, the reference model, the Murphi models, own checks and their bad inputs |
 | `constraints/` | SDC of each level, for the `func` and `shift` modes |
 | `flow/`, `mk/`, `scripts/` | the layout flow, one Tcl script per stage, its make rules, own checks |
 | `tools/` | everything that names a tool; `tools/README.rst` lists versions and which tool runs each step |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, micro-architecture, review table, integration notes |
+| `doc/` | specification, interface, micro-architecture, review table, own checks, integration notes |
 | `runs/` | run table, run records, pictures and report excerpts |
 
 ## Building and testing
 
-The project needs the installed `signoff` command (the sign-off), the tools
-named in `tools/README.rst`, OpenROAD, Verilator, KLayout and, for
-`make model`, the Debian package `rumur`. Make `build/` a link to a folder
-with room (a full slice run takes about 2 GB).
+The project needs the installed `signoff` command, which is the project's
+sign-off, the tools named in `tools/README.rst`, OpenROAD, Verilator,
+KLayout and, for `make model`, the Debian package `rumur`. Make `build/` a
+link to a folder with room (a whole build with both sign-off runs takes
+about 20 GB).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off benches and mutants of both levels, the slice's flow through placement, floorplan and scan check, equivalence, early sign-off of both levels |
+| `make ci` | the test command: sign-off benches, coverage and mutants of both levels, the slice's flow through placement, floorplan and scan check, equivalence, early sign-off of both levels |
+| `make signoff` | rebuilds the slice and the top to GDS and views, runs a whole sign-off of each level, then the own checks of `doc/checks.rst` (about four hours) |
 | `make model` | the two Murphi models (outside CI) |
-| `make place-slice`, `cts-slice`, `route-slice`, `gds-slice`, `views-slice` | the slice's flow, stage by stage |
-| `make place-top`, `check-top-floorplan` | the top's flow with the slice's views |
-| `make four-state`, `make scan-shift` | own checks: four-state run after reset, scan shift through every chain |
+| `make place-slice` ... `views-slice` | the slice's flow stage by stage: `synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views` |
+| `make place-top` ... `views-top` | the top's flow with the slice's views, the same stages plus `global-route` |
+| `make four-state`, `scan-shift-slice`, `scan-shift-top`, `flat-timing`, `clock-skew`, `vt-share`, `layout-slice`, `layout-top`, `ir-slice`, `ir-top` | the own checks one at a time |
 
 Each stage is redone only when the content of its inputs changes.
