@@ -328,44 +328,32 @@ rotation (the run record on the byte rotation has the trace). Since
 0020759 the rotation is a logarithmic shifter and the run passes, with the
 protocol error raised.
 
-The new checks have so far run on the flow's own files, before any whole
-sign-off run: the top's final netlist and DEF with the SPEF of its routing
-stage, and the final slice at a queue depth of 8 with the views that the
-top was built from (netlist and SPEF of each corner). They were passed by
-the make variables above.
+The new checks first ran on the flow's own files of an earlier top and a
+depth-8 slice without its SLVT step. Flat timing then failed in shift mode
+by 396.7 ps on paths from ``rst_n`` into ``u_slice_0`` (the top's SDC bounded
+``rst_n`` to 1,000 ps in both modes, the slice's to the period; both now
+take the mode's period), the slice's SLVT share was 33.0%, and the power
+workload failed on a slice whose memory ``u_slot_aux`` was clocked behind a
+clock gate. Each was fixed, and the run record of the first whole sign-off
+has the causes.
+
+On the final layouts S11 and T4, with the slice's netlist and SPEF from its
+whole sign-off run and the top's from its views:
 
 =======================  ===========================================================
 run                      result
 =======================  ===========================================================
-flat timing, 6 sessions  fail, see below; 47 to 54 s and 3.8 GB a session
-clock skew               fail, 170.1, 113.1 and 120.5 ps (slow, typical, fast)
-SLVT share, top          pass, 0% of 60,065 cells
-SLVT share, slice        fail, 33.0% of 91,519 cells (an earlier depth-8 layout had
-                         22.7%)
-final layout, slice      pass, utilization 52.9%, no signal wire above M5
-final layout, top        pass, 90 items, channels of 8.42 um, no signal wire above M7
-scan shift, slice        pass, 4 chains of 4,396, 2 s
-scan shift, top          pass, 37 chains, 157,893 flops, 23 s
-IR per rail              not run, see below
+flat timing, 6 sessions  fail: setup passes (+12.1 ps worst); hold -29.1 ps at
+                         ``scan_out[33]``, fast corner, both modes; 50 s and 3.7 GB a
+                         session
+clock skew               fail: 147.7, 149.8 and 153.2 ps (slow, typical, fast)
+SLVT share               pass: slice 23.9% of 93,276 cells, top 0% of 58,062
+final layout, slice      pass: utilization 53.1%, no signal wire above M5
+final layout, top        pass: 90 items, channels of 8.42 um, no signal wire above M7
+scan shift, slice        pass: 4 chains of 4,396 flops
+scan shift, top          pass: 37 chains through both levels' netlists, 22 s
+IR per rail, slice       pass: VDD 0.773%, VSS 0.792% against 0.8%
 =======================  ===========================================================
-
-Every loaded net carried parasitics, and no path between registers failed.
-In func mode setup failed by 12.9 ps at the slow corner into
-``scan_out[35]``, and hold by 18.8 ps at the fast corner into
-``egr_data[185]``, both from egress registers of the top. In shift mode
-setup failed by 396.7 ps at the slow corner and 40.1 ps at the typical one,
-on paths from ``rst_n`` into ``u_slice_0``. The top's SDC bounds ``rst_n``
-to 1,000 ps in both modes, where the slice's SDC bounds it to the period,
-and only the flat run sees the path inside the slice. The clock skew at the
-slow corner ran from registers of ``u_slice_2`` at 524 ps to egress
-registers of the top at 694 ps. At the other two corners the egress
-registers came first and the memories of ``u_slice_4`` last.
-
-The IR check needs the sign-off power workload, which failed on the final
-slice netlist at both depth 16 and depth 8 (``piece mismatch ... body byte
-17 is 00, expected 41`` within the first 1,200 cycles), so no run has IR
-output yet. The script was run only on the bad input under
-``tests/cases``.
 
 Limits
 ------
