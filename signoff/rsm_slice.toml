@@ -1,5 +1,8 @@
 include = "signoff/rsm_slice.limits.toml"
 design = "designs/rsm_slice.json"
+# Each timing audit walks every port of about 90,000 cells on one thread, and
+# the slice's ran past the default hour, so every time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/rsm_slice/synth/synth.v"

@@ -1,5 +1,8 @@
 include = ["signoff/rsm_top.limits.toml", "flow/rsm_top/power_sources.toml"]
 design = "designs/rsm_top.json"
+# Each timing audit walks every port of about 90,000 cells on one thread, and
+# the slice's ran past the default hour, so every time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/rsm_top/synth/synth.v"

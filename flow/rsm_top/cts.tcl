@@ -117,7 +117,7 @@ foreach port [$block getBTerms] {
   }
   set name port_buffer_[llength $port_buffers]
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set buffered [odb::dbNet_create $block $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
   if {[$port getIoType] eq "INPUT"} {
     foreach pin $pins {
       $pin disconnect
