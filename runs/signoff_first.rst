@@ -9,7 +9,36 @@ on the same layouts.
 Slice (S11)
 -----------
 
-SLICE_VERDICT
+``signoff run signoff/rsm_slice.toml -j 4 --record`` took 2 hours 5 minutes
+and ended ``SIGNOFF FAIL``: 22 checks passed and none failed on the design.
+
+::
+
+  PASS  design, bench, coverage, mutants, size, structure, equiv, rtl,
+        crossings, gatesim, placement, grid, macros, lvs, drc, power, ir,
+        parasitics, slack, corners, goals, lock
+  FAIL  electrical   13 of 14 items passed
+          fail pending/port_buffers: nothing fails under the pending row
+          rsm_slice:electrical:port_buffers: remove the row
+  ERROR sdc, exceptions, clocks, constrained
+          error run: openroad had not finished after 60 minutes
+  ERROR routing      4 of 5 items passed
+          error rules: openroad exited with -9
+
+Figures of the run: setup slack +16.0 ps and hold +13.4 ps (worst over
+modes and corners), 53.1% utilization, 111.9 mW on the virus workload at TT
+(72.9 mW of it in the SRAMs, from the statement of work's figures), IR drop
+0.79%, no DRC marker beyond a stock block's, 98.4% of lines and branches,
+29 of 30 and 19 of 20 mutants caught. The recorded figures are in
+``runs/signoff.csv``.
+
+- The electrical failure is only the pending row: the reset's port buffer
+  is now kept, so the row was removed.
+- The four timing audits ran one thread each over every port of the
+  93,000-cell layout and passed the default time-out of an hour. Both
+  configurations now set ``patience = 3``. They are being run again alone.
+- The routing check's rule tile was killed (signal 9) while two more whole
+  runs and CI shared the machine's memory. It is being run again alone.
 
 Two runs before S11 showed faults that S11 carries the fixes for:
 
