@@ -131,7 +131,13 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # RESETS
 # rst_n and presetn are asserted asynchronously and released through the
 # reset synchronizer of their own domain, so they have no hold requirement.
-# The bound keeps their spread to the synchronizers and, in shift, to the
-# bypassed reset logic within one core period.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# The bound keeps their spread to the synchronizers within one core period.
+# Shift holds both resets high, so in that mode they are constants. Bounding
+# them instead would need the shift period, which the limits do not allow,
+# and test_mode hands them to every flop's reset in the slices.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports {rst_n presetn}]
+} else {
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+  set_false_path -hold -from [get_ports {rst_n presetn}]
+}

@@ -79,3 +79,28 @@ Causes and fixes
   from repair, and 47 did not. Every signal port but the clocks now gets a
   buffer at its pin after the chains are stitched again, kept through the
   later repairs.
+
+Run T4
+------
+
+T4 is T3's flow with those fixes, on the frozen RTL and the slice views of
+S11. It was built twice with the same result, the second time only to name
+the port buffers' nets apart from their cells (the netlist reader of
+sign-off stopped on the shared names).
+
+=====================  ============  ============  ============  ============
+figure                 placement     clock tree    global route  routed
+=====================  ============  ============  ============  ============
+WNS (ps)               +73.7         +36.6         -29.4         +21.2
+TNS (ns)               -             0             -0.09         0
+hold (ps)              -9.9 ideal    +10.1         -0.9          +14.6
+overflow (tracks)      -             -             510           -
+hold buffers           -             -             -             3,993
+flat skew slow / fast  -             93.9 / 78.6   -             88.4 / 100.0
+=====================  ============  ============  ============  ============
+
+The router ended with no violations, 841 port buffers are kept, and the
+final floorplan check passes 90 of 90 items. The flat skew in this table is
+the flow's own estimate from the slice's view. The own check, which times
+both levels' netlists flat with their extracted parasitics, reads 147.7 to
+153.2 ps (the record of the first whole sign-off).
