@@ -67,7 +67,21 @@ of work's SRAM power, so they are estimates.
 Top (T4)
 --------
 
-TOP_VERDICT
+The top's whole run has not yet given a verdict. Three starts on T4 were
+stopped early, each on a fault of the top's flow or constraints that the
+run showed within minutes:
+
+- sign-off's netlist reader stopped on the written netlist, because the
+  port buffers and their nets had the same names (``port_buffer_803``); then
+  on the same fault of the slice output buffers (``u_slice_N_out_N``, 3,008
+  of them) and the spine's clock delay buffers. Each net now has a name of
+  its own, and the top is built again from placement;
+- early sign-off of the top failed its sdc check on the 10 ns bound of the
+  resets in shift mode, since the limits allow no set_max_delay over 1 ns.
+  The resets are now constants in shift, where they are held high.
+
+Sign-off's timing of T3, the layout before, is in the record of the top
+through routing.
 
 Own checks
 ----------

@@ -65,7 +65,7 @@ set delay_buffers 0
 while {$delay_buffers < $::env(CLOCK_DELAY_LIMIT)} {
   set feed [$spine_root getNet]
   set buffer [odb::dbInst_create $block $delay_master spine_clock_delay_$delay_buffers]
-  set net [odb::dbNet_create $block spine_clock_delay_$delay_buffers]
+  set net [odb::dbNet_create $block spine_clock_delay_${delay_buffers}_net]
   $net setSigType CLOCK
   $buffer setLocation $root_x $root_y
   $buffer setPlacementStatus PLACED

@@ -25,7 +25,7 @@ foreach name $::env(SLICE_INSTANCES) {
       continue
     }
     set buffer [odb::dbInst_create $block $buffer_master "${name}_out_[llength $output_buffers]"]
-    set buffered_net [odb::dbNet_create $block "${name}_out_[llength $output_buffers]"]
+    set buffered_net [odb::dbNet_create $block "${name}_out_[llength $output_buffers]_net"]
     foreach load [$net getITerms] {
       if {$load ne $pin} {
         $load disconnect
