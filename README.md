@@ -29,7 +29,7 @@ at the fast corner too. The SRAMs have a typical-only timing view derated by
 | target | limit | measured | run |
 |---|---|---|---|
 | slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | sign-off's slack check passes 42 of 42 items on extracted parasitics (estimate: typical-only SRAM view); +9.9 ps by the flow's analysis | S11 |
-| top setup and hold, both modes, every corner | as above | +21.2 ps setup, +14.6 ps hold by the flow's analysis; sign-off's whole run: see below | T4 |
+| top setup and hold, both modes, every corner | as above | +21.2 ps setup, +14.6 ps hold by the flow's analysis; no sign-off verdict yet ([runs/signoff_first.rst](runs/signoff_first.rst)) | T4 |
 | flat timing across the hierarchy | no negative slack | setup passes every mode and corner (+12.1 ps worst); hold -29.1 ps at port `scan_out[33]`, fast corner, both modes | S11 + T4, own check |
 | input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs; sign-off's sdc and slack checks on the slice; the top's in its run | S11, T4 |
 | slice utilization | 53% | 53.1% (routed, final layout check) | S11 |
@@ -37,7 +37,7 @@ at the fast corner too. The SRAMs have a typical-only timing view derated by
 | pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass (90 of 90 items at the top) | S11, T4 |
 | core-clock skew across the hierarchy | <= 100 ps | **147.7 ps slow, 149.8 typical, 153.2 fast: missed** | S11 + T4, own check |
 | SLVT share | <= 28% | slice 23.9%, top 0% | S11, T4 |
-| static IR drop at 1.25 x virus power | 3% per rail; 0.8% slice, 1.6% top at virus power | slice: sign-off's ir check passes, VDD 0.773%, VSS 0.792% (estimate: SRAM power from the statement of work's figures); top: see below | S11, T4 |
+| static IR drop at 1.25 x virus power | 3% per rail; 0.8% slice, 1.6% top at virus power | slice: sign-off's ir check passes, VDD 0.773%, VSS 0.792% at the virus power of 111.9 mW (estimate: SRAM power from the statement of work's figures); top: not measured by sign-off yet | S11 |
 | slice throughput (`slice_gbps`) | >= 200 Gb/s | 243 | slice bench |
 | completion latency (`complete_latency_cycles`) | <= 12 cycles | 12 | slice bench |
 | egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench |
@@ -63,11 +63,14 @@ Closed, in the sense that it has landed and its checks pass:
 - the slice testbench (11 runs) and the top testbench (9 runs), all passing
   under the sign-off command, with coverage and mutants of both levels in
   CI; the four-state runs of both levels;
-- the slice to GDS and views (run S11), with a whole sign-off run in which
-  every check passed that has a verdict so far: design, bench, coverage,
-  mutants, size, structure, equivalence, RTL comparison, crossings, gate
-  simulation, placement, grid, macros, LVS, DRC, power, IR, parasitics,
-  corners and slack;
+- the slice to GDS and views (run S11). Its whole sign-off run passed 22
+  checks: design, bench, coverage, mutants, size, structure, equivalence,
+  RTL comparison, crossings, gate simulation, placement, grid, macros, LVS,
+  DRC, power, IR, parasitics, corners, slack, goals and lock. It ended
+  SIGNOFF FAIL on a stale pending row (electrical, now removed), on four
+  timing audits that passed the default hour (sdc, exceptions, clocks,
+  constrained; `patience = 3` is now set) and on a routing rule tile killed
+  for memory while other runs shared the machine;
 - the top to GDS and views (run T4), with no router violations, its 37 scan
   chains shifting through the final netlists of both levels, and the final
   floorplan check passing;
