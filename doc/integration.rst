@@ -160,15 +160,18 @@ Status
 ------
 
 Nothing is signed off yet. This section gives the sign-off state of each
-level and the open items at each hand-off.
+level at hand-off. The RTL and the outline are frozen (the run record on
+RTL freeze).
 
-- Slice: routed, with GDS and views (run S7). Sign-off's slack check
-  passes every mode and corner; its electrical check fails only on
-  ``rst_n``, which reaches the reset synchronizer unbuffered. No whole
-  sign-off run has been made, so DRC, LVS, power and IR drop are open. The
-  GDS holds the SRAMs as empty cells.
-- Top: placed, with its clock tree and global route (run T2). It is not
-  routed, and its views are not built. Skew across the hierarchy has not
-  been measured.
-- The outlines are not frozen: a move of ``MSG_QUEUE_DEPTH`` from 16 to 8
-  would shrink the slice by about 5% and the die with it.
+- Slice: routed, with GDS and views (run S11). Its whole sign-off run
+  passed every check with a verdict on the design, among them slack in
+  both modes at every corner, DRC, LVS, power and IR drop (0.79% against
+  the slice's 0.8% share). Four timing audits ran past their time-out and
+  the routing rule check was killed for memory, so the run ended without a
+  pass. The GDS holds the SRAMs as empty cells.
+- Top: routed, with GDS and views (run T4). Its whole sign-off run has not
+  given a verdict yet.
+- Across the hierarchy the core clock is 148 to 153 ps apart at the three
+  corners, against 100 ps, because each slice's memories are clocked about
+  90 ps after its earliest registers. An integrator timing the die flat
+  sees this skew.
