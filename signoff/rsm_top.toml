@@ -74,3 +74,17 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
+
+# Message bodies are limited to 2^24 - 1 bytes, and a longer length closes
+# the connection, so the length's top eight bits are always zero.
+[[allow]]
+what = "constant_output"
+names = ["egr_msg_len[24]", "egr_msg_len[25]", "egr_msg_len[26]", "egr_msg_len[27]",
+  "egr_msg_len[28]", "egr_msg_len[29]", "egr_msg_len[30]", "egr_msg_len[31]"]
+reason = "bodies are below 2^24 bytes, so the top eight bits of egr_msg_len are zero by the specification"
+
+# The registers are 32-bit words on word addresses.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the two low address bits select nothing"
