@@ -41,8 +41,8 @@ at the fast corner too. The SRAMs have a typical-only timing view derated by
 | slice throughput (`slice_gbps`) | >= 200 Gb/s | 243 | slice bench |
 | completion latency (`complete_latency_cycles`) | <= 12 cycles | 12 | slice bench |
 | egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench |
-| coverage, lines and branches | >= 90% | slice 98.4% and 98.4% | S11 |
-| mutants | 85% of 30, 70% of 20 | slice 29 of 30, 18 of 20; top 27 of 30, 18 of 20 | S11, top bench |
+| coverage, lines and branches | >= 90% | slice 98.4% and 98.4%; top 98.9% and 98.6% | S11, CI |
+| mutants | 85% of 30, 70% of 20 | slice 29 of 30, 19 of 20; top 27 of 30, 18 of 20 | S11, CI |
 | slice size | about 26,000 instances (52,000 cells locked, 78,000 allowed) | 67,766 cells, 17,586 registers | S11 synthesis |
 | top size, own logic | about 16,000 instances (32,000 cells locked, 48,000 allowed) | 38,454 cells, 17,235 registers | T4 synthesis |
 
