@@ -20,7 +20,7 @@ egress on the east, APB on the north. A routed slice is in
 
 The RTL is frozen at commit `1bdf32d`. The figures come from the runs named
 in the last column: the slice's layout S11 (flow of commit `0b5bca3`), the
-top's layout T4 (flow of commit `0080a1c`), and the benches of commit
+top's layout T4 (flow of commit `605a4b1`), and the benches of commit
 `11dc5a1`. [runs/index.rst](runs/index.rst) has the run table and a record of
 each run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold
 at the fast corner too. The SRAMs have a typical-only timing view derated by
