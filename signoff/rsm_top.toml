@@ -88,3 +88,45 @@ reason = "bodies are below 2^24 bytes, so the top eight bits of egr_msg_len are 
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register is a 32-bit word at a word address, so the two low address bits select nothing"
+
+# CLOCK-DOMAIN CROSSINGS
+# Every APB access crosses by a request toggle and an acknowledge toggle,
+# each through a two-stage rsm_sync, and each side's alive flag crosses the
+# same way.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req", "u_apb_slave.u_alive_sync.stage2", "u_core_regs.ack", "u_core_regs.alive"]
+reason = "request and acknowledge toggles and the alive flags of the APB handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_data"]
+to = ["u_core_regs.request"]
+reason = "the request word is held while a request is pending and taken only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.ack_data"]
+to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+reason = "the answer is held until the next request and taken only after the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the top's own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice_*.rst_n"]
+modes = ["func"]
+reason = "each slice releases rst_n through its own two-stage reset synchronizer, which the slice's crossings check verifies"
