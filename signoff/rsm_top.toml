@@ -35,10 +35,10 @@ sdc = ["constraints/rsm_top.sdc"]
 vars = { MODE = "shift" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and chains are added after the floorplan"
+reason = "scan flip-flops and chains are added after the floorplan; the RTL ties the slices' scan inputs low, and the stitched chains join them to the scan_in ports, which functional mode holds low"
 
 # Scan ports are timed against the clock of their chain, with half the
 # period on each side of the top's pins in shift. In func they carry nothing,
