@@ -67,21 +67,48 @@ of work's SRAM power, so they are estimates.
 Top (T4)
 --------
 
-The top's whole run has not yet given a verdict. Three starts on T4 were
-stopped early, each on a fault of the top's flow or constraints that the
-run showed within minutes:
+The top's whole run (``signoff run signoff/rsm_top.toml -j 4 --record``)
+started at 03:10 on T4. Three earlier starts were stopped on faults that
+each showed within minutes, and were fixed:
 
 - sign-off's netlist reader stopped on the written netlist, because the
-  port buffers and their nets had the same names (``port_buffer_803``); then
-  on the same fault of the slice output buffers (``u_slice_N_out_N``, 3,008
-  of them) and the spine's clock delay buffers. Each net now has a name of
-  its own, and the top is built again from placement;
+  port buffers, the slice output buffers (3,008) and the spine's clock delay
+  buffers had the same names as their nets. Each net now has a name of its
+  own, and the top was built again from placement with the same figures;
 - early sign-off of the top failed its sdc check on the 10 ns bound of the
   resets in shift mode, since the limits allow no set_max_delay over 1 ns.
-  The resets are now constants in shift, where they are held high.
+  The resets are now constants in shift, where they are held high;
+- the structure check found ``egr_msg_len[31:24]`` constant and
+  ``apb_paddr[1:0]`` unread, both as the specification has them. They are
+  listed under ``[[allow]]`` with their reasons.
 
-Sign-off's timing of T3, the layout before, is in the record of the top
-through routing.
+Checks of the run so far, and the fixes that followed within it:
+
+::
+
+  PASS  lock, size, design, structure, bench, coverage, mutants
+  FAIL  crossings    1 of 2 items passed
+          fail unlisted/func: 111 crossings with no [[crossing]] entry
+  FAIL  equiv        5 of 6 items passed
+          fail macros: 32 of 2944 macro inputs differ from the synthesised netlist: u_slice_7/scan_in[0], ...
+  FAIL  rtl          4 of 6 items passed
+  FAIL  gatesim      0 of 18 items passed
+          fail synth/test=stream: fails from seed2, ones: Assertion failed in
+          ...u_u_slice_5.u_storage.u_free_map.g_group[0].offered_check
+
+- Crossings: the top's configuration had no ``[[crossing]]`` entries. The
+  APB handshake (toggles and alive flags through two-stage synchronizers,
+  and the request and answer words they qualify) and the resets are now
+  listed, and the crossings check alone passes 8 of 8.
+- Equivalence and RTL comparison: the RTL ties the slices' scan inputs low,
+  and the stitched chains join them to the ``scan_in`` ports. The
+  comparison now holds those ports low, as functional mode does; the equiv
+  check alone passes 6 of 6 and the rtl check alone 6 of 6.
+- Gate-level runs: the bench declared its resets low, so from an all-ones
+  start no falling edge reached the slices' asynchronous reset
+  synchronizers before the first clock, and an assertion of the free map
+  fired on the uninitialized state. The resets now start high and fall at
+  power-up; the top bench passes all runs again.
 
 Own checks
 ----------
