@@ -36,7 +36,10 @@ modes and corners), 53.1% utilization, 111.9 mW on the virus workload at TT
   is now kept, so the row was removed.
 - The four timing audits ran one thread each over every port of the
   93,000-cell layout and passed the default time-out of an hour. Both
-  configurations now set ``patience = 3``. They are being run again alone.
+  configurations now set ``patience = 3``. Run again on S11 with the
+  electrical and routing checks (``--only``), they passed after about two
+  hours: sdc 20 of 20, exceptions 3 of 3, clocks 10 of 10, constrained 19
+  of 19, and electrical 13 of 13.
 - The routing check's rule tile was killed (signal 9) while two more whole
   runs and CI shared the machine's memory. It is being run again alone.
 
@@ -108,7 +111,8 @@ Checks of the run so far, and the fixes that followed within it:
   start no falling edge reached the slices' asynchronous reset
   synchronizers before the first clock, and an assertion of the free map
   fired on the uninitialized state. The resets now start high and fall at
-  power-up; the top bench passes all runs again.
+  power-up; the top bench passes all runs again, and the rtl and gatesim
+  checks alone pass 6 of 6 and 18 of 18.
 
 Own checks
 ----------
