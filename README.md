@@ -29,7 +29,7 @@ at the fast corner too. The SRAMs have a typical-only timing view derated by
 | target | limit | measured | run |
 |---|---|---|---|
 | slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | sign-off's slack check passes 42 of 42 items on extracted parasitics (estimate: typical-only SRAM view); +9.9 ps by the flow's analysis | S11 |
-| top setup and hold, both modes, every corner | as above | +21.2 ps setup, +14.6 ps hold by the flow's analysis; no sign-off verdict yet ([runs/signoff_first.rst](runs/signoff_first.rst)) | T4 |
+| top setup and hold, both modes, every corner | as above | +21.2 ps setup, +14.6 ps hold by the flow's analysis; sign-off's slack check not finished ([runs/signoff_first.rst](runs/signoff_first.rst)) | T4 |
 | flat timing across the hierarchy | no negative slack | setup passes every mode and corner (+12.1 ps worst); hold -29.1 ps at port `scan_out[33]`, fast corner, both modes | S11 + T4, own check |
 | input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs; sign-off's sdc and slack checks on the slice; the top's in its run | S11, T4 |
 | slice utilization | 53% | 53.1% (routed, final layout check) | S11 |
@@ -68,12 +68,16 @@ Closed, in the sense that it has landed and its checks pass:
   RTL comparison, crossings, gate simulation, placement, grid, macros, LVS,
   DRC, power, IR, parasitics, corners, slack, goals and lock. It ended
   SIGNOFF FAIL on a stale pending row (electrical, now removed), on four
-  timing audits that passed the default hour (sdc, exceptions, clocks,
-  constrained; `patience = 3` is now set) and on a routing rule tile killed
-  for memory while other runs shared the machine;
+  timing audits that passed the default hour, and on a routing rule tile
+  killed for memory while other runs shared the machine. Run again alone
+  with `patience = 3`, electrical, sdc, exceptions, clocks and constrained
+  pass; the routing check has not been run again to its end;
 - the top to GDS and views (run T4), with no router violations, its 37 scan
   chains shifting through the final netlists of both levels, and the final
-  floorplan check passing;
+  floorplan check passing. Its whole sign-off run has passed lock, size,
+  design, structure, bench, coverage and mutants; crossings, equivalence,
+  RTL comparison and gate simulation failed in it on the configuration and
+  the bench, and pass alone after the fixes;
 - `make signoff`: on a fresh clone of `9f7dbf3` it built the slice and the
   top to GDS and views, and was stopped inside the slice's sign-off run.
 
