@@ -41,7 +41,13 @@ modes and corners), 53.1% utilization, 111.9 mW on the virus workload at TT
   hours: sdc 20 of 20, exceptions 3 of 3, clocks 10 of 10, constrained 19
   of 19, and electrical 13 of 13.
 - The routing check's rule tile was killed (signal 9) while two more whole
-  runs and CI shared the machine's memory. It is being run again alone.
+  runs and CI shared the machine's memory. Run again in the same
+  ``--only`` run, it passes 5 of 5.
+
+So every check of the slice has passed on S11, 22 in the whole run and six
+in the second run alone. The slice is not signed off, because no single
+whole run has yet ended ``SIGNOFF PASS``; the next whole run on the same
+layout, alone on the machine, is the one that can.
 
 Two runs before S11 showed faults that S11 carries the fixes for:
 

@@ -70,8 +70,9 @@ Closed, in the sense that it has landed and its checks pass:
   SIGNOFF FAIL on a stale pending row (electrical, now removed), on four
   timing audits that passed the default hour, and on a routing rule tile
   killed for memory while other runs shared the machine. Run again alone
-  with `patience = 3`, electrical, sdc, exceptions, clocks and constrained
-  pass; the routing check has not been run again to its end;
+  with `patience = 3`, electrical, sdc, exceptions, clocks, constrained and
+  routing pass, so every check has passed on S11, though not yet in one
+  whole run;
 - the top to GDS and views (run T4), with no router violations, its 37 scan
   chains shifting through the final netlists of both levels, and the final
   floorplan check passing. Its whole sign-off run has passed lock, size,
