@@ -91,7 +91,12 @@ each showed within minutes, and were fixed:
   ``apb_paddr[1:0]`` unread, both as the specification has them. They are
   listed under ``[[allow]]`` with their reasons.
 
-Checks of the run so far, and the fixes that followed within it:
+The run was stopped after 88 minutes. Its DRC samples 1,054 windows of
+10 um over the die (a fifth of them), and at the pace of the first 73 it
+would have taken about seven hours, beyond what was left of the session.
+The layout checks that matter most were then run without DRC and the
+timing audits (next section). Checks of the stopped run, and the fixes
+that followed within it:
 
 ::
 
