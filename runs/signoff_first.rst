@@ -125,6 +125,12 @@ that followed within it:
   power-up; the top bench passes all runs again, and the rtl and gatesim
   checks alone pass 6 of 6 and 18 of 18.
 
+Layout checks of the top, run without DRC and the timing audits
+(``--only slack,electrical,power,ir,corners,parasitics,lvs,grid,macros,placement``),
+had passed placement (4 of 4) when this record was written; the others
+were still running, and the top has no sign-off figure for slack or IR
+drop yet.
+
 Own checks
 ----------
 
