@@ -128,8 +128,12 @@ that followed within it:
 Layout checks of the top, run without DRC and the timing audits
 (``--only slack,electrical,power,ir,corners,parasitics,lvs,grid,macros,placement``),
 had passed placement (4 of 4) when this record was written; the others
-were still running, and the top has no sign-off figure for slack or IR
-drop yet.
+were still running, so the top has no sign-off verdict for slack or IR
+drop yet. The run's own timing tables were written for three of the six
+mode and corner pairs: at SS in func mode the worst setup slack was
++24.9 ps (into ``u_egress.g_stage[1].u_stage.up_ready``) and the worst hold
++40.5 ps; at TT +182.2 ps and +23.9 ps; shift mode at SS +768.0 ps. These
+are the tables before the check judged them.
 
 Own checks
 ----------

@@ -29,7 +29,7 @@ at the fast corner too. The SRAMs have a typical-only timing view derated by
 | target | limit | measured | run |
 |---|---|---|---|
 | slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | sign-off's slack check passes 42 of 42 items on extracted parasitics (estimate: typical-only SRAM view); +9.9 ps by the flow's analysis | S11 |
-| top setup and hold, both modes, every corner | as above | +21.2 ps setup, +14.6 ps hold by the flow's analysis; sign-off's slack check not finished ([runs/signoff_first.rst](runs/signoff_first.rst)) | T4 |
+| top setup and hold, both modes, every corner | as above | +21.2 ps setup, +14.6 ps hold by the flow's analysis; sign-off's timing tables +24.9 ps setup and +40.5 ps hold at SS, its verdict not in ([runs/signoff_first.rst](runs/signoff_first.rst)) | T4 |
 | flat timing across the hierarchy | no negative slack | setup passes every mode and corner (+12.1 ps worst); hold -29.1 ps at port `scan_out[33]`, fast corner, both modes | S11 + T4, own check |
 | input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs; sign-off's sdc and slack checks on the slice; the top's in its run | S11, T4 |
 | slice utilization | 53% | 53.1% (routed, final layout check) | S11 |
