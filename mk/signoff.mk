@@ -7,7 +7,10 @@
 SIGNOFF_DIR = build/checks/signoff
 SIGNOFF_SUMMARY = build/checks/signoff_summary.txt
 SIGNOFF_RUNS = build/signoff_runs
-SIGNOFF_JOBS = 4
+# The top's run is bound by DRC over about a thousand windows, one core a
+# window, while the slice's peaks in memory, so the top gets more cores.
+SIGNOFF_JOBS_rsm_slice = 4
+SIGNOFF_JOBS_rsm_top = 8
 SIGNOFF_STEPS = views-slice route-top gds-top views-top signoff-slice signoff-top \
   flat-timing clock-skew vt-share layout-slice layout-top scan-shift-slice scan-shift-top four-state ir-slice ir-top
 
@@ -34,9 +37,10 @@ signoff:
 	$(call signoff_step,ir-top,$(MAKE) --no-print-directory ir-top)
 	@$(MAKE) --no-print-directory signoff-summary
 
-# A sign-off run passes only with SIGNOFF PASS. SIGNOFF OPEN exits 0 but
+# A sign-off run passes only with SIGNOFF PASS, and its figures are added to
+# runs/signoff.csv. SIGNOFF OPEN exits 0 but
 # leaves the design open, so it is kept apart from a pass.
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(1)
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) --record --out $(SIGNOFF_RUNS)/$(1)
 
 # $(1) is the step's name, $(2) its command. The verdict is pass, fail or
 # open, and the closing PASS, FAIL and SIGNOFF lines of its log go beside it.
