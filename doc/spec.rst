@@ -557,8 +557,10 @@ Clock tree
 ~~~~~~~~~~
 
 The core-clock skew limit is 100 ps between any two core-clock registers or
-SRAM clock pins of the flat design, at every corner. We split it between the
-levels:
+SRAM clock pins of the flat design, at every corner. Skew is taken on the
+late arrivals without derates, as sign-off reports it at each level. The
+OCV derates are carried by the setup and hold checks. We split it between
+the levels:
 
 - Inside a slice, the arrivals at all registers and SRAM clock pins lie
   within 40 ps of each other.

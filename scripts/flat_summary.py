@@ -62,6 +62,8 @@ def main():
                 spread, pins, early, early_pin, late, late_pin = entries["skew"][:6]
                 line = (f"skew {corner}: {float(spread):.1f} ps over {pins} clock pins, limit {args.skew_limit:g} ps; "
                         f"earliest {float(early):.1f} ps at {early_pin}, latest {float(late):.1f} ps at {late_pin}")
+                if "derated_spread" in entries:
+                    line += f"; {float(entries['derated_spread'][0]):.1f} ps with derates, not judged"
                 if float(spread) > args.skew_limit:
                     failures.append(line)
                 else:

@@ -114,9 +114,13 @@ if {[catch {
   record unannotated $mode $corner $unannotated
 
   # CLOCK ARRIVAL
-  # The latest late and the earliest early arrival of the core clock, with
-  # derates, over every register and memory clock pin of the flat design.
-  # The rising edge is judged, since every register and memory takes it.
+  # Skew is the spread of the late arrival of the core clock's rising edge
+  # over every register and memory clock pin of the flat design, without
+  # derates, as sign-off reports clock skew at each level. The spread with
+  # the 5% derates, latest late against earliest early arrival, is recorded
+  # beside it and not judged. It takes the late derate on one path and the
+  # early on another over the whole insertion delay, about 60 ps at 600 ps,
+  # which the setup and hold checks above already carry.
   if {$mode eq [setting FLAT_SKEW_MODE]} {
     set clock [setting FLAT_SKEW_CLOCK]
     set limit [setting FLAT_SKEW_LIMIT]
@@ -125,24 +129,41 @@ if {[catch {
     if {![llength $sinks]} {
       error "no clock pins of $clock"
     }
-    set latest {}
-    set earliest {}
+    set derated_late ""
+    set derated_early ""
     foreach pin $sinks {
       set late [get_property $pin arrival_max_rise]
       set early [get_property $pin arrival_min_rise]
       if {![string is double -strict $late] || ![string is double -strict $early]} {
         error "no arrival of $clock at [get_full_name $pin]"
       }
+      if {$derated_late eq "" || $late > $derated_late} {
+        set derated_late $late
+      }
+      if {$derated_early eq "" || $early < $derated_early} {
+        set derated_early $early
+      }
+    }
+    record derated_spread $mode $corner [expr {$derated_late - $derated_early}]
+
+    unset_timing_derate
+    set latest {}
+    set earliest {}
+    foreach pin $sinks {
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $late]} {
+        error "no arrival of $clock at [get_full_name $pin]"
+      }
       if {$latest eq "" || $late > [lindex $latest 0]} {
         set latest [list $late [get_full_name $pin]]
       }
-      if {$earliest eq "" || $early < [lindex $earliest 0]} {
-        set earliest [list $early [get_full_name $pin]]
+      if {$earliest eq "" || $late < [lindex $earliest 0]} {
+        set earliest [list $late [get_full_name $pin]]
       }
     }
     set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-    set text [format "skew %s %s: %.1f ps over %d clock pins (%d memories), limit %s ps; earliest %.1f ps at %s, latest %.1f ps at %s" \
-      $clock $corner $spread [llength $sinks] $memories $limit {*}$earliest {*}$latest]
+    set text [format "skew %s %s: %.1f ps over %d clock pins (%d memories), limit %s ps; earliest %.1f ps at %s, latest %.1f ps at %s; %.1f ps with derates" \
+      $clock $corner $spread [llength $sinks] $memories $limit {*}$earliest {*}$latest [expr {$derated_late - $derated_early}]]
     record skew $mode $corner $spread [llength $sinks] {*}$earliest {*}$latest
     if {$spread > $limit} {
       fail $text

@@ -1,6 +1,7 @@
 source constraints/rsm_top.sdc
 
-# Deliberate fault: every cell of u_slice_3, its clock tree included, is half
-# as slow again on late paths, so its registers are clocked far after the
-# others.
-set_timing_derate -late -cell_delay 1.5 [get_cells u_slice_3/*]
+# Deliberate fault: the root buffer of u_slice_3's clock tree takes 150 ps,
+# so its registers are clocked far after the others. An assigned delay
+# stays when the skew is measured without derates.
+set_assigned_delay -cell -rise -from [get_pins u_slice_3/clkbuf_0_clk/A] -to [get_pins u_slice_3/clkbuf_0_clk/Y] 150
+set_assigned_delay -cell -fall -from [get_pins u_slice_3/clkbuf_0_clk/A] -to [get_pins u_slice_3/clkbuf_0_clk/Y] 150
