@@ -157,6 +157,33 @@ figure.
      - 510 tracks (global), 0 after detailed routing
      - 0
      - 15% outside the slices
+   * - S12
+     - slice
+     - detailed route (memory clock feed two levels up, skew bound 15 ps)
+     - +16.8
+     - 0
+     - 13.7
+     - -
+     - 0
+     - 53%
+   * - T5
+     - top
+     - detailed route (hand-built slice clock tree, spine skew bound 25 ps)
+     - +3.5
+     - 0
+     - 10.5
+     - -
+     - 0
+     - -
+   * - T6
+     - top
+     - detailed route, GDS, views (50 ps more hold at the top's scan outputs)
+     - +45.0
+     - 0
+     - 14.1
+     - 527 tracks (global), 0 after detailed routing
+     - 0
+     - 15% outside the slices
 
 
 Records
@@ -171,3 +198,4 @@ Records
 - `Top through routing <top_routed.rst>`_ (T3, T4)
 - `RTL freeze <rtl_freeze.rst>`_
 - `First whole sign-off <signoff_first.rst>`_
+- `Clock skew and hold across the hierarchy <clock_skew.rst>`_ (T5, S12, T6)

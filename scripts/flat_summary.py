@@ -52,6 +52,10 @@ def main():
                         failures.append(line)
                     else:
                         print(f"pass {line}")
+                for check in ("setup", "hold"):
+                    if f"{check}_top_only" in entries:
+                        slack, endpoint = float(entries[f"{check}_top_only"][0]), entries[f"{check}_top_only"][1]
+                        print(f"note {check} {session}: {slack:.1f} ps at {endpoint}, within the top alone, not judged")
                 unannotated = int(entries["unannotated"][0])
                 if unannotated:
                     failures.append(f"{session}: {unannotated} loaded nets without parasitics")

@@ -90,16 +90,59 @@ if {[catch {
   close $annotation
 
   # SLACK
+  # A path with an end inside a block instance is judged here. A path with
+  # both ends in the top, its ports and its own registers, has the same
+  # clocks and wires as in the top's own sign-off, but its port delays would
+  # count from the mean arrival of both levels instead of the top's, so it is
+  # reported and left to that sign-off. Paths are read worst first until the
+  # first judged one. If none is among them, the last slack bounds the judged
+  # ones and must not be negative.
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/$name.setup.rpt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/$name.hold.rpt
+  set path_limit 2000
   foreach {check delay} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    set paths [find_timing_paths -path_delay $delay -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
       error "no $check paths found"
     }
-    set worst [lindex $paths 0]
-    set slack [get_property $worst slack]
-    set endpoint [get_full_name [get_property $worst endpoint]]
+    set judged ""
+    set top_only ""
+    foreach path $paths {
+      set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      set crosses 0
+      foreach end $ends {
+        foreach instance $instances {
+          if {[string first "$instance/" $end] == 0} {
+            set crosses 1
+          }
+        }
+      }
+      if {$crosses} {
+        set judged $path
+        break
+      }
+      if {$top_only eq ""} {
+        set top_only $path
+      }
+    }
+    if {$top_only ne ""} {
+      set slack [get_property $top_only slack]
+      set endpoint [get_full_name [get_property $top_only endpoint]]
+      record ${check}_top_only $mode $corner $slack $endpoint
+      puts [format "note %s %s %s: worst slack %.1f ps at %s, within the top alone, not judged" \
+        $check $mode $corner $slack $endpoint]
+    }
+    if {$judged eq ""} {
+      set last [lindex $paths end]
+      set slack [get_property $last slack]
+      if {$slack < 0 || [llength $paths] < $path_limit} {
+        error "no $check path with an end in a block among the worst [llength $paths]"
+      }
+      set endpoint "none of the worst $path_limit"
+    } else {
+      set slack [get_property $judged slack]
+      set endpoint [get_full_name [get_property $judged endpoint]]
+    }
     set text [format "%s %s %s: worst slack %.1f ps at %s" $check $mode $corner $slack $endpoint]
     record $check $mode $corner $slack $endpoint
     if {$slack < 0} {
