@@ -28,7 +28,7 @@ at the fast corner too. The SRAMs have a typical-only timing view derated by
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | sign-off's slack check passes 42 of 42 items on extracted parasitics (estimate: typical-only SRAM view); +9.9 ps by the flow's analysis | S11 |
+| slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | sign-off: setup +16.0 ps, hold +13.4 ps, 42 of 42 items, in a whole run that ended SIGNOFF PASS (estimate: typical-only SRAM view) | S11 |
 | top setup and hold, both modes, every corner | as above | +21.2 ps setup, +14.6 ps hold by the flow's analysis; sign-off's timing tables +24.9 ps setup and +40.5 ps hold at SS, its verdict not in ([runs/signoff_first.rst](runs/signoff_first.rst)) | T4 |
 | flat timing across the hierarchy | no negative slack on paths with an end in a slice | setup +12.1 ps, hold +7.3 ps worst; paths within the top alone are left to its sign-off (hold -30.5 ps flat at port `scan_out[33]`, fast corner, against the mean arrival of both levels) | S11 + T4, own check |
 | input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs; sign-off's sdc and slack checks on the slice; the top's in its run | S11, T4 |
@@ -48,7 +48,8 @@ at the fast corner too. The SRAMs have a typical-only timing view derated by
 
 ## What is closed and what is open
 
-The design is not signed off. The RTL and the outline are frozen (see
+The slice has passed sign-off; the top has not yet, so the design is not
+signed off. The RTL and the outline are frozen (see
 [runs/rtl_freeze.rst](runs/rtl_freeze.rst)): slice 96.12 by 575.64 um, die
 844.13 by 615.06 um.
 
@@ -63,16 +64,9 @@ Closed, in the sense that it has landed and its checks pass:
 - the slice testbench (11 runs) and the top testbench (9 runs), all passing
   under the sign-off command, with coverage and mutants of both levels in
   CI; the four-state runs of both levels;
-- the slice to GDS and views (run S11). Its whole sign-off run passed 22
-  checks: design, bench, coverage, mutants, size, structure, equivalence,
-  RTL comparison, crossings, gate simulation, placement, grid, macros, LVS,
-  DRC, power, IR, parasitics, corners, slack, goals and lock. It ended
-  SIGNOFF FAIL on a stale pending row (electrical, now removed), on four
-  timing audits that passed the default hour, and on a routing rule tile
-  killed for memory while other runs shared the machine. Run again alone
-  with `patience = 3`, electrical, sdc, exceptions, clocks, constrained and
-  routing pass, so every check has passed on S11, though not yet in one
-  whole run;
+- the slice: S11 to GDS and views, and its whole sign-off run
+  within `make signoff` from a clean checkout ended `SIGNOFF PASS`, 28
+  checks passed and none open ([runs/signoff_make.rst](runs/signoff_make.rst));
 - the top to GDS and views (run T4), with no router violations, its 37 scan
   chains shifting through the final netlists of both levels, and the final
   floorplan check passing. Its whole sign-off run has passed lock, size,
