@@ -21,8 +21,10 @@ egress on the east, APB on the north. A routed slice is in
 The RTL is frozen at commit `1bdf32d`. The figures come from the runs named
 in the last column: the slice's layout S11 (flow of commit `0b5bca3`), the
 top's layout T4 (flow of commit `605a4b1`), and the benches of commit
-`11dc5a1`. [runs/index.rst](runs/index.rst) has the run table and a record of
-each run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold
+`11dc5a1`. The sign-off figures and the own checks come from `make signoff`
+on a clean checkout of `860cab8`, moved to `30e29fb` during the run
+([runs/signoff_make.rst](runs/signoff_make.rst)). [runs/index.rst](runs/index.rst)
+has the run table and a record of each run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold
 at the fast corner too. The SRAMs have a typical-only timing view derated by
 10%, so every timing figure that involves them is an estimate.
 
@@ -37,7 +39,7 @@ at the fast corner too. The SRAMs have a typical-only timing view derated by
 | pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass (90 of 90 items at the top) | S11, T4 |
 | core-clock skew across the hierarchy | <= 100 ps | 60.2 ps slow, 77.9 typical, 95.5 fast, late arrivals without derates as sign-off reports skew; 144.9 to 149.3 ps with the 5% derates on both ends, not judged ([doc/checks.rst](doc/checks.rst)) | S11 + T4, own check |
 | SLVT share | <= 28% | slice 23.9%, top 0% | S11, T4 |
-| static IR drop at 1.25 x virus power | 3% per rail; 0.8% slice, 1.6% top at virus power | slice: sign-off's ir check passes, VDD 0.773%, VSS 0.792% at the virus power of 111.9 mW (estimate: SRAM power from the statement of work's figures); top: not measured by sign-off yet | S11 |
+| static IR drop at 1.25 x virus power | 3% per rail; 0.8% slice, 1.6% top at virus power | slice: sign-off's ir check passes, VDD 0.773%, VSS 0.792% at the virus power of 111.9 mW (estimate: SRAM power from the statement of work's figures); **top: not measured, its sign-off run was killed for memory** | S11 |
 | slice throughput (`slice_gbps`) | >= 200 Gb/s | 243 | slice bench |
 | completion latency (`complete_latency_cycles`) | <= 12 cycles | 12 | slice bench |
 | egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench |
@@ -64,17 +66,19 @@ Closed, in the sense that it has landed and its checks pass:
 - the slice testbench (11 runs) and the top testbench (9 runs), all passing
   under the sign-off command, with coverage and mutants of both levels in
   CI; the four-state runs of both levels;
-- the slice: S11 to GDS and views, and its whole sign-off run
-  within `make signoff` from a clean checkout ended `SIGNOFF PASS`, 28
-  checks passed and none open ([runs/signoff_make.rst](runs/signoff_make.rst));
+- the slice: S11 to GDS and views, and its whole sign-off run within
+  `make signoff` from a clean checkout ended `SIGNOFF PASS`, 28 checks
+  passed and none open ([runs/signoff_make.rst](runs/signoff_make.rst));
 - the top to GDS and views (run T4), with no router violations, its 37 scan
   chains shifting through the final netlists of both levels, and the final
-  floorplan check passing. Its whole sign-off run has passed lock, size,
-  design, structure, bench, coverage and mutants; crossings, equivalence,
-  RTL comparison and gate simulation failed in it on the configuration and
-  the bench, and pass alone after the fixes;
-- `make signoff`: on a fresh clone of `9f7dbf3` it built the slice and the
-  top to GDS and views, and was stopped inside the slice's sign-off run.
+  floorplan check passing. In its whole sign-off run within `make signoff`,
+  lock, size, structure, design, equivalence, RTL comparison, bench,
+  coverage, placement, gate simulation and mutants passed before the run
+  was killed (see Open);
+- `make signoff` from a clean checkout ran to the end on S11 and T4: 14
+  of its 16 steps passed, the slice's sign-off run with SIGNOFF PASS among
+  them, and every own check but the top's IR, which had no input
+  ([runs/signoff_make.rst](runs/signoff_make.rst)).
 
 Open:
 
@@ -82,8 +86,11 @@ Open:
   ps), because the slices' trees scale less than the top's from slow to
   fast. Two attempts to shorten or tighten the trees were worse after
   routing ([runs/clock_skew.rst](runs/clock_skew.rst)).
-- The top's whole sign-off run and `make signoff` end to end from a clean
-  checkout: see [runs/signoff_first.rst](runs/signoff_first.rst).
+- The top's whole sign-off run within `make signoff` was killed for memory
+  after 89 minutes, when its own process reached 47 GB of the machine's 48.
+  The 11 checks that had ended passed. Slack, IR drop, DRC, LVS and the
+  other layout checks of the top have no verdict from a whole run, and the
+  top's IR drop per rail has not been measured.
 - The hot-spot ECO has not been made; the slice's IR drop (0.79% against
   0.8%) is the figure before it.
 - R14 of the review (the reserve does not guarantee progress for an
@@ -117,7 +124,7 @@ about 20 GB).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off benches, coverage and mutants of both levels, the slice's flow through placement, floorplan and scan check, equivalence, early sign-off of both levels |
-| `make signoff` | rebuilds the slice and the top to GDS and views, runs a whole sign-off of each level, then the own checks of `doc/checks.rst` (about four hours) |
+| `make signoff` | rebuilds the slice and the top to GDS and views, runs a whole sign-off of each level, then the own checks of `doc/checks.rst` (over six hours: the slice's run takes 2 h 15 min, the top's DRC alone about four hours at eight cores) |
 | `make model` | the two Murphi models (outside CI) |
 | `make place-slice` ... `views-slice` | the slice's flow stage by stage: `synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views` |
 | `make place-top` ... `views-top` | the top's flow with the slice's views, the same stages plus `global-route` |
