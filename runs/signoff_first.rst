@@ -156,6 +156,10 @@ IR per rail        slice 0.773% VDD, 0.792% VSS (limit 0.8%)                pass
 
 The skew runs from the spine's earliest registers (525.5 ps at the slow
 corner) to the clock pin of ``u_cell_bank_7`` in ``u_slice_3`` (673.3 ps).
+These figures took the latest late against the earliest early arrival with
+derates. Without derates the memories lie about 10 ps after the registers'
+mean, and the record on clock skew across the hierarchy has the analysis
+that replaced this reading.
 Inside a slice the memories arrive about 90 ps after the earliest
 registers, because each hangs on a buffer of its own after the tree, and
 the top's tree balances the slices against its own registers at one corner
