@@ -1,9 +1,11 @@
 # SIGN-OFF
 # Rebuilds both levels to GDS and views, runs the sign-off command on each
 # level and then the project's own checks. The two whole runs go one after
-# the other, never side by side, because each can take up to 36 GB. Every
-# step runs whatever failed before it, and the summary fails if any step
-# failed, stayed open or did not run.
+# the other, never side by side, because each can take up to 36 GB. The
+# slice's run needs only the slice's views, so it goes beside the top's
+# layout stages, which take under 10 GB. Every step runs whatever failed
+# before it, and the summary fails if any step failed, stayed open or did
+# not run.
 SIGNOFF_DIR = build/checks/signoff
 SIGNOFF_SUMMARY = build/checks/signoff_summary.txt
 SIGNOFF_RUNS = build/signoff_runs
@@ -20,10 +22,11 @@ signoff:
 	@rm -rf $(SIGNOFF_DIR) $(SIGNOFF_SUMMARY)
 	@mkdir -p $(SIGNOFF_DIR)
 	$(call signoff_step,views-slice,$(MAKE) --no-print-directory views-slice)
-	$(call signoff_step,route-top,$(MAKE) --no-print-directory route-top)
-	$(call signoff_step,gds-top,$(MAKE) --no-print-directory gds-top)
-	$(call signoff_step,views-top,$(MAKE) --no-print-directory views-top)
-	$(call signoff_step,signoff-slice,$(call signoff_run,rsm_slice))
+	@( $(call signoff_step_sh,signoff-slice,$(call signoff_run,rsm_slice)) ) & \
+	  ( $(call signoff_step_sh,route-top,$(MAKE) --no-print-directory route-top); \
+	    $(call signoff_step_sh,gds-top,$(MAKE) --no-print-directory gds-top); \
+	    $(call signoff_step_sh,views-top,$(MAKE) --no-print-directory views-top) ); \
+	  wait
 	$(call signoff_step,signoff-top,$(call signoff_run,rsm_top))
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,clock-skew,$(MAKE) --no-print-directory clock-skew)
@@ -44,8 +47,10 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) --record --o
 
 # $(1) is the step's name, $(2) its command. The verdict is pass, fail or
 # open, and the closing PASS, FAIL and SIGNOFF lines of its log go beside it.
-define signoff_step
-	@mkdir -p $(SIGNOFF_DIR); \
+signoff_step = @$(call signoff_step_sh,$(1),$(2))
+
+define signoff_step_sh
+	mkdir -p $(SIGNOFF_DIR); \
 	  if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then verdict=pass; else verdict=fail; fi; \
 	  last=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_DIR)/$(1).log | tail -n 1); \
 	  if [ "$$verdict" = pass ] && [ -n "$$last" ] && [ "$$last" != "SIGNOFF PASS" ]; then verdict=open; fi; \
