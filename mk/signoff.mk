@@ -21,12 +21,22 @@ SIGNOFF_STEPS = views-slice route-top gds-top views-top signoff-slice signoff-to
 signoff:
 	@rm -rf $(SIGNOFF_DIR) $(SIGNOFF_SUMMARY)
 	@mkdir -p $(SIGNOFF_DIR)
+	@$(MAKE) --no-print-directory signoff-slice-phase
+	@$(MAKE) --no-print-directory signoff-top-phase
+
+# The first phase ends with the slice signed off and the top's views built,
+# the second runs the top's sign-off and every own check. Each can be run
+# again alone, and the summary reads the verdicts of both.
+.PHONY: signoff-slice-phase signoff-top-phase
+signoff-slice-phase:
 	$(call signoff_step,views-slice,$(MAKE) --no-print-directory views-slice)
 	@( $(call signoff_step_sh,signoff-slice,$(call signoff_run,rsm_slice)) ) & \
 	  ( $(call signoff_step_sh,route-top,$(MAKE) --no-print-directory route-top); \
 	    $(call signoff_step_sh,gds-top,$(MAKE) --no-print-directory gds-top); \
 	    $(call signoff_step_sh,views-top,$(MAKE) --no-print-directory views-top) ); \
 	  wait
+
+signoff-top-phase:
 	$(call signoff_step,signoff-top,$(call signoff_run,rsm_top))
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,clock-skew,$(MAKE) --no-print-directory clock-skew)
