@@ -200,3 +200,4 @@ Records
 - `First whole sign-off <signoff_first.rst>`_
 - `Clock skew and hold across the hierarchy <clock_skew.rst>`_ (T5, S12, T6)
 - `make signoff from a clean checkout <signoff_make.rst>`_ (S11, T4)
+- `Sign-off after a rebuild from nothing <signoff_rebuild.rst>`_ (S11, T4)

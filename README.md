@@ -23,7 +23,10 @@ in the last column: the slice's layout S11 (flow of commit `0b5bca3`), the
 top's layout T4 (flow of commit `605a4b1`), and the benches of commit
 `11dc5a1`. The sign-off figures and the own checks come from `make signoff`
 on a clean checkout of `860cab8`, moved to `30e29fb` during the run
-([runs/signoff_make.rst](runs/signoff_make.rst)). [runs/index.rst](runs/index.rst)
+([runs/signoff_make.rst](runs/signoff_make.rst)), and from a second pass
+that rebuilt both levels from an empty build folder at `926f18a`, with the
+same layouts and figures, in which the top's checks were run alone
+([runs/signoff_rebuild.rst](runs/signoff_rebuild.rst)). [runs/index.rst](runs/index.rst)
 has the run table and a record of each run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold
 at the fast corner too. The SRAMs have a typical-only timing view derated by
 10%, so every timing figure that involves them is an estimate.
@@ -31,15 +34,15 @@ at the fast corner too. The SRAMs have a typical-only timing view derated by
 | target | limit | measured | run |
 |---|---|---|---|
 | slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | sign-off: setup +16.0 ps, hold +13.4 ps, 42 of 42 items, in a whole run that ended SIGNOFF PASS (estimate: typical-only SRAM view) | S11 |
-| top setup and hold, both modes, every corner | as above | +21.2 ps setup, +14.6 ps hold by the flow's analysis; sign-off's timing tables +24.9 ps setup and +40.5 ps hold at SS, its verdict not in ([runs/signoff_first.rst](runs/signoff_first.rst)) | T4 |
+| top setup and hold, both modes, every corner | as above | sign-off's slack check run alone: 39 of 39 items, setup +24.9 ps (func, SS), hold +10.4 ps (func, FF); no whole run yet | T4 |
 | flat timing across the hierarchy | no negative slack on paths with an end in a slice | setup +12.1 ps, hold +7.3 ps worst; paths within the top alone are left to its sign-off (hold -30.5 ps flat at port `scan_out[33]`, fast corner, against the mean arrival of both levels) | S11 + T4, own check |
-| input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs; sign-off's sdc and slack checks on the slice; the top's in its run | S11, T4 |
+| input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs; sign-off's sdc and slack checks pass on the slice, and on the top run alone | S11, T4 |
 | slice utilization | 53% | 53.1% (routed, final layout check) | S11 |
 | channels between slices | <= 10 um | 8.42 um | T4 |
 | pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass (90 of 90 items at the top) | S11, T4 |
 | core-clock skew across the hierarchy | <= 100 ps | 60.2 ps slow, 77.9 typical, 95.5 fast, late arrivals without derates as sign-off reports skew; 144.9 to 149.3 ps with the 5% derates on both ends, not judged ([doc/checks.rst](doc/checks.rst)) | S11 + T4, own check |
 | SLVT share | <= 28% | slice 23.9%, top 0% | S11, T4 |
-| static IR drop at 1.25 x virus power | 3% per rail; 0.8% slice, 1.6% top at virus power | slice: sign-off's ir check passes, VDD 0.773%, VSS 0.792% at the virus power of 111.9 mW (estimate: SRAM power from the statement of work's figures); **top: not measured, its sign-off run was killed for memory** | S11 |
+| static IR drop at 1.25 x virus power | 3% per rail; 0.8% slice, 1.6% top at virus power | slice: sign-off's ir check passes, VDD 0.773%, VSS 0.792% at the virus power of 111.9 mW (estimate: SRAM power from the statement of work's figures); top: sign-off's ir check run alone with power passes, VDD 0.994%, VSS 0.966% at 912.9 mW (estimate) | S11, T4 |
 | slice throughput (`slice_gbps`) | >= 200 Gb/s | 243 | slice bench |
 | completion latency (`complete_latency_cycles`) | <= 12 cycles | 12 | slice bench |
 | egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench |
@@ -68,13 +71,18 @@ Closed, in the sense that it has landed and its checks pass:
   CI; the four-state runs of both levels;
 - the slice: S11 to GDS and views, and its whole sign-off run within
   `make signoff` from a clean checkout ended `SIGNOFF PASS`, 28 checks
-  passed and none open ([runs/signoff_make.rst](runs/signoff_make.rst));
+  passed and none open ([runs/signoff_make.rst](runs/signoff_make.rst)),
+  and again after both levels were rebuilt from an empty build folder
+  ([runs/signoff_rebuild.rst](runs/signoff_rebuild.rst));
 - the top to GDS and views (run T4), with no router violations, its 37 scan
   chains shifting through the final netlists of both levels, and the final
   floorplan check passing. In its whole sign-off run within `make signoff`,
   lock, size, structure, design, equivalence, RTL comparison, bench,
   coverage, placement, gate simulation and mutants passed before the run
-  was killed (see Open);
+  was killed (see Open). Run alone on the rebuilt T4, slack, routing,
+  grid, electrical, corners, parasitics, clocks, sdc, constrained,
+  exceptions, power and IR drop passed
+  ([runs/signoff_rebuild.rst](runs/signoff_rebuild.rst));
 - `make signoff` from a clean checkout ran to the end on S11 and T4: 14
   of its 16 steps passed, the slice's sign-off run with SIGNOFF PASS among
   them, and every own check but the top's IR, which had no input
@@ -86,13 +94,15 @@ Open:
   ps), because the slices' trees scale less than the top's from slow to
   fast. Two attempts to shorten or tighten the trees were worse after
   routing ([runs/clock_skew.rst](runs/clock_skew.rst)).
-- The top's whole sign-off run within `make signoff` was killed for memory
-  after 89 minutes, when its own process reached 47 GB of the machine's 48.
-  The 11 checks that had ended passed. Slack, IR drop, DRC, LVS and the
-  other layout checks of the top have no verdict from a whole run, and the
-  top's IR drop per rail has not been measured.
-- The hot-spot ECO has not been made; the slice's IR drop (0.79% against
-  0.8%) is the figure before it.
+- No whole sign-off run of the top has ended. The first, within `make
+  signoff`, was killed for memory after 89 minutes, when its own process
+  reached 47 GB of the machine's 48. Run alone, the top's routing check
+  took 13.3 GB, and its LVS check was stopped at a 20 GB limit while
+  still growing, so LVS is the likely cause. DRC, LVS and the levels check
+  of the top have no verdict yet.
+- The hot-spot ECO has not been made; the IR drops of the slice (0.79%
+  against 0.8%) and of the top (0.99% against 1.6%) are the figures before
+  it.
 - R14 of the review (the reserve does not guarantee progress for an
   oversized resend) has no fix.
 - Both levels are far above the planned instance counts, though under the
@@ -124,7 +134,8 @@ about 20 GB).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off benches, coverage and mutants of both levels, the slice's flow through placement, floorplan and scan check, equivalence, early sign-off of both levels |
-| `make signoff` | rebuilds the slice and the top to GDS and views, runs a whole sign-off of each level, then the own checks of `doc/checks.rst` (over six hours: the slice's run takes 2 h 15 min, the top's DRC alone about four hours at eight cores) |
+| `make signoff` | rebuilds the slice and the top to GDS and views, runs a whole sign-off of each level, then the own checks of `doc/checks.rst` (over five hours: the first phase, the slice's run beside the top's layout, takes about 2 h 30 min, the top's DRC alone about three hours at eight cores) |
+| `make signoff-slice-phase`, `signoff-top-phase` | the two phases of `make signoff`, each of which can be run again alone; the summary reads both |
 | `make model` | the two Murphi models (outside CI) |
 | `make place-slice` ... `views-slice` | the slice's flow stage by stage: `synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views` |
 | `make place-top` ... `views-top` | the top's flow with the slice's views, the same stages plus `global-route` |
