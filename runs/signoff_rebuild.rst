@@ -35,8 +35,8 @@ Slice
 
 The first slice run of this pass was killed by the kernel after 98
 minutes, when a CI run and three partial top runs took the rest of the
-machine's memory. The 20 checks that had ended had passed, slack 42 of 42
-among them. ``make signoff-slice-phase`` was then run again from
+machine's memory. The checks that had ended by then had all passed, slack
+42 of 42 among them. ``make signoff-slice-phase`` was then run again from
 ``926f18a``, with only partial top runs beside it, each held to its own
 memory limit.
 
@@ -58,9 +58,10 @@ the slice's 0.8%.
 Top
 ---
 
-No whole run of the top was made in this pass. The slice's phase ended at
-16:21, and a whole top run takes about three hours at 12 cores (DRC
-samples 1,054 windows of 10 um), so it could not end within the session.
+No whole run of the top was made in this pass. The slice's phase ended
+late in the day, and we estimate a whole top run at about three hours with
+12 cores (DRC samples 1,054 windows of 10 um), so it could not end that
+day.
 The first ``make signoff`` run's top run was killed for memory at 47 GB
 (see `make signoff from a clean checkout <signoff_make.rst>`_).
 
