@@ -12,13 +12,20 @@ SIGNOFF_RUNS = build/signoff_runs
 # The top's run is bound by DRC over about a thousand windows, one core a
 # window, while the slice's peaks in memory, so the top gets more cores.
 SIGNOFF_JOBS_rsm_slice = 4
-SIGNOFF_JOBS_rsm_top = 8
+SIGNOFF_JOBS_rsm_top = 12
+# The top's run needs more than 48 GB: it filled that much memory and had
+# 3 GB in swap, most of it in sign-off's own process while LVS traces the
+# top's metal (42.5 GB of it). Memory and swap
+# together must reach SIGNOFF_TOP_MEMORY_GB, the peak with a margin, or
+# make signoff stops before it starts rather than being killed by the
+# kernel an hour into the top's run.
+SIGNOFF_TOP_MEMORY_GB = 56
 SIGNOFF_STEPS = views-slice route-top gds-top views-top signoff-slice signoff-top \
   flat-timing clock-skew vt-share layout-slice layout-top scan-shift-slice scan-shift-top four-state ir-slice ir-top
 
 .PHONY: signoff signoff-summary
 
-signoff:
+signoff: signoff-memory
 	@rm -rf $(SIGNOFF_DIR) $(SIGNOFF_SUMMARY)
 	@mkdir -p $(SIGNOFF_DIR)
 	@$(MAKE) --no-print-directory signoff-slice-phase
@@ -36,7 +43,7 @@ signoff-slice-phase:
 	    $(call signoff_step_sh,views-top,$(MAKE) --no-print-directory views-top) ); \
 	  wait
 
-signoff-top-phase:
+signoff-top-phase: signoff-memory
 	$(call signoff_step,signoff-top,$(call signoff_run,rsm_top))
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,clock-skew,$(MAKE) --no-print-directory clock-skew)
@@ -49,6 +56,15 @@ signoff-top-phase:
 	$(call signoff_step,ir-slice,$(MAKE) --no-print-directory ir-slice)
 	$(call signoff_step,ir-top,$(MAKE) --no-print-directory ir-top)
 	@$(MAKE) --no-print-directory signoff-summary
+
+# Fails when memory and swap together are below SIGNOFF_TOP_MEMORY_GB.
+.PHONY: signoff-memory
+signoff-memory:
+	@kb=$$(awk '/^(MemTotal|SwapTotal):/ {s += $$2} END {print s + 0}' /proc/meminfo); \
+	  gb=$$((kb / 1048576)); \
+	  if [ "$$gb" -lt $(SIGNOFF_TOP_MEMORY_GB) ]; then \
+	    echo "signoff-memory: $$gb GB of memory and swap, the top's run needs $(SIGNOFF_TOP_MEMORY_GB) GB: add swap"; exit 1; \
+	  else echo "signoff-memory: $$gb GB of memory and swap"; fi
 
 # A sign-off run passes only with SIGNOFF PASS, and its figures are added to
 # runs/signoff.csv. SIGNOFF OPEN exits 0 but
