@@ -382,6 +382,31 @@ measured skew without derates, the same inputs failed both checks, hold
 by 29.1 ps at ``scan_out[33]`` and skew at 147.7 to 153.2 ps. The record on
 clock skew across the hierarchy in runs/ has the analysis.
 
+Mutants that survive the benches
+--------------------------------
+
+Sign-off's mutants check passes at both levels, but these mutants of its
+draw survive, in the whole runs of the final pass (the run records of the
+rebuild and of the top's whole run). Each is a case that the benches do
+not yet tell apart, and none has a better test yet:
+
+======  =======  ============================================  ==================================================
+level   mutant   where                                         what survives
+======  =======  ============================================  ==================================================
+slice   25       ``rsm_bank_ctrl``, line 79                    ``!entry_merging[2]`` of bank 3 taken as true in
+                                                               ``retire_ready``: an entry retires while it merges
+slice   105      ``rsm_state_front``, line 217                 ``ahead_open`` stuck at 1 in ``offer_load``
+top     11       ``rsm_bank_ctrl``, line 199                   the urgent wait of a merge never reached
+                                                               (``u_slice_3``, bank 6)
+top     17       ``rsm_cell_store``, line 104                  ``prefetch_banks[4]`` stuck at 1 in
+                                                               ``stream_first`` (``u_slice_2``)
+top     23       ``rsm_apb_slave``, line 92                    bit 21 of the zeros above ``cmd_queue`` inverted
+                                                               in a register read
+top     94       ``rsm_cell_store``, line 274                  a bank controller's reset never asserted
+                                                               (``u_slice_6``)
+top     109      ``rsm_reader``, line 288                      ``take_head`` stuck at 1 (``u_slice_5``)
+======  =======  ============================================  ==================================================
+
 Limits
 ------
 
@@ -396,8 +421,6 @@ Limits
 - The shift run uses no timing. Hold on the shift paths is for the sign-off
   command. The capture cycle and the clock tree are not simulated, because
   the netlist is taken after placement.
-- The top's chains ran on its netlist after the tree, not yet on a final
-  one, since its flow is not finished.
 - The flat run reads the top's SDC alone. Constraints that only the slice's
   SDC holds are not applied inside the slices.
 - The SLVT share is taken from cell names, which follow the kit's suffixes.

@@ -166,11 +166,10 @@ and the outline are frozen (the run record on RTL freeze).
   made by ``make signoff`` from a clean checkout, ended SIGNOFF PASS, with
   IR drop at 0.79% against the slice's 0.8% share. The GDS holds the SRAMs
   as empty cells.
-- Top: routed, with GDS and views (run T4). No whole sign-off run of the
-  top has ended. Run alone, its slack, routing, grid, electrical, corners,
-  parasitics, clocks, timing audit, power and IR checks pass, with IR drop
-  at 0.99% against the top's 1.6% share; DRC, LVS and the levels check
-  have no verdict yet.
+- Top: routed, with GDS and views (run T4). Its whole sign-off run ended
+  SIGNOFF PASS, DRC and LVS among its 29 checks, with IR drop at 0.99%
+  against the top's 1.6% share. The run needs more than 48 GB of memory
+  (the run record of the top's whole sign-off run).
 - Across the hierarchy the core clock's late arrivals spread over 60.2,
   77.9 and 95.5 ps at the slow, typical and fast corners, against 100 ps.
   At the fast corner the slices' registers are clocked about 30 ps after

@@ -201,3 +201,4 @@ Records
 - `Clock skew and hold across the hierarchy <clock_skew.rst>`_ (T5, S12, T6)
 - `make signoff from a clean checkout <signoff_make.rst>`_ (S11, T4)
 - `Sign-off after a rebuild from nothing <signoff_rebuild.rst>`_ (S11, T4)
+- `The top's whole sign-off run <signoff_top.rst>`_ (S11, T4)

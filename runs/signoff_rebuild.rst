@@ -163,6 +163,6 @@ What was not run
   structure, design, equivalence, RTL comparison, bench, coverage,
   placement, gate simulation, mutants) and crossings, which passed alone
   in the first pass, were not run again on the rebuilt, identical layout.
-- LVS of the top needs more memory than the partial run allowed it. The
-  next step is to run it alone with nothing else on the machine, and then
-  a whole run with enough cores that DRC ends within a session.
+- LVS of the top needs more memory than the partial run allowed it. It
+  was run alone later, and then the top's whole run, on this same build
+  folder: see `The top's whole sign-off run <signoff_top.rst>`_.

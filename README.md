@@ -25,8 +25,10 @@ top's layout T4 (flow of commit `605a4b1`), and the benches of commit
 on a clean checkout of `860cab8`, moved to `30e29fb` during the run
 ([runs/signoff_make.rst](runs/signoff_make.rst)), and from a second pass
 that rebuilt both levels from an empty build folder at `926f18a`, with the
-same layouts and figures, in which the top's checks were run alone
-([runs/signoff_rebuild.rst](runs/signoff_rebuild.rst)). [runs/index.rst](runs/index.rst)
+same layouts and figures ([runs/signoff_rebuild.rst](runs/signoff_rebuild.rst)),
+whose second phase, the top's whole sign-off run and the own checks, ran
+on a clean checkout of `8e0fc81`
+([runs/signoff_top.rst](runs/signoff_top.rst)). [runs/index.rst](runs/index.rst)
 has the run table and a record of each run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold
 at the fast corner too. The SRAMs have a typical-only timing view derated by
 10%, so every timing figure that involves them is an estimate.
@@ -34,7 +36,7 @@ at the fast corner too. The SRAMs have a typical-only timing view derated by
 | target | limit | measured | run |
 |---|---|---|---|
 | slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | sign-off: setup +16.0 ps, hold +13.4 ps, 42 of 42 items, in a whole run that ended SIGNOFF PASS (estimate: typical-only SRAM view) | S11 |
-| top setup and hold, both modes, every corner | as above | sign-off's slack check run alone: 39 of 39 items, setup +24.9 ps (func, SS), hold +10.4 ps (func, FF); no whole run yet | T4 |
+| top setup and hold, both modes, every corner | as above | sign-off: setup +24.9 ps (func, SS), hold +10.4 ps (func, FF), 39 of 39 items, in a whole run that ended SIGNOFF PASS (estimate: typical-only SRAM view) | T4 |
 | flat timing across the hierarchy | no negative slack on paths with an end in a slice | setup +12.1 ps, hold +7.3 ps worst; paths within the top alone are left to its sign-off (hold -30.5 ps flat at port `scan_out[33]`, fast corner, against the mean arrival of both levels) | S11 + T4, own check |
 | input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs; sign-off's sdc and slack checks pass on the slice, and on the top run alone | S11, T4 |
 | slice utilization | 53% | 53.1% (routed, final layout check) | S11 |
@@ -42,7 +44,7 @@ at the fast corner too. The SRAMs have a typical-only timing view derated by
 | pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass (90 of 90 items at the top) | S11, T4 |
 | core-clock skew across the hierarchy | <= 100 ps | 60.2 ps slow, 77.9 typical, 95.5 fast, late arrivals without derates as sign-off reports skew; 144.9 to 149.3 ps with the 5% derates on both ends, not judged ([doc/checks.rst](doc/checks.rst)) | S11 + T4, own check |
 | SLVT share | <= 28% | slice 23.9%, top 0% | S11, T4 |
-| static IR drop at 1.25 x virus power | 3% per rail; 0.8% slice, 1.6% top at virus power | slice: sign-off's ir check passes, VDD 0.773%, VSS 0.792% at the virus power of 111.9 mW (estimate: SRAM power from the statement of work's figures); top: sign-off's ir check run alone with power passes, VDD 0.994%, VSS 0.966% at 912.9 mW (estimate) | S11, T4 |
+| static IR drop at 1.25 x virus power | 3% per rail; 0.8% slice, 1.6% top at virus power | slice: sign-off's ir check passes, VDD 0.773%, VSS 0.792% at the virus power of 111.9 mW (estimate: SRAM power from the statement of work's figures); top: sign-off's ir check passes, VDD 0.994%, VSS 0.966% at the virus power of 912.9 mW (estimate) | S11, T4 |
 | slice throughput (`slice_gbps`) | >= 200 Gb/s | 243 | slice bench |
 | completion latency (`complete_latency_cycles`) | <= 12 cycles | 12 | slice bench |
 | egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench |
@@ -53,8 +55,9 @@ at the fast corner too. The SRAMs have a typical-only timing view derated by
 
 ## What is closed and what is open
 
-The slice has passed sign-off; the top has not yet, so the design is not
-signed off. The RTL and the outline are frozen (see
+Both levels have passed sign-off: the whole run of each ended `SIGNOFF
+PASS` on the same layouts, and every step of `make signoff` passed. No run
+with the release bars (`--release`) has been made. The RTL and the outline are frozen (see
 [runs/rtl_freeze.rst](runs/rtl_freeze.rst)): slice 96.12 by 575.64 um, die
 844.13 by 615.06 um.
 
@@ -74,19 +77,15 @@ Closed, in the sense that it has landed and its checks pass:
   passed and none open ([runs/signoff_make.rst](runs/signoff_make.rst)),
   and again after both levels were rebuilt from an empty build folder
   ([runs/signoff_rebuild.rst](runs/signoff_rebuild.rst));
-- the top to GDS and views (run T4), with no router violations, its 37 scan
+- the top: T4 to GDS and views, with no router violations, its 37 scan
   chains shifting through the final netlists of both levels, and the final
-  floorplan check passing. In its whole sign-off run within `make signoff`,
-  lock, size, structure, design, equivalence, RTL comparison, bench,
-  coverage, placement, gate simulation and mutants passed before the run
-  was killed (see Open). Run alone on the rebuilt T4, slack, routing,
-  grid, electrical, corners, parasitics, clocks, sdc, constrained,
-  exceptions, power and IR drop passed
-  ([runs/signoff_rebuild.rst](runs/signoff_rebuild.rst));
-- `make signoff` from a clean checkout ran to the end on S11 and T4: 14
-  of its 16 steps passed, the slice's sign-off run with SIGNOFF PASS among
-  them, and every own check but the top's IR, which had no input
-  ([runs/signoff_make.rst](runs/signoff_make.rst)).
+  floorplan check passing. Its whole sign-off run ended `SIGNOFF PASS`, 29
+  checks passed and none open, DRC and LVS among them, in 2 h 47 min at
+  12 cores ([runs/signoff_top.rst](runs/signoff_top.rst));
+- `make signoff` from committed files, in its two phases on one build
+  folder rebuilt from nothing: all 16 steps passed, both sign-off runs and
+  every own check ([runs/signoff_rebuild.rst](runs/signoff_rebuild.rst),
+  [runs/signoff_top.rst](runs/signoff_top.rst)).
 
 Open:
 
@@ -94,12 +93,13 @@ Open:
   ps), because the slices' trees scale less than the top's from slow to
   fast. Two attempts to shorten or tighten the trees were worse after
   routing ([runs/clock_skew.rst](runs/clock_skew.rst)).
-- No whole sign-off run of the top has ended. The first, within `make
-  signoff`, was killed for memory after 89 minutes, when its own process
-  reached 47 GB of the machine's 48. Run alone, the top's routing check
-  took 13.3 GB, and its LVS check was stopped at a 20 GB limit while
-  still growing, so LVS is the likely cause. DRC, LVS and the levels check
-  of the top have no verdict yet.
+- The top's sign-off run needs more memory than the machine's 48 GB: its
+  own process reaches 42.5 GB while LVS traces the top's metal, and the
+  run used 3 GB of swap besides. `make signoff` stops at once unless
+  memory and swap together reach 56 GB.
+- Five mutants survive the top's benches and two the slice's, within the
+  bars; each is listed in `doc/checks.rst`, and none has a better test
+  yet.
 - The hot-spot ECO has not been made; the IR drops of the slice (0.79%
   against 0.8%) and of the top (0.99% against 1.6%) are the figures before
   it.
@@ -129,12 +129,13 @@ The project needs the installed `signoff` command, which is the project's
 sign-off, the tools named in `tools/README.rst`, OpenROAD, Verilator,
 KLayout and, for `make model`, the Debian package `rumur`. Make `build/` a
 link to a folder with room (a whole build with both sign-off runs takes
-about 20 GB).
+about 25 GB). The top's sign-off run needs more than 48 GB of memory: on a
+machine with 48 GB, add a swap file of 16 GB or more.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off benches, coverage and mutants of both levels, the slice's flow through placement, floorplan and scan check, equivalence, early sign-off of both levels |
-| `make signoff` | rebuilds the slice and the top to GDS and views, runs a whole sign-off of each level, then the own checks of `doc/checks.rst` (over five hours: the first phase, the slice's run beside the top's layout, takes about 2 h 30 min, the top's DRC alone about three hours at eight cores) |
+| `make signoff` | rebuilds the slice and the top to GDS and views, runs a whole sign-off of each level, then the own checks of `doc/checks.rst` (about five and a half hours: the first phase, the slice's run beside the top's layout, about 2 h 30 min; the top's run 2 h 47 min at 12 cores; the own checks 20 min). The top's run needs memory and swap of 56 GB together |
 | `make signoff-slice-phase`, `signoff-top-phase` | the two phases of `make signoff`, each of which can be run again alone; the summary reads both |
 | `make model` | the two Murphi models (outside CI) |
 | `make place-slice` ... `views-slice` | the slice's flow stage by stage: `synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views` |
