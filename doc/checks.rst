@@ -387,25 +387,40 @@ Mutants that survive the benches
 
 Sign-off's mutants check passes at both levels, but these mutants of its
 draw survive, in the whole runs of the final pass (the run records of the
-rebuild and of the top's whole run). Each is a case that the benches do
-not yet tell apart, and none has a better test yet:
+rebuild and of the top's whole run). Sign-off does not try survivors for
+differences that no output uses at this size, so three were read against
+the RTL by hand. None has a better test yet.
 
-======  =======  ============================================  ==================================================
-level   mutant   where                                         what survives
-======  =======  ============================================  ==================================================
-slice   25       ``rsm_bank_ctrl``, line 79                    ``!entry_merging[2]`` of bank 3 taken as true in
-                                                               ``retire_ready``: an entry retires while it merges
-slice   105      ``rsm_state_front``, line 217                 ``ahead_open`` stuck at 1 in ``offer_load``
-top     11       ``rsm_bank_ctrl``, line 199                   the urgent wait of a merge never reached
-                                                               (``u_slice_3``, bank 6)
-top     17       ``rsm_cell_store``, line 104                  ``prefetch_banks[4]`` stuck at 1 in
-                                                               ``stream_first`` (``u_slice_2``)
-top     23       ``rsm_apb_slave``, line 92                    bit 21 of the zeros above ``cmd_queue`` inverted
-                                                               in a register read
-top     94       ``rsm_cell_store``, line 274                  a bank controller's reset never asserted
-                                                               (``u_slice_6``)
-top     109      ``rsm_reader``, line 288                      ``take_head`` stuck at 1 (``u_slice_5``)
-======  =======  ============================================  ==================================================
+======  =======  ============================  ==================================================
+level   mutant   where                         what survives, and what reading the RTL shows
+======  =======  ============================  ==================================================
+slice   25       ``rsm_bank_ctrl``, line 79    ``!entry_merging[2]`` of bank 3 taken as true in
+                                               ``retire_ready``; not analysed
+slice   105      ``rsm_state_front``, line     ``ahead_open`` stuck at 1 in ``offer_load``; not
+                 217                           analysed
+top     11       ``rsm_bank_ctrl``, line 199   the urgent wait of a merge never reached
+                                               (``u_slice_3``, bank 6); not analysed
+top     17       ``rsm_cell_store``, line 104  ``prefetch_banks[4]`` stuck at 1 in
+                                               ``stream_first`` (``u_slice_2``); not analysed
+top     23       ``rsm_apb_slave``, line 92    a bit of the decode's default read data inverted.
+                                               The default is taken only for addresses that no
+                                               local register decodes, where ``local_access`` is
+                                               low and the read data come from the core side, so
+                                               no output can show it: equivalent
+top     94       ``rsm_cell_store``, line 274  the return pipeline's reset never asserted
+                                               (``u_slice_6``). The pipeline is a three-stage
+                                               shift of grants, which come from registers that
+                                               reset, so it empties in the first three cycles
+                                               of reset; equivalent for any reset of three
+                                               cycles or more (the interface states no least
+                                               length, and every bench holds reset longer)
+top     109      ``rsm_reader``, line 288      ``msg_piece`` loaded from the next head in every
+                                               cycle, not only when a head is taken. It differs
+                                               only outside the sop beat, where the interface
+                                               leaves ``msg_piece`` undefined (valid with
+                                               ``msg_sop``); equivalent at the slice's ports as
+                                               specified
+======  =======  ============================  ==================================================
 
 Limits
 ------

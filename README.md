@@ -98,8 +98,8 @@ Open:
   run used 3 GB of swap besides. `make signoff` stops at once unless
   memory and swap together reach 56 GB.
 - Five mutants survive the top's benches and two the slice's, within the
-  bars; each is listed in `doc/checks.rst`, and none has a better test
-  yet.
+  bars; each is listed in `doc/checks.rst`. Three of the top's read as
+  equivalent against the RTL; the other four have no better test yet.
 - The hot-spot ECO has not been made; the IR drops of the slice (0.79%
   against 0.8%) and of the top (0.99% against 1.6%) are the figures before
   it.
