@@ -375,6 +375,7 @@ final layout, top        pass: 90 items, channels of 8.42 um, no signal wire abo
 scan shift, slice        pass: 4 chains of 4,396 flops
 scan shift, top          pass: 37 chains through both levels' netlists, 22 s
 IR per rail, slice       pass: VDD 0.773%, VSS 0.792% against 0.8%
+IR per rail, top         pass: VDD 0.994%, VSS 0.966% against 1.6%
 =======================  ===========================================================
 
 Until the flat run judged only the paths with an end in a slice and

@@ -108,7 +108,8 @@ Open:
 - Both levels are far above the planned instance counts, though under the
   sign-off size bars.
 
-Every failing item is listed in `signoff/pending` with its figure.
+No sign-off check fails, so `signoff/pending` is empty; the open points
+above are listed here and in the run records.
 
 ## Layout of the repository
 
