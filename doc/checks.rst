@@ -389,20 +389,34 @@ Mutants that survive the benches
 Sign-off's mutants check passes at both levels, but these mutants of its
 draw survive, in the whole runs of the final pass (the run records of the
 rebuild and of the top's whole run). Sign-off does not try survivors for
-differences that no output uses at this size, so three were read against
-the RTL by hand. None has a better test yet.
+differences that no output uses at this size, so each was read against
+the RTL by hand; none of these readings is a proof. None has a better test
+yet.
 
 ======  =======  ============================  ==================================================
 level   mutant   where                         what survives, and what reading the RTL shows
 ======  =======  ============================  ==================================================
 slice   25       ``rsm_bank_ctrl``, line 79    ``!entry_merging[2]`` of bank 3 taken as true in
-                                               ``retire_ready``; not analysed
-slice   105      ``rsm_state_front``, line     ``ahead_open`` stuck at 1 in ``offer_load``; not
-                 217                           analysed
+                                               ``retire_ready``: an entry that a write fills
+                                               while its merge read is in flight may retire
+                                               before the read returns. Read as a real gap: no
+                                               run fills the third pending entry of bank 3 in
+                                               that window. The next test is a run that fills
+                                               entries during their merge reads in every bank
+slice   105      ``rsm_state_front``, line     the held state reloaded from the engine's result
+                 217                           while the engine is idle on the same connection;
+                                               not analysed further
 top     11       ``rsm_bank_ctrl``, line 199   the urgent wait of a merge never reached
-                                               (``u_slice_3``, bank 6); not analysed
+                                               (``u_slice_3``, bank 6). Merges there still get
+                                               a slot at least every second cycle that the
+                                               stream leaves, unless prefetches take it, so we
+                                               read it as a change of timing alone, not
+                                               proven; the top bench judges no latency
 top     17       ``rsm_cell_store``, line 104  ``prefetch_banks[4]`` stuck at 1 in
-                                               ``stream_first`` (``u_slice_2``); not analysed
+                                               ``stream_first`` (``u_slice_2``): a yielding
+                                               prefetch also gives way to a stream read of
+                                               bank 4, and waits a cycle. Read as a change of
+                                               timing alone, not proven
 top     23       ``rsm_apb_slave``, line 92    a bit of the decode's default read data inverted.
                                                The default is taken only for addresses that no
                                                local register decodes, where ``local_access`` is

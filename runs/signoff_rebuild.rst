@@ -69,23 +69,23 @@ Each check of the top was instead run alone or in small groups with
 ``--only``, each in its own folder and under a memory limit, to see which
 ones need the memory. All were on T4:
 
-==============  =======  ======  ==============  ==================================================
-check           items    ended   peak memory     figures
-==============  =======  ======  ==============  ==================================================
-slack           39/39    44 min  1 GB            setup +24.9 ps (func, SS), hold +10.4 ps (func, FF)
-routing         5/5      63 min  13.3 GB         1,390,884 um of wire, no router violation
-grid            7/7      33 min  11.1 GB (1)     both supply grids joined to the bump sources
-electrical      13/13    81 min  (1)             no slew, capacitance or fanout miss
-corners         11/11    81 min  (1)             views of each corner match the layout
-parasitics      3/3      81 min  (1)
-clocks          16/16    112 min (1)             skew 49.1 ps over the top's registers, port
-                                                 registers within 25.2 ps of the mean, slew
-                                                 43.9 ps
-sdc             23/23    72 min  9.2 GB (2)      every port timed, 11 exceptions with reasons
-constrained     19/19    72 min  (2)             75,858 endpoints timed
-exceptions      3/3      72 min  (2)
-lvs             -        -       over 20 GB      stopped at the run's 20 GB limit after 30 min
-==============  =======  ======  ==============  ==================================================
+==============  =======  =======  ==============  ==================================================
+check           items    ended    peak memory     figures
+==============  =======  =======  ==============  ==================================================
+slack           39/39    44 min   1 GB            setup +24.9 ps (func, SS), hold +10.4 ps (func, FF)
+routing         5/5      63 min   13.3 GB         1,390,884 um of wire, no router violation
+grid            7/7      33 min   11.1 GB (1)     both supply grids joined to the bump sources
+electrical      13/13    81 min   (1)             no slew, capacitance or fanout miss
+corners         11/11    81 min   (1)             views of each corner match the layout
+parasitics      3/3      81 min   (1)
+clocks          16/16    112 min  (1)             skew 49.1 ps over the top's registers, port
+                                                  registers within 25.2 ps of the mean, slew
+                                                  43.9 ps
+sdc             23/23    72 min   9.2 GB (2)      every port timed, 11 exceptions with reasons
+constrained     19/19    72 min   (2)             75,858 endpoints timed
+exceptions      3/3      72 min   (2)
+lvs             -        -        over 20 GB      stopped at the run's 20 GB limit after 30 min
+==============  =======  =======  ==============  ==================================================
 
 The time is when the check ended in its run. (1) one run of grid, electrical, corners, parasitics, clocks, power and
 ir, with two cores. (2) one run of the three timing audits, with three
