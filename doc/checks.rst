@@ -399,10 +399,13 @@ level   mutant   where                         what survives, and what reading t
 slice   25       ``rsm_bank_ctrl``, line 79    ``!entry_merging[2]`` of bank 3 taken as true in
                                                ``retire_ready``: an entry that a write fills
                                                while its merge read is in flight may retire
-                                               before the read returns. Read as a real gap: no
-                                               run fills the third pending entry of bank 3 in
-                                               that window. The next test is a run that fills
-                                               entries during their merge reads in every bank
+                                               before the read returns, and if a write to a
+                                               new row takes the entry (with entries 0 and 1
+                                               busy) before then, the old row's bytes fill the
+                                               new row's gaps. Read as a real gap: no run
+                                               makes that sequence in bank 3. The next test
+                                               fills and reuses entries during their merge
+                                               reads in every bank
 slice   105      ``rsm_state_front``, line     the held state reloaded from the engine's result
                  217                           while the engine is idle on the same connection;
                                                not analysed further
