@@ -150,7 +150,7 @@ figure.
      - 15% outside the slices
    * - T4
      - top
-     - detailed route, GDS, views
+     - detailed route, GDS, views, whole sign-off
      - +21.2
      - 0
      - 14.6
