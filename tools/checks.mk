@@ -62,3 +62,41 @@ scan-shift:
 	  tests/scan/scan_shift_tb.sv --top scan_shift_tb > $(SHIFT_DIR)/shift.log 2>&1; \
 	  status=$$?; grep -v '^ *Time:' $(SHIFT_DIR)/shift.log | tail -$$(( $(SHIFT_CHAINS) + 12 )); \
 	  echo "scan-shift $(SHIFT_LEVEL): exit $$status, $$(cat $(SHIFT_DIR)/time.txt)"; exit $$status
+
+# BANK CONTROLLER UNIT BENCH
+# One bank controller with its memory macro, under random masked writes and
+# reads (tests/bank_ctrl), in three settings: few rows, many rows, and
+# writes at 90% with few reads. bank-ctrl-mutant runs the same settings on a
+# copy of the controller in which pending entry 2 may retire while its merge
+# read is in flight, sign-off's slice mutant 25, and passes only if the
+# bench finds a wrong byte in every setting.
+BANK_DIR = $(CHECKS_DIR)/bank_ctrl
+BANK_RTL = rtl/slice/rsm_bank_ctrl.sv
+BANK_FILES = rtl/common/rsm_sram_256x128.sv tb/models/fakeram_256x128.sv tests/bank_ctrl/rsm_bank_ctrl_tb.sv
+BANK_SETTINGS = +rows=12 +rows=64 +rows=24:+read_percent=5:+write_percent=90
+bank_sim = $(SIMULATOR) sim --timescale 1ns/1ps --seed $(CHECKS_SEED) $(1) $(BANK_FILES) --top rsm_bank_ctrl_tb +cycles=40000 $$(echo $(2) | tr : ' ')
+
+.PHONY: bank-ctrl-unit bank-ctrl-mutant
+bank-ctrl-unit:
+	@mkdir -p $(BANK_DIR); status=0; run=0; \
+	for setting in $(BANK_SETTINGS); do \
+	  run=$$((run + 1)); log=$(BANK_DIR)/unit$$run.log; \
+	  if $(call bank_sim,$(BANK_RTL),$$setting) > $$log 2>&1 && grep -q '^BANK CTRL PASS' $$log; then \
+	    echo "bank-ctrl $$setting: $$(grep '^BANK CTRL PASS' $$log)"; \
+	  else echo "bank-ctrl $$setting: FAIL"; tail -n 4 $$log; status=1; fi; \
+	done; exit $$status
+
+bank-ctrl-mutant:
+	@mkdir -p $(BANK_DIR); \
+	sed 's/retire_ready\[i\] = entry_valid\[i\] && full\[i\] && !entry_merging\[i\] && !pinned\[i\];/retire_ready[i] = entry_valid[i] \&\& full[i] \&\& (i == 2 || !entry_merging[i]) \&\& !pinned[i];/' \
+	  $(BANK_RTL) > $(BANK_DIR)/rsm_bank_ctrl_m25.sv; \
+	if cmp -s $(BANK_RTL) $(BANK_DIR)/rsm_bank_ctrl_m25.sv; then \
+	  echo "bank-ctrl-mutant: the retire condition was not found, no mutant made"; exit 1; fi; \
+	status=0; run=0; \
+	for setting in $(BANK_SETTINGS); do \
+	  run=$$((run + 1)); log=$(BANK_DIR)/mutant$$run.log; \
+	  $(call bank_sim,$(BANK_DIR)/rsm_bank_ctrl_m25.sv,$$setting) > $$log 2>&1; \
+	  if grep -q 'read of row .* expected one of' $$log; then \
+	    echo "bank-ctrl-mutant $$setting: caught, $$(grep -o 'cycle [0-9]*, read of row [0-9]*' $$log | head -n 1)"; \
+	  else echo "bank-ctrl-mutant $$setting: NOT CAUGHT"; tail -n 2 $$log; status=1; fi; \
+	done; exit $$status
