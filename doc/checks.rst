@@ -390,8 +390,8 @@ Sign-off's mutants check passes at both levels, but these mutants of its
 draw survive, in the whole runs of the final pass (the run records of the
 rebuild and of the top's whole run). Sign-off does not try survivors for
 differences that no output uses at this size, so each was read against
-the RTL by hand; none of these readings is a proof. None has a better test
-yet.
+the RTL by hand; none of these readings is a proof. Only slice mutant 25
+has a better test so far, at unit level.
 
 ======  =======  ============================  ==================================================
 level   mutant   where                         what survives, and what reading the RTL shows
@@ -402,10 +402,11 @@ slice   25       ``rsm_bank_ctrl``, line 79    ``!entry_merging[2]`` of bank 3 t
                                                before the read returns, and if a write to a
                                                new row takes the entry (with entries 0 and 1
                                                busy) before then, the old row's bytes fill the
-                                               new row's gaps. Read as a real gap: no run
-                                               makes that sequence in bank 3. The next test
-                                               fills and reuses entries during their merge
-                                               reads in every bank
+                                               new row's gaps. A real gap of the slice
+                                               bench. The bank controller's unit bench
+                                               (below) finds a wrong byte with this change in
+                                               each of its settings; the slice bench, which
+                                               sign-off's draw runs, still lacks the sequence
 slice   105      ``rsm_state_front``, line     the held state reloaded from the engine's result
                  217                           while the engine is idle on the same connection;
                                                not analysed further
@@ -439,6 +440,33 @@ top     109      ``rsm_reader``, line 288      ``msg_piece`` loaded from the nex
                                                ``msg_sop``); equivalent at the slice's ports as
                                                specified
 ======  =======  ============================  ==================================================
+
+Bank controller unit bench
+--------------------------
+
+``make bank-ctrl-unit`` runs one bank controller with its memory macro
+(``tests/bank_ctrl``) for 40,000 cycles in each of three settings: 12
+rows, 64 rows, and 24 rows with writes in 90% of the cycles it may write
+and reads in 5%. Writes follow the controller's own flow control (a write
+only in a cycle after ``room_next``), with random masks, and two in five
+of them fill the rest of one of the last three words written, so that
+entries fill while their merges are in flight. Every byte of every read
+must equal a value its row held between the read's grant and its word,
+and after the traffic drains, every row must read back exactly as
+written. A run that makes no merge fails.
+
+``make bank-ctrl-mutant`` makes a copy of the controller in which pending
+entry 2 may retire while its merge read is in flight, sign-off's slice
+mutant 25, and passes only if the bench finds a wrong byte in every
+setting. Both run in CI.
+
+With seed 1 each setting passes on the RTL (about 18,500 to 23,500
+writes, 10,300 to 14,100 merges and 2,000 to 8,000 reads checked; seeds 2
+to 5 pass too), and the mutant is caught in each, at cycles 32,316, 16,081
+and 16,891. Two other hand-made changes were caught in every setting as
+well: retiring a pinned entry, and reads without forwarding. The unit run
+fails on the mutant's copy, and the mutant run fails on a file without the
+retire condition.
 
 Limits
 ------

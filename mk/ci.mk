@@ -1,12 +1,12 @@
 # CONTINUOUS INTEGRATION
-# Three lanes run side by side: the slice's sign-off benches and mutants,
-# the top's, and the slice's flow through placement with its checks. Each step writes its
+# Three lanes run side by side: the bank controller's unit bench with its
+# mutant run and the slice's sign-off benches and mutants, the top's, and the slice's flow through placement with its checks. Each step writes its
 # verdict to build/ci/, and the summary fails if any step failed or did not
 # run.
 
 CI_DIR := build/ci
 CI_LANES := ci-lane-slice ci-lane-top ci-lane-flow
-CI_STEPS := bench-slice bench-top place-slice check-floorplan equiv-slice early-slice synth-top early-top
+CI_STEPS := bank-ctrl bank-ctrl-mutant bench-slice bench-top place-slice check-floorplan equiv-slice early-slice synth-top early-top
 
 .PHONY: ci ci-summary $(CI_LANES)
 
@@ -31,6 +31,8 @@ CI_BENCH_SLICE = signoff run signoff/rsm_slice.toml --only $(CI_BENCH_CHECKS) -j
 CI_BENCH_TOP = signoff run signoff/rsm_top.toml --only $(CI_BENCH_CHECKS) -j 4 --out $(CI_DIR)/signoff_top_bench
 
 ci-lane-slice:
+	$(call ci_step,bank-ctrl,$(MAKE) --no-print-directory bank-ctrl-unit)
+	$(call ci_step,bank-ctrl-mutant,$(MAKE) --no-print-directory bank-ctrl-mutant)
 	$(call ci_step,bench-slice,$(CI_BENCH_SLICE))
 
 ci-lane-top:

@@ -99,7 +99,9 @@ Open:
   memory and swap together reach 56 GB.
 - Five mutants survive the top's benches and two the slice's, within the
   bars; each is listed in `doc/checks.rst`. Three of the top's read as
-  equivalent against the RTL; the other four have no better test yet.
+  equivalent against the RTL. The slice's mutant 25 is a real gap of the
+  slice bench: a new unit bench of the bank controller catches it, but
+  the slice bench does not yet. The other three have no better test.
 - The hot-spot ECO has not been made; the IR drops of the slice (0.79%
   against 0.8%) and of the top (0.99% against 1.6%) are the figures before
   it.
@@ -135,12 +137,12 @@ machine with 48 GB, add a swap file of 16 GB or more.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off benches, coverage and mutants of both levels, the slice's flow through placement, floorplan and scan check, equivalence, early sign-off of both levels |
+| `make ci` | the test command: the bank controller's unit bench and its mutant run, sign-off benches, coverage and mutants of both levels, the slice's flow through placement, floorplan and scan check, equivalence, early sign-off of both levels |
 | `make signoff` | rebuilds the slice and the top to GDS and views, runs a whole sign-off of each level, then the own checks of `doc/checks.rst` (about five and a half hours: the first phase, the slice's run beside the top's layout, about 2 h 30 min; the top's run 2 h 47 min at 12 cores; the own checks 20 min). The top's run needs memory and swap of 56 GB together |
 | `make signoff-slice-phase`, `signoff-top-phase` | the two phases of `make signoff`, each of which can be run again alone; the summary reads both |
 | `make model` | the two Murphi models (outside CI) |
 | `make place-slice` ... `views-slice` | the slice's flow stage by stage: `synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views` |
 | `make place-top` ... `views-top` | the top's flow with the slice's views, the same stages plus `global-route` |
-| `make four-state`, `scan-shift-slice`, `scan-shift-top`, `flat-timing`, `clock-skew`, `vt-share`, `layout-slice`, `layout-top`, `ir-slice`, `ir-top` | the own checks one at a time |
+| `make four-state`, `scan-shift-slice`, `scan-shift-top`, `flat-timing`, `clock-skew`, `vt-share`, `layout-slice`, `layout-top`, `ir-slice`, `ir-top`, `bank-ctrl-unit`, `bank-ctrl-mutant` | the own checks one at a time |
 
 Each stage is redone only when the content of its inputs changes.
