@@ -11,7 +11,9 @@ lie outside what it measures, and our own checks cover them:
   layouts;
 - scan shift through every chain of the final netlists;
 - the four-state runs of both levels' RTL;
-- the worst IR drop of each supply net, and where it lies.
+- the worst IR drop of each supply net, and where it lies;
+- a unit bench of the bank controller, for a mutant that the slice bench
+  misses.
 
 Each check prints a closing line with ``PASS`` or ``FAIL`` and exits
 non-zero on a failure. A check that cannot run (a missing input, a crash, a
