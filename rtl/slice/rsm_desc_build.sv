@@ -8,6 +8,7 @@ module rsm_desc_build
   input  frame_state_t      state,
   input  logic [11:0]       boundary,
   input  logic              piece_last,
+  input  logic              last_clear,     // nothing past the boundary in the last cell
   input  logic [15:0][7:0]  slot_row,
   output rsm_desc_t         desc,
   output logic [15:0]       retire
@@ -43,7 +44,7 @@ module rsm_desc_build
         desc.cells[index] = {slot_row[4'(first_cell + 4'(index))], index[0] ^ first_cell[0]};
       end
       desc.read_mask[index] = (piece_bytes != '0) && (4'(index) >= body_index) && (4'(index) <= last_index);
-      free_mask[index] = (4'(index) < last_index) || ((4'(index) == last_index) && ends_aligned);
+      free_mask[index] = (4'(index) < last_index) || ((4'(index) == last_index) && (ends_aligned || last_clear));
     end
     desc.free_mask = free_mask;
   end

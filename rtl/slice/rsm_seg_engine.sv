@@ -113,6 +113,9 @@ module rsm_seg_engine
   // RESERVE
   logic               grant_valid;
   logic [7:0]         grant_conn;
+  logic [15:0]        grant_slots;    // holder's slots taken under the grant
+  logic               on_reserve;
+  logic               trim_done;
 
   // ENQUEUE REGISTER
   logic               enq_held;
@@ -158,6 +161,106 @@ module rsm_seg_engine
   assign grant_free = !grant_valid || (grant_conn == conn);
   assign use_reserve = !fits_plain && plan.in_sequence && grant_free && fits_reserve;
 
+  // RESERVE TRIM
+  // A segment that needs the reserve first spends one cycle here, and is cut
+  // back to its piece end and to the cells that are free. The holder then
+  // takes no cell for bytes past its piece, so the reserve comes back whole.
+  logic               reserve_case;
+  logic               trim_cycle;
+  logic [11:0]        boundary;       // framer's next piece end
+  logic [11:0]        piece_cap;
+  logic [1:0][4:0]    free_capped;
+  logic [15:0]        blocked;
+  logic [4:0]         cell_stop;
+  logic [11:0]        cell_cap;
+  logic [11:0]        cap;
+  logic               trim_applies;
+  logic [10:0]        cut;
+  logic [10:0]        cut_reach;
+  logic [4:0]         cut_cells;
+  logic [15:0]        cut_slots;
+  logic               cut_far;
+  logic               cut_near;
+  logic [10:0]        cut_after0;
+  logic [10:0]        cut_after1;
+  logic [10:0]        cut_advance;
+  logic [10:0]        cut_keep_high;
+  seg_plan_t          plan_trimmed;
+
+  assign reserve_case = plan.in_sequence && !plan.kept_empty && !closed && !fits_plain && grant_free;
+  assign trim_cycle = first && !trim_done && reserve_case;
+
+  // piece end, or prefix end while the prefix is incomplete
+  assign piece_cap = (frame.phase >= PHASE_BODY_FIRST) ? (boundary - in_order[11:0]) : (12'd5 - {9'd0, frame.phase});
+
+  // first needed cell whose group has run out, in stream order from P's cell
+  always_comb begin
+    for (int group = 0; group < 2; group++) begin
+      free_capped[group] = (free_count[group] > 10'd16) ? 5'd16 : free_count[group][4:0];
+    end
+    for (int index = 0; index < 16; index++) begin
+      logic [3:0] slot;
+      logic [4:0] need_before;
+      slot = in_order[9:6] + 4'(index);
+      need_before = '0;
+      for (int earlier = index % 2; earlier < index; earlier += 2) begin
+        need_before = need_before + 5'(missing[4'(in_order[9:6] + 4'(earlier))]);
+      end
+      blocked[index] = missing[slot] && (need_before >= free_capped[slot[0]]);
+    end
+    cell_stop = 5'd16;
+    for (int index = 15; index >= 0; index--) begin
+      if (blocked[index]) begin
+        cell_stop = 5'(index);
+      end
+    end
+  end
+
+  assign cell_cap = (cell_stop == '0) ? 12'd0 : ({1'b0, cell_stop, 6'd0} - {6'd0, in_order[5:0]});
+  assign cap = (piece_cap < cell_cap) ? piece_cap : cell_cap;
+  assign trim_applies = (cap != '0) && (cap < {1'b0, plan.kept_end});
+
+  // the plan rebuilt for the shorter kept end
+  assign cut = cap[10:0];
+  assign cut_reach = {5'd0, in_order[5:0]} + cut - 11'd1;
+  assign cut_cells = cut_reach[10:6];
+
+  always_comb begin
+    for (int slot = 0; slot < 16; slot++) begin
+      cut_slots[slot] = plan.touched[slot] && ({1'b0, 4'(4'(slot) - in_order[9:6])} <= cut_cells);
+    end
+  end
+
+  assign cut_far = (island1_first != '0) && ({1'b0, island1_first} <= cut);
+  assign cut_near = (island0_first != '0) && ({1'b0, island0_first} <= cut) && !cut_far;
+  assign cut_after0 = {1'b0, island0_last} + 11'd1;
+  assign cut_after1 = {1'b0, island1_last} + 11'd1;
+
+  always_comb begin
+    if (cut_far) begin
+      cut_advance = (cut >= cut_after1) ? cut : cut_after1;
+    end else if (cut_near) begin
+      cut_advance = (cut >= cut_after0) ? cut : cut_after0;
+    end else begin
+      cut_advance = cut;
+    end
+  end
+
+  assign cut_keep_high = plan.keep_high - (plan.kept_end - cut);
+
+  always_comb begin
+    plan_trimmed = plan;
+    plan_trimmed.kept_end = cut;
+    plan_trimmed.keep_high = cut_keep_high;
+    plan_trimmed.touched = cut_slots;
+    plan_trimmed.merge_far = cut_far;
+    plan_trimmed.merge_near = cut_near;
+    plan_trimmed.advance = cut_advance;
+    plan_trimmed.exposed = cut_advance != cut;
+    plan_trimmed.in_order_new = in_order + {21'd0, cut_advance};
+    plan_trimmed.extra_step = plan.extra_step && (cut_keep_high > {plan.last_beat + 6'd1, 5'd0});
+  end
+
   always_comb begin
     decide_drop = 1'b0;
     decide_cause = DROP_CLOSED;
@@ -173,8 +276,8 @@ module rsm_seg_engine
   end
 
   assign drop_now = first ? decide_drop : dropped;
-  assign active = open && !drop_now && !failed;
-  assign apply_track = first && !decide_drop && !plan.kept_empty;
+  assign active = open && !drop_now && !failed && !trim_cycle;
+  assign apply_track = first && !trim_cycle && !decide_drop && !plan.kept_empty;
 
   rsm_track_merge u_merge (
     .in_sequence   (plan.in_sequence),
@@ -368,7 +471,6 @@ module rsm_seg_engine
   logic               protocol_error;
   logic               again;
   logic               piece_last;
-  logic [11:0]        boundary;
   frame_state_t       frame_after;
 
   assign slow = open && (mode == MODE_SLOW) && !failed;
@@ -403,6 +505,14 @@ module rsm_seg_engine
   );
 
   // DESCRIPTOR
+  // A last cell with nothing past the boundary in it is freed with the piece
+  // instead of being lent, so a piece leaves no partly used cell behind.
+  logic [9:0]         island_reach;
+  logic               last_clear;
+
+  assign island_reach = {4'd0, boundary[5:0]} + island0_first_now;
+  assign last_clear = (in_order_now[11:0] == boundary) && !((island0_first_now != '0) && (island_reach < 10'd64));
+
   rsm_desc_t          desc;
   logic [15:0]        retire;
   logic               can_enqueue;
@@ -420,6 +530,7 @@ module rsm_seg_engine
     .state      (frame),
     .boundary   (boundary),
     .piece_last (piece_last),
+    .last_clear (last_clear),
     .slot_row   (slot_row_now),
     .desc       (desc),
     .retire     (retire)
@@ -447,7 +558,7 @@ module rsm_seg_engine
   logic               finish;
   logic               keep_conn;
 
-  assign step_complete = in_step && write_done && !enqueue_wait && !stay;
+  assign step_complete = in_step && write_done && !enqueue_wait && !stay && !trim_cycle;
   assign beat_done = step_complete && (mode == MODE_BEAT);
   assign steps_over = (beat_done && beat_eop && !(plan.extra_step && active)) || (step_complete && (mode == MODE_EXTRA));
   assign slow_over = open && (mode == MODE_SLOW) && (failed || (!boundary_reached && !wants_bytes && !read_waiting));
@@ -474,6 +585,17 @@ module rsm_seg_engine
   frame_state_t       frame_next;
   logic [15:0]        slot_valid_next;
 
+  // A freed last cell that still owes its spill half-cell leaves the slot map
+  // only with that write, which needs the cell.
+  logic               spill_pending;
+  logic               spill_retire;
+  logic [15:0]        spill_bit;
+  logic [15:0]        retire_now;
+
+  assign spill_pending = need_spill && !spill_go;
+  assign spill_bit = 16'd1 << spill_slot;
+  assign retire_now = spill_pending ? (retire & ~spill_bit) : retire;
+
   always_comb begin
     queue_next = queue;
     frame_next = frame;
@@ -485,7 +607,10 @@ module rsm_seg_engine
       frame_next = frame_after;
     end
     if (do_enqueue) begin
-      slot_valid_next = slot_valid_now & ~retire;
+      slot_valid_next = slot_valid_next & ~retire_now;
+    end
+    if (spill_go && spill_retire) begin
+      slot_valid_next = slot_valid_next & ~spill_bit;
     end
   end
 
@@ -532,7 +657,7 @@ module rsm_seg_engine
       if (beat_done) begin
         beat_valid <= 1'b0;
       end
-      if (first) begin
+      if (first && !trim_cycle) begin
         first <= 1'b0;
       end
       if (steps_over) begin
@@ -573,6 +698,9 @@ module rsm_seg_engine
     end
     if (spill_go) begin
       spill_written <= 1'b1;
+      spill_retire <= 1'b0;
+    end else if (do_enqueue && spill_pending && retire[spill_slot]) begin
+      spill_retire <= 1'b1;
     end
     if (beat_done) begin
       carry <= beat_data;
@@ -580,6 +708,15 @@ module rsm_seg_engine
     end
     if (first) begin
       dropped <= decide_drop;
+    end
+    if (trim_cycle) begin
+      trim_done <= 1'b1;
+      if (trim_applies) begin
+        plan <= plan_trimmed;
+      end
+    end
+    if (first && !trim_cycle) begin
+      on_reserve <= use_reserve && !decide_drop;
     end
     if (do_fail) begin
       failed <= 1'b1;
@@ -589,9 +726,12 @@ module rsm_seg_engine
       beat_eop <= offer_eop;
       if (offer_sop) begin
         plan <= offer_plan;
+        trim_done <= 1'b0;
+        on_reserve <= 1'b0;
         step <= '0;
         step_written <= 1'b0;
         spill_written <= 1'b0;
+        spill_retire <= 1'b0;
         dropped <= 1'b0;
         failed <= 1'b0;
       end
@@ -623,20 +763,50 @@ module rsm_seg_engine
   end
 
   // RESERVE GRANT
+  // Cells taken by a segment on the reserve are marked, and the grant ends
+  // once its holder holds none of them.
+  logic               grant_take;
+  logic               grant_mine;
+  logic               on_reserve_now;
+  logic [15:0]        taken_slots;
+  logic [15:0]        grant_slots_now;
+
+  assign grant_take = first && !trim_cycle && !decide_drop && use_reserve;
+  assign grant_mine = grant_valid && (grant_conn == conn);
+  assign on_reserve_now = first ? grant_take : on_reserve;
+
+  always_comb begin
+    taken_slots = '0;
+    if (write_go && !have_cell) begin
+      taken_slots[step_slot] = 1'b1;
+    end
+    if (spill_take) begin
+      taken_slots[spill_slot] = 1'b1;
+    end
+    grant_slots_now = grant_mine ? grant_slots : '0;
+    if (on_reserve_now) begin
+      grant_slots_now = grant_slots_now | taken_slots;
+    end
+    grant_slots_now = grant_slots_now & slot_valid_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
       grant_conn <= '0;
+      grant_slots <= '0;
     end else begin
-      // A piece queued in the granting cycle returns the grant at once, so a
-      // holder never keeps it into its next message.
-      if (first && !decide_drop && use_reserve && !do_enqueue && !do_fail) begin
+      if (grant_valid && close_valid && (grant_conn == close_conn)) begin
+        grant_valid <= 1'b0;
+      end else if (open && grant_take && !grant_mine) begin
         grant_valid <= 1'b1;
         grant_conn <= conn;
-      end else if (grant_valid && (grant_conn == conn) && (do_enqueue || do_fail)) begin
-        grant_valid <= 1'b0;
-      end else if (grant_valid && close_valid && (grant_conn == close_conn)) begin
-        grant_valid <= 1'b0;
+        grant_slots <= grant_slots_now;
+      end else if (open && grant_mine) begin
+        grant_slots <= grant_slots_now;
+        if (do_fail || (finish && (grant_slots_now == '0))) begin
+          grant_valid <= 1'b0;
+        end
       end
     end
   end
@@ -689,8 +859,8 @@ module rsm_seg_engine
       evt_seg_dropped <= 1'b0;
       evt_proto_error <= 1'b0;
     end else begin
-      evt_seg_accepted <= first && !decide_drop;
-      evt_seg_dropped <= first && decide_drop;
+      evt_seg_accepted <= first && !trim_cycle && !decide_drop;
+      evt_seg_dropped <= first && !trim_cycle && decide_drop;
       evt_proto_error <= do_fail;
     end
   end
