@@ -169,16 +169,17 @@ The results on the design as it stands follow the table.
        the in-order data of all other connections is refused for cells. The
        same hang follows if A's sender stops sending.
      - high
-     - Open. The design keeps the reserve and its grant as in R6, releases
-       the grant when the holder is closed by a command or a protocol error,
-       and drops a segment that needs
-       more cells than it may use with cause 2. The slice then moves only if
-       the engine resends the holder's data in segments small enough for the
-       reserve. A segment of 577 bytes or fewer touches at most ten cells.
-     - No test yet for the hang. It is to be added to the message-level
-       model and the slice drops run once a fix is chosen. The release on
-       close answers a counterexample of the message-level model (a holder
-       closed before its piece is queued), which becomes a slice bench case.
+     - A segment on the reserve is cut back to the end of its piece (the
+       prefix end while the prefix is incomplete) and to the cells that are
+       free, and the rest is reported as trimmed, so the resend always makes
+       progress. A piece's last cell is freed with the piece when nothing
+       past the piece end is stored in it. Cells taken on the reserve are
+       marked, and the grant ends when the holder holds none of them or is
+       closed. A holder whose sender stops keeps the grant until it is
+       closed, because handing it on could leave two connections short.
+     - Message-level model, both cases, which fails with the old rules.
+       Slice bench drops run, both cases with resends after every report,
+       a stopped holder and its close.
    * - R15
      - The reader streams two pieces back to back whose cells meet in one
        bank group, plus the next entry's head-beat prefetch, while the writer

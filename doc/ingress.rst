@@ -259,18 +259,41 @@ review deadlocked that way.
 - A segment fits without the reserve when each group's need is 0 or at most
   that group's ``free_count`` - 5.
 - An in-order segment that does not fit otherwise may use every free cell of
-  each group if no grant is held or its own connection holds it. It then
-  takes the grant.
-- The grant ends when the holder enqueues a piece, or when the holder is
-  closed by a command or a protocol error. A piece enqueued in the cycle in
-  which the grant would be taken ends it at once, so no holder keeps the
-  grant into its next message.
-- A segment that does not fit even with the reserve is dropped (cause 2) and
-  takes no grant.
+  each group if no grant is held or its own connection holds it. It first
+  spends one extra S3 cycle, in which its plan is cut back to the nearer of
+  two ends: the end of its current piece (the end of the prefix while the
+  prefix is incomplete), and the start of the first cell it needs for which
+  its group has no free cell left, counting in stream order from P's cell.
+  The bytes cut off are reported as trimmed, so the offload engine resends
+  them. If nothing is left, the segment is dropped (cause 2). Otherwise it is
+  accepted and its connection takes the grant.
+- Every cell taken by a segment on the reserve is marked in a 16-bit mask of
+  the holder's slots. The grant ends when the holder holds none of them, which
+  is checked as each of its segments finishes, or when the holder is closed by
+  a command or a protocol error.
+- A piece's last cell is freed with the piece instead of being lent when the
+  in-order end is exactly the piece end and no island byte lies in that cell,
+  because the cell then holds no byte of the next piece. If the spill
+  half-cell of the segment still has to be written into it, the slot stays
+  valid until that write.
+- Out-of-order segments, and in-order segments while another connection
+  holds the grant, are dropped (cause 2) when they do not fit without the
+  reserve.
 
-The decision is made in the segment's first S3 cycle. Only one segment is in
-S3, and the one before it has made all its takes by then, so ``free_count``
-already counts every cell taken.
+The trim at the piece end and the freed last cell together return every
+cell taken under the grant once the reader has sent the holder's piece,
+which needs no cell. Other connections never take a group below 5 free
+cells, and a piece needs at most 5 cells of a group, so each holder can
+finish its piece one resend after another. A holder whose sender stops keeps
+the grant until it is closed. Handing the grant on would leave the first
+holder's cells outside the reserve, and two connections could then each be
+short of cells. Every drop and trim reports the holder's in-order point, and
+the offload engine must resend from it or close the connection.
+
+The decision is made in the segment's first S3 cycle, or in the cycle after
+the cut. Only one segment is in S3, and the one before it has made all its
+takes by then, so ``free_count`` already counts every cell taken. Cells
+freed between the two cycles only add to it, so the cut plan always fits.
 
 Framer
 ------

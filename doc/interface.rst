@@ -281,7 +281,8 @@ Each segment is decided by these steps, in this order:
    segment is dropped with cause 1.
 4. If there are not enough free cells for the cells that the remaining bytes
    touch and the connection does not hold yet, the segment is dropped with
-   cause 2.
+   cause 2. An in-order segment that may use the reserve is first cut back as
+   described under Free cells, and is dropped only if nothing is left.
 5. Otherwise the remaining bytes are stored and the segment is accepted.
 
 A dropped segment stores nothing and changes no state.
@@ -307,9 +308,21 @@ with these exceptions:
   in-order bytes find too few free cells without it. The segment that
   triggers the grant may use the reserve, and so may the holder's later
   in-order segments.
-- The grant ends when the holder's current message or piece is queued, or
-  when the holder is closed by a command or a protocol error.
+- Such a segment keeps its bytes only up to the end of its current piece, or
+  up to the end of the prefix while the prefix is incomplete, and only up to
+  the first cell it needs for which its group has no free cell left. The
+  bytes cut off are added to ``evt_trim_bytes``, and ``evt_seq`` reports the
+  new P.
+- The grant ends when the holder holds no cell that it took under the grant,
+  which is once the pieces those cells belong to are queued, or when the
+  holder is closed by a command or a protocol error. A holder whose sender
+  stops keeps the grant until it is closed, so the offload engine must
+  resend from every reported point or close the connection.
 - Out-of-order bytes do not use the reserve.
+
+When a piece is queued while P is exactly its end and no out-of-order byte
+lies in its last cell, that cell returns with the piece instead of staying
+with the connection.
 
 Which cells are free at a given moment depends on when the reader returns
 the cells of sent pieces, and so on ``msg_ready``. A testbench therefore

@@ -314,10 +314,13 @@ design behind them.
   free cells for it.
 - Ten of the 512 cells, the most that one piece holds, are kept as a reserve.
   The reserve is granted to one connection at a time, the first whose
-  in-order data is refused for want of cells, and it returns when that
-  connection's current message or piece is queued. Out-of-order data does
-  not use it. The reserve does not yet guarantee progress in all cases. See
-  Design review, R14.
+  in-order data does not fit in the other cells. Its segment is cut back to
+  the end of its current piece and to the cells that are free, and the rest
+  is reported as trimmed. The grant returns when the holder no longer holds
+  a cell taken under it, which is once its piece is queued, or when it is
+  closed. A piece's last cell is freed with the piece when nothing past the
+  piece end is stored in it. Out-of-order data does not use the reserve.
+  The rules are in Slice ingress, section Reserve.
 
 Each cell has exactly one owner: the free map, a connection's slot, or a
 queued descriptor. A descriptor takes the cells whose last byte lies before
