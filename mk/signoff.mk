@@ -69,7 +69,10 @@ signoff-memory:
 # A sign-off run passes only with SIGNOFF PASS, and its figures are added to
 # runs/signoff.csv. SIGNOFF OPEN exits 0 but
 # leaves the design open, so it is kept apart from a pass.
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) --record --out $(SIGNOFF_RUNS)/$(1)
+# Both whole runs apply the release bars, under which no item may stay open
+# and an extra bench would not count.
+SIGNOFF_RELEASE = --release
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_RELEASE) --record --out $(SIGNOFF_RUNS)/$(1)
 
 # $(1) is the step's name, $(2) its command. The verdict is pass, fail or
 # open, and the closing PASS, FAIL and SIGNOFF lines of its log go beside it.
