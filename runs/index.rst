@@ -202,3 +202,4 @@ Records
 - `make signoff from a clean checkout <signoff_make.rst>`_ (S11, T4)
 - `Sign-off after a rebuild from nothing <signoff_rebuild.rst>`_ (S11, T4)
 - `The top's whole sign-off run <signoff_top.rst>`_ (S11, T4)
+- `Pending-store overflow assertion in the bench build <r15_overflow.rst>`_
