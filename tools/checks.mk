@@ -100,3 +100,90 @@ bank-ctrl-mutant:
 	    echo "bank-ctrl-mutant $$setting: caught, $$(grep -o 'cycle [0-9]*, read of row [0-9]*' $$log | head -n 1)"; \
 	  else echo "bank-ctrl-mutant $$setting: NOT CAUGHT"; tail -n 2 $$log; status=1; fi; \
 	done; exit $$status
+
+# MUTANT PROOFS
+# Top mutants that read as equivalent, proved against the RTL. The patch is
+# applied to a copy of the RTL, both copies are written as references, and
+# each is lowered to Yosys's gate cells with x taken as 0, because eqcheck
+# takes word cells on the golden side alone. eqcheck then runs both ways, the
+# RTL against the lowered mutant and the mutant against the lowered RTL, and
+# only exit 0 in both passes. MUTANT_PATCH runs one proof on another patch.
+MUTANT_DIR = $(CHECKS_DIR)/mutant_proofs
+MUTANT_CASES = tests/cases/mutants
+MUTANT_PROOFS = top23 top94 top109
+MUTANT_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
+MUTANT_LIBS = $(MUTANT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MUTANT_LIB_DIR)/fakeram_256x128.lib $(MUTANT_LIB_DIR)/fakeram7_256x32.lib
+MUTANT_BUDGET_S ?= 600
+
+# Mutant 23 stays within rsm_apb_slave, whose registers pair one to one.
+mutant_patch_top23 = $(MUTANT_CASES)/top23_decode_default.patch
+mutant_top_top23 = rsm_apb_slave
+mutant_files_top23 = rtl/top/rsm_top_pkg.sv rtl/common/rsm_sync.sv rtl/common/rsm_clock_gate.sv rtl/top/rsm_apb_slave.sv
+mutant_boxes_top23 =
+mutant_job_top23 = clock: ['pclk']|mode: strict
+
+# Mutant 94 needs the sources of the grants, which the reader and the queue
+# reset, so it runs on the storage with its reset held for five cycles; the
+# free map and the bank controllers are boxes on both sides.
+mutant_patch_top94 = $(MUTANT_CASES)/top94_return_reset.patch
+mutant_top_top94 = rsm_storage_reset_view
+mutant_files_top94 = rtl/slice/rsm_slice_pkg.sv rtl/common/rsm_sram_256x128.sv rtl/common/rsm_clock_gate.sv \
+  rtl/slice/rsm_realign.sv rtl/slice/rsm_free_map.sv rtl/slice/rsm_bank_ctrl.sv rtl/slice/rsm_cell_store.sv \
+  rtl/slice/rsm_msg_queue.sv rtl/slice/rsm_reader.sv rtl/slice/rsm_storage.sv $(MUTANT_CASES)/rsm_storage_reset_view.sv
+mutant_boxes_top94 = rsm_free_map rsm_bank_ctrl
+mutant_job_top94 = clock: ['clk']|mode: reset|reset: {rst_n: 0}|reset_cycles: 6|clock_gates: as_enables
+
+# Mutant 109 changes msg_piece outside the sop beat, where the interface
+# leaves it undefined, so both sides go through the same view of the reader.
+mutant_patch_top109 = $(MUTANT_CASES)/top109_msg_piece.patch
+mutant_top_top109 = rsm_reader_piece_view
+mutant_files_top109 = rtl/common/rsm_clock_gate.sv rtl/slice/rsm_realign.sv rtl/slice/rsm_reader.sv \
+  $(MUTANT_CASES)/rsm_reader_piece_view.sv
+mutant_boxes_top109 =
+mutant_job_top109 = clock: ['clk']|mode: reset|reset: {rst_n: 0}|reset_cycles: 1|clock_gates: as_enables
+
+.PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+mutant-proofs:
+	@status=0; for proof in $(MUTANT_PROOFS); do \
+	  $(MAKE) --no-print-directory mutant-proof-$$proof || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "mutant-proofs: PASS"; else echo "mutant-proofs: FAIL"; fi; exit $$status
+
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
+	@dir=$$(mkdir -p $(MUTANT_DIR) && realpath $(MUTANT_DIR))/$*; patch_file=$(or $(MUTANT_PATCH),$(mutant_patch_$*)); \
+	rm -rf $$dir && mkdir -p $$dir/in $$dir/rtl $$dir/mutant; \
+	for file in $(mutant_files_$*); do \
+	  mkdir -p $$dir/rtl/$$(dirname $$file) $$dir/mutant/$$(dirname $$file); \
+	  cp $$file $$dir/rtl/$$file; cp $$file $$dir/mutant/$$file; \
+	done; \
+	patch -s -p1 -d $$dir/mutant < $$patch_file > $$dir/patch.log 2>&1 || { cat $$dir/patch.log; echo "mutant-proof $*: $$patch_file does not apply, FAIL"; exit 1; }; \
+	if diff -r -q $$dir/rtl $$dir/mutant > /dev/null; then echo "mutant-proof $*: $$patch_file changes none of the files, FAIL"; exit 1; fi; \
+	for side in rtl mutant; do \
+	  $(SYNTHESIS) ref --top $(mutant_top_$*) $(addprefix --lib ,$(MUTANT_LIBS)) $(addprefix --blackbox ,$(mutant_boxes_$*)) \
+	    --findings $$dir/in/$$side.findings -o $$dir/in/$$side.v $(addprefix $$dir/$$side/,$(mutant_files_$*)) > $$dir/$$side.ref.log 2>&1 \
+	    || { tail -n 5 $$dir/$$side.ref.log; echo "mutant-proof $*: no reference of the $$side side, FAIL"; exit 1; }; \
+	  yosys -q -l $$dir/$$side.lower.log -p "read_verilog -icells $$dir/in/$$side.v; hierarchy -top $(mutant_top_$*); techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $$dir/in/$$side.gates.v" > /dev/null 2>&1 \
+	    || { tail -n 5 $$dir/$$side.lower.log; echo "mutant-proof $*: the $$side side was not lowered, FAIL"; exit 1; }; \
+	done; \
+	status=0; \
+	for golden in rtl mutant; do \
+	  candidate=$$([ $$golden = rtl ] && echo mutant || echo rtl); \
+	  { echo "input_paths:"; \
+	    echo "  - ['in/$$golden.v', 'in/$$golden.v.boxes']"; \
+	    echo "  - ['in/$$candidate.gates.v', 'in/$$candidate.v.boxes']"; \
+	    echo "verilog_design1_top: '$(mutant_top_$*)'"; \
+	    echo "verilog_design2_top: '$(mutant_top_$*)'"; \
+	    echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(MUTANT_LIBS),'$(lib)'))]"; \
+	    echo "coarse_cells: true"; \
+	    echo "fine_cells: both"; \
+	    echo "$(mutant_job_$*)" | tr '|' '\n'; \
+	    echo "report_json: '$$golden.report.json'"; \
+	    echo "trace_vcd: '$$golden.difference.vcd'"; \
+	    echo "threads: 4"; \
+	    echo "budget_wall_s: $(MUTANT_BUDGET_S)"; } > $$dir/$$golden.job.yaml; \
+	  (cd $$dir && $(EQUIVALENCE) --config $$golden.job.yaml > $$golden.equiv.log 2>&1); result=$$?; \
+	  verdict=$$(grep -o 'Verdict: .*' $$dir/$$golden.equiv.log | tail -n 1 | cut -c 1-400); \
+	  echo "mutant-proof $* $$golden against $$candidate: exit $$result, $${verdict:-no verdict}"; \
+	  [ $$result = 0 ] && [ -n "$$verdict" ] || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "mutant-proof $*: $$patch_file PASS"; else echo "mutant-proof $*: $$patch_file FAIL"; fi; exit $$status
