@@ -115,6 +115,8 @@ module rsm_seg_engine
   logic [7:0]         grant_conn;
   logic [15:0]        grant_slots;    // holder's slots taken under the grant
   logic               on_reserve;
+  logic               trim_measured;  // trim_cap holds the cut point
+  logic [11:0]        trim_cap;
   logic               trim_done;
 
   // ENQUEUE REGISTER
@@ -162,9 +164,10 @@ module rsm_seg_engine
   assign use_reserve = !fits_plain && plan.in_sequence && grant_free && fits_reserve;
 
   // RESERVE TRIM
-  // A segment that needs the reserve first spends one cycle here, and is cut
-  // back to its piece end and to the cells that are free. The holder then
-  // takes no cell for bytes past its piece, so the reserve comes back whole.
+  // A segment that needs the reserve first spends two cycles here, one to
+  // find how far it may keep bytes and one to cut its plan back to there: its
+  // piece end, and the cells that are free. The holder then takes no cell for
+  // bytes past its piece, so the reserve comes back whole.
   logic               reserve_case;
   logic               trim_cycle;
   logic [11:0]        boundary;       // framer's next piece end
@@ -174,7 +177,6 @@ module rsm_seg_engine
   logic [4:0]         cell_stop;
   logic [11:0]        cell_cap;
   logic [11:0]        cap;
-  logic               trim_applies;
   logic [10:0]        cut;
   logic [10:0]        cut_reach;
   logic [4:0]         cut_cells;
@@ -218,10 +220,10 @@ module rsm_seg_engine
 
   assign cell_cap = (cell_stop == '0) ? 12'd0 : ({1'b0, cell_stop, 6'd0} - {6'd0, in_order[5:0]});
   assign cap = (piece_cap < cell_cap) ? piece_cap : cell_cap;
-  assign trim_applies = (cap != '0) && (cap < {1'b0, plan.kept_end});
 
-  // the plan rebuilt for the shorter kept end
-  assign cut = cap[10:0];
+  // the plan rebuilt for the shorter kept end; with no byte left the plan
+  // stays, and the decision drops the segment
+  assign cut = ((trim_cap == '0) || (trim_cap >= {1'b0, plan.kept_end})) ? plan.kept_end : trim_cap[10:0];
   assign cut_reach = {5'd0, in_order[5:0]} + cut - 11'd1;
   assign cut_cells = cut_reach[10:6];
 
@@ -709,11 +711,12 @@ module rsm_seg_engine
     if (first) begin
       dropped <= decide_drop;
     end
-    if (trim_cycle) begin
+    if (trim_cycle && !trim_measured) begin
+      trim_measured <= 1'b1;
+      trim_cap <= cap;
+    end else if (trim_cycle) begin
       trim_done <= 1'b1;
-      if (trim_applies) begin
-        plan <= plan_trimmed;
-      end
+      plan <= plan_trimmed;
     end
     if (first && !trim_cycle) begin
       on_reserve <= use_reserve && !decide_drop;
@@ -726,6 +729,7 @@ module rsm_seg_engine
       beat_eop <= offer_eop;
       if (offer_sop) begin
         plan <= offer_plan;
+        trim_measured <= 1'b0;
         trim_done <= 1'b0;
         on_reserve <= 1'b0;
         step <= '0;
