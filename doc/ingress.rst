@@ -260,7 +260,7 @@ review deadlocked that way.
   that group's ``free_count`` - 5.
 - An in-order segment that does not fit otherwise may use every free cell of
   each group if no grant is held or its own connection holds it. It first
-  spends one extra S3 cycle, in which its plan is cut back to the nearer of
+  spends two extra S3 cycles, in which its plan is cut back to the nearer of
   two ends: the end of its current piece (the end of the prefix while the
   prefix is incomplete), and the start of the first cell it needs for which
   its group has no free cell left, counting in stream order from P's cell.
@@ -291,7 +291,9 @@ short of cells. Every drop and trim reports the holder's in-order point, and
 the offload engine must resend from it or close the connection.
 
 The decision is made in the segment's first S3 cycle, or in the cycle after
-the cut. Only one segment is in S3, and the one before it has made all its
+the cut. The first of the two extra cycles registers the cut point and the
+second rebuilds the plan from it, so that the cut stays off the plan
+register's load path. Only one segment is in S3, and the one before it has made all its
 takes by then, so ``free_count`` already counts every cell taken. Cells
 freed between the two cycles only add to it, so the cut plan always fits.
 
