@@ -477,6 +477,9 @@ An access ends with ``apb_pslverr`` high, has no effect, and returns
 Resets at the ports
 -------------------
 
+- The integrator holds ``rst_n`` low for at least five rising edges of
+  ``clk`` each time it asserts it. The slices' reset is specified for that
+  length and longer only.
 - While ``rst_n`` is low, and during the 256-cycle initialization sweep that
   follows, ``ing_ready`` is low. ``egr_valid`` and ``ing_ack_valid`` are low
   in reset. At the slice, ``seg_ready`` and ``cfg_ready`` are low in reset and
