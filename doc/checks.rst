@@ -392,8 +392,46 @@ Sign-off's mutants check passes at both levels, but these mutants of its
 draw survive, in the whole runs of the final pass (the run records of the
 rebuild and of the top's whole run). Sign-off does not try survivors for
 differences that no output uses at this size, so each was read against
-the RTL by hand; none of these readings is a proof. Only slice mutant 25
-has a better test so far, at unit level.
+the RTL by hand. Only slice mutant 25 has a better test so far, at unit
+level.
+
+The three top mutants that read as equivalent are put to the equivalence
+checker by ``make mutant-proofs``. For each, a patch in ``tests/cases/mutants``
+makes the mutant in a copy of the RTL. Both copies are written as references
+at the smallest level that holds the masking logic, with unrelated modules
+as the same black boxes on both sides, and each is lowered to gate cells
+with x taken as 0. The checker then runs both ways, the RTL against the
+mutant and the mutant against the RTL, with 4 threads, and a proof passes
+only when both end with exit 0. ``MUTANT_PATCH`` runs one proof on another
+patch. On the RTL as frozen:
+
+========  ============================  ======================================  ==========================
+mutant    level                         job                                     verdict, both ways
+========  ============================  ======================================  ==========================
+23        ``rsm_apb_slave``             registers paired one to one (strict)    equivalent, exit 0, 1 s
+94        storage, each reset held 5    free registers after a reset of 6       not equivalent, exit 1
+          cycles, free map and bank     cycles, clock gates as enables
+          controllers boxed
+109       reader, ``msg_piece`` shown   free registers after a reset of 1       no answer, exit 2 at the
+          only with ``msg_valid`` and   cycle, clock gates as enables           300 s budget
+          ``msg_sop``
+========  ============================  ======================================  ==========================
+
+Each job was also run on a patch that changes a real output, and failed:
+mutant 23's on ``apb_id_bit.patch`` (bit 0 of the ID register inverted,
+``apb_prdata[0]`` differs), mutant 94's on sign-off's caught mutant 99 and
+mutant 109's on its caught mutant 90 (``top99_stream_first.patch``,
+``top90_ctx_free.patch``).
+
+The top bench judges no completion latency. A check of it at the top's
+ports was tried in the stream run: into an idle spine, a segment that
+completes a message whose prefix was parsed before should have its piece's
+sop beat at ``egr_*`` within 20 cycles, the slice's 12 of the specification
+plus 1 + s/2 and 7 - s/2 of the latency table of the top's notes. On the
+unchanged RTL 96 such completions took up to 21 cycles, so the check was
+not added, and the difference of one cycle is open. With the bound at 21,
+mutants 11 and 17 gave the same worst latency and egress figure (21
+cycles, 247.5 Gb/s) as the RTL and passed.
 
 ======  =======  ============================  ==================================================
 level   mutant   where                         what survives, and what reading the RTL shows
@@ -415,32 +453,44 @@ slice   105      ``rsm_state_front``, line     the held state reloaded from the 
 top     11       ``rsm_bank_ctrl``, line 199   the urgent wait of a merge never reached
                                                (``u_slice_3``, bank 6). Merges there still get
                                                a slot at least every second cycle that the
-                                               stream leaves, unless prefetches take it, so we
-                                               read it as a change of timing alone, not
-                                               proven; the top bench judges no latency
+                                               stream leaves, unless prefetches take it: a
+                                               change of timing alone. The four-cycle wait
+                                               cannot be seen at the top's ports, and the
+                                               bounds of the specification that can (egress
+                                               throughput, the rate of one slice, completion
+                                               latency as tried above) do not move. Survives
 top     17       ``rsm_cell_store``, line 104  ``prefetch_banks[4]`` stuck at 1 in
                                                ``stream_first`` (``u_slice_2``): a yielding
                                                prefetch also gives way to a stream read of
-                                               bank 4, and waits a cycle. Read as a change of
-                                               timing alone, not proven
-top     23       ``rsm_apb_slave``, line 92    a bit of the decode's default read data inverted.
-                                               The default is taken only for addresses that no
-                                               local register decodes, where ``local_access`` is
-                                               low and the read data come from the core side, so
-                                               no output can show it: equivalent
+                                               bank 4, and waits a cycle. A prefetch yields
+                                               only while the reader streams, where the
+                                               specification bounds no latency, and the
+                                               throughput figures do not move. Survives
+top     23       ``rsm_apb_slave``, line 92    a bit of the decode's default read data
+                                               inverted, which only unmapped addresses take,
+                                               where the read data come from the core side.
+                                               Proved equivalent at ``rsm_apb_slave``, both
+                                               ways, registers paired (``make
+                                               mutant-proofs``)
 top     94       ``rsm_cell_store``, line 274  the return pipeline's reset never asserted
-                                               (``u_slice_6``). The pipeline is a three-stage
-                                               shift of grants, which come from registers that
-                                               reset, so it empties in the first three cycles
-                                               of reset; equivalent for any reset of three
-                                               cycles or more (the interface states no least
-                                               length, and every bench holds reset longer)
+                                               (``u_slice_6``). It empties within five edges
+                                               of a reset, because the reader, the queue and
+                                               the slow-path register stop the grants. Not
+                                               proved: at the storage, with every reset held
+                                               five cycles, the checker shows
+                                               ``sp_rd_data_valid`` from the pipeline's old
+                                               contents inside the reset, which only the
+                                               ingress, in reset too, reads. A proof would
+                                               need the whole slice. The interface asks for
+                                               ``rst_n`` low five edges or more
 top     109      ``rsm_reader``, line 288      ``msg_piece`` loaded from the next head in every
-                                               cycle, not only when a head is taken. It differs
-                                               only outside the sop beat, where the interface
-                                               leaves ``msg_piece`` undefined (valid with
-                                               ``msg_sop``); equivalent at the slice's ports as
-                                               specified
+                                               cycle, not only when a head is taken. The raw
+                                               ports differ (``msg_piece`` outside the sop
+                                               beat, not equivalent, exit 1). Through a view
+                                               that shows ``msg_piece`` only with
+                                               ``msg_valid`` and ``msg_sop``, as the interface
+                                               defines it, the checker found no answer within
+                                               its budget (exit 2), so it is not proved
 ======  =======  ============================  ==================================================
 
 Bank controller unit bench
