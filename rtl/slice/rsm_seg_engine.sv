@@ -115,8 +115,10 @@ module rsm_seg_engine
   logic [7:0]         grant_conn;
   logic [15:0]        grant_slots;    // holder's slots taken under the grant
   logic               on_reserve;
-  logic               trim_measured;  // trim_cap holds the cut point
-  logic [11:0]        trim_cap;
+  logic [1:0]         trim_step;      // measure, clamp, rebuild
+  logic [4:0]         trim_cells;     // first cell the groups cannot give
+  logic [11:0]        trim_piece;     // piece end from P
+  logic [10:0]        trim_cut;       // kept end after the cut
   logic               trim_done;
 
   // ENQUEUE REGISTER
@@ -164,10 +166,10 @@ module rsm_seg_engine
   assign use_reserve = !fits_plain && plan.in_sequence && grant_free && fits_reserve;
 
   // RESERVE TRIM
-  // A segment that needs the reserve first spends two cycles here, one to
-  // find how far it may keep bytes and one to cut its plan back to there: its
-  // piece end, and the cells that are free. The holder then takes no cell for
-  // bytes past its piece, so the reserve comes back whole.
+  // A segment that needs the reserve first spends three cycles here, to find
+  // how far it may keep bytes (its piece end, and the cells that are free),
+  // to clamp that to its kept end, and to rebuild its plan. The holder then
+  // takes no cell for bytes past its piece, so the reserve comes back whole.
   logic               reserve_case;
   logic               trim_cycle;
   logic [11:0]        boundary;       // framer's next piece end
@@ -218,13 +220,14 @@ module rsm_seg_engine
     end
   end
 
-  assign cell_cap = (cell_stop == '0) ? 12'd0 : ({1'b0, cell_stop, 6'd0} - {6'd0, in_order[5:0]});
-  assign cap = (piece_cap < cell_cap) ? piece_cap : cell_cap;
+  assign cell_cap = (trim_cells == '0) ? 12'd0 : ({1'b0, trim_cells, 6'd0} - {6'd0, in_order[5:0]});
+  assign cap = (trim_piece < cell_cap) ? trim_piece : cell_cap;
 
-  // the plan rebuilt for the shorter kept end; with no byte left the plan
-  // stays, and the decision drops the segment
-  assign cut = ((trim_cap == '0) || (trim_cap >= {1'b0, plan.kept_end})) ? plan.kept_end : trim_cap[10:0];
-  assign cut_reach = {5'd0, in_order[5:0]} + cut - 11'd1;
+  // with no byte left the plan stays, and the decision drops the segment
+  assign cut = ((cap == '0) || (cap >= {1'b0, plan.kept_end})) ? plan.kept_end : cap[10:0];
+
+  // the plan rebuilt for the shorter kept end
+  assign cut_reach = {5'd0, in_order[5:0]} + trim_cut - 11'd1;
   assign cut_cells = cut_reach[10:6];
 
   always_comb begin
@@ -233,32 +236,32 @@ module rsm_seg_engine
     end
   end
 
-  assign cut_far = (island1_first != '0) && ({1'b0, island1_first} <= cut);
-  assign cut_near = (island0_first != '0) && ({1'b0, island0_first} <= cut) && !cut_far;
+  assign cut_far = (island1_first != '0) && ({1'b0, island1_first} <= trim_cut);
+  assign cut_near = (island0_first != '0) && ({1'b0, island0_first} <= trim_cut) && !cut_far;
   assign cut_after0 = {1'b0, island0_last} + 11'd1;
   assign cut_after1 = {1'b0, island1_last} + 11'd1;
 
   always_comb begin
     if (cut_far) begin
-      cut_advance = (cut >= cut_after1) ? cut : cut_after1;
+      cut_advance = (trim_cut >= cut_after1) ? trim_cut : cut_after1;
     end else if (cut_near) begin
-      cut_advance = (cut >= cut_after0) ? cut : cut_after0;
+      cut_advance = (trim_cut >= cut_after0) ? trim_cut : cut_after0;
     end else begin
-      cut_advance = cut;
+      cut_advance = trim_cut;
     end
   end
 
-  assign cut_keep_high = plan.keep_high - (plan.kept_end - cut);
+  assign cut_keep_high = plan.keep_high - (plan.kept_end - trim_cut);
 
   always_comb begin
     plan_trimmed = plan;
-    plan_trimmed.kept_end = cut;
+    plan_trimmed.kept_end = trim_cut;
     plan_trimmed.keep_high = cut_keep_high;
     plan_trimmed.touched = cut_slots;
     plan_trimmed.merge_far = cut_far;
     plan_trimmed.merge_near = cut_near;
     plan_trimmed.advance = cut_advance;
-    plan_trimmed.exposed = cut_advance != cut;
+    plan_trimmed.exposed = cut_advance != trim_cut;
     plan_trimmed.in_order_new = in_order + {21'd0, cut_advance};
     plan_trimmed.extra_step = plan.extra_step && (cut_keep_high > {plan.last_beat + 6'd1, 5'd0});
   end
@@ -589,14 +592,12 @@ module rsm_seg_engine
 
   // A freed last cell that still owes its spill half-cell leaves the slot map
   // only with that write, which needs the cell.
-  logic               spill_pending;
-  logic               spill_retire;
-  logic [15:0]        spill_bit;
-  logic [15:0]        retire_now;
+  logic [15:0]        spill_held;
+  logic [15:0]        spill_retired;
+  logic [15:0]        spill_retire_next;
 
-  assign spill_pending = need_spill && !spill_go;
-  assign spill_bit = 16'd1 << spill_slot;
-  assign retire_now = spill_pending ? (retire & ~spill_bit) : retire;
+  assign spill_held = (plan.extra_step && !spill_written) ? (retire & (16'd1 << spill_slot)) : '0;
+  assign spill_retire_next = do_enqueue ? (spill_retired | spill_held) : spill_retired;
 
   always_comb begin
     queue_next = queue;
@@ -609,10 +610,10 @@ module rsm_seg_engine
       frame_next = frame_after;
     end
     if (do_enqueue) begin
-      slot_valid_next = slot_valid_next & ~retire_now;
+      slot_valid_next = slot_valid_next & ~(retire & ~spill_held);
     end
-    if (spill_go && spill_retire) begin
-      slot_valid_next = slot_valid_next & ~spill_bit;
+    if (spill_go) begin
+      slot_valid_next = slot_valid_next & ~spill_retire_next;
     end
   end
 
@@ -700,9 +701,9 @@ module rsm_seg_engine
     end
     if (spill_go) begin
       spill_written <= 1'b1;
-      spill_retire <= 1'b0;
-    end else if (do_enqueue && spill_pending && retire[spill_slot]) begin
-      spill_retire <= 1'b1;
+      spill_retired <= '0;
+    end else begin
+      spill_retired <= spill_retire_next;
     end
     if (beat_done) begin
       carry <= beat_data;
@@ -711,12 +712,22 @@ module rsm_seg_engine
     if (first) begin
       dropped <= decide_drop;
     end
-    if (trim_cycle && !trim_measured) begin
-      trim_measured <= 1'b1;
-      trim_cap <= cap;
-    end else if (trim_cycle) begin
-      trim_done <= 1'b1;
-      plan <= plan_trimmed;
+    if (trim_cycle) begin
+      case (trim_step)
+        2'd0: begin
+          trim_cells <= cell_stop;
+          trim_piece <= piece_cap;
+          trim_step <= 2'd1;
+        end
+        2'd1: begin
+          trim_cut <= cut;
+          trim_step <= 2'd2;
+        end
+        default: begin
+          plan <= plan_trimmed;
+          trim_done <= 1'b1;
+        end
+      endcase
     end
     if (first && !trim_cycle) begin
       on_reserve <= use_reserve && !decide_drop;
@@ -729,13 +740,13 @@ module rsm_seg_engine
       beat_eop <= offer_eop;
       if (offer_sop) begin
         plan <= offer_plan;
-        trim_measured <= 1'b0;
+        trim_step <= 2'd0;
         trim_done <= 1'b0;
         on_reserve <= 1'b0;
         step <= '0;
         step_written <= 1'b0;
         spill_written <= 1'b0;
-        spill_retire <= 1'b0;
+        spill_retired <= '0;
         dropped <= 1'b0;
         failed <= 1'b0;
       end
@@ -794,12 +805,18 @@ module rsm_seg_engine
     grant_slots_now = grant_slots_now & slot_valid_next;
   end
 
+  // The holder's mask is judged in the cycle after its segment finishes,
+  // unless the holder is back in the working stage by then.
+  logic               grant_check;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
       grant_conn <= '0;
       grant_slots <= '0;
+      grant_check <= 1'b0;
     end else begin
+      grant_check <= open && grant_mine && finish;
       if (grant_valid && close_valid && (grant_conn == close_conn)) begin
         grant_valid <= 1'b0;
       end else if (open && grant_take && !grant_mine) begin
@@ -808,9 +825,11 @@ module rsm_seg_engine
         grant_slots <= grant_slots_now;
       end else if (open && grant_mine) begin
         grant_slots <= grant_slots_now;
-        if (do_fail || (finish && (grant_slots_now == '0))) begin
+        if (do_fail) begin
           grant_valid <= 1'b0;
         end
+      end else if (grant_check && (grant_slots == '0)) begin
+        grant_valid <= 1'b0;
       end
     end
   end
@@ -839,6 +858,7 @@ module rsm_seg_engine
 
   assign enq_valid = enq_fire;
 
+  spill_retire_done: assert property (@(posedge clk) disable iff (!rst_n) !(finish && !spill_go && (spill_retire_next != '0)));
   spill_hand_over: assert property (@(posedge clk) disable iff (!rst_n) !(spill_owed && enq_fire && need_spill) || spill_go);
 
   // STATE SEEN BY THE NEXT SEGMENT
