@@ -260,7 +260,7 @@ review deadlocked that way.
   that group's ``free_count`` - 5.
 - An in-order segment that does not fit otherwise may use every free cell of
   each group if no grant is held or its own connection holds it. It first
-  spends two extra S3 cycles, in which its plan is cut back to the nearer of
+  spends three extra S3 cycles, in which its plan is cut back to the nearer of
   two ends: the end of its current piece (the end of the prefix while the
   prefix is incomplete), and the start of the first cell it needs for which
   its group has no free cell left, counting in stream order from P's cell.
@@ -291,9 +291,10 @@ short of cells. Every drop and trim reports the holder's in-order point, and
 the offload engine must resend from it or close the connection.
 
 The decision is made in the segment's first S3 cycle, or in the cycle after
-the cut. The first of the two extra cycles registers the cut point and the
-second rebuilds the plan from it, so that the cut stays off the plan
-register's load path. Only one segment is in S3, and the one before it has made all its
+the cut. The three extra cycles find the cut point, clamp it to the kept
+end and rebuild the plan from it, each from registers, so that the cut stays
+off the working stage's longest paths. The grant's end is judged in the
+cycle after the holder's segment finishes, from the registered mask. Only one segment is in S3, and the one before it has made all its
 takes by then, so ``free_count`` already counts every cell taken. Cells
 freed between the two cycles only add to it, so the cut plan always fits.
 
