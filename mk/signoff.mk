@@ -72,7 +72,16 @@ signoff-memory:
 # Both whole runs apply the release bars, under which no item may stay open
 # and an extra bench would not count.
 SIGNOFF_RELEASE = --release
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_RELEASE) --record --out $(SIGNOFF_RUNS)/$(1)
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_RELEASE) --out $(SIGNOFF_RUNS)/$(1)
+
+# A release run compares its main figures with runs/signoff.csv and cannot
+# write them. After a change that moves them, the checks that give them run
+# with --record, and the file is committed before make signoff.
+SIGNOFF_RECORD_CHECKS = bench,size,placement,routing,exceptions,power
+.PHONY: signoff-record-slice signoff-record-top
+signoff-record-slice signoff-record-top: signoff-record-%:
+	signoff run signoff/rsm_$*.toml --only $(SIGNOFF_RECORD_CHECKS) -j $(SIGNOFF_JOBS_rsm_slice) --record \
+	  --out $(SIGNOFF_RUNS)/rsm_$*_record
 
 # $(1) is the step's name, $(2) its command. The verdict is pass, fail or
 # open, and the closing PASS, FAIL and SIGNOFF lines of its log go beside it.
