@@ -34,15 +34,23 @@ top_settings = flow/rsm_top/settings.mk mk/flow_top.mk tools/tools.mk flow/load.
 # else placed, database. Either way they are copied into the top's build, so
 # that a slice run in progress cannot change them under a top stage. Later
 # stages are keyed by the source files, which exist before the copy does.
+# The windows of the slice's clock arrivals, which the top's tree is aligned
+# to, are timed from the hand-off netlist and wires, or from the database.
 SLICE_HANDOFF_FILES = $(addprefix $(SLICE_HANDOFF)/$(SLICE),.lef _ss.lib _tt.lib _ff.lib)
-ifeq ($(words $(wildcard $(SLICE_HANDOFF_FILES))),4)
+SLICE_NETLIST = $(SLICE_HANDOFF)/$(SLICE).v
+SLICE_SPEF_SLOW = $(SLICE_HANDOFF)/$(SLICE)_ss.spef
+SLICE_SPEF_FAST = $(SLICE_HANDOFF)/$(SLICE)_ff.spef
+SLICE_HANDOFF_TIMED = $(SLICE_HANDOFF_FILES) $(SLICE_NETLIST) $(SLICE_SPEF_SLOW) $(SLICE_SPEF_FAST)
+export SLICE_NETLIST SLICE_SPEF_SLOW SLICE_SPEF_FAST
+ifeq ($(words $(wildcard $(SLICE_HANDOFF_TIMED))),7)
 SLICE_DATABASE =
-SLICE_SOURCE = $(SLICE_HANDOFF_FILES)
+SLICE_SOURCE = $(SLICE_HANDOFF_TIMED)
 else
 SLICE_DATABASE = $(firstword $(wildcard $(SLICE_BUILD)/route/route.odb $(SLICE_BUILD)/place/place.odb))
 SLICE_SOURCE = $(SLICE_DATABASE)
 endif
-SLICE_KEY := $(call stage_key,$(SLICE_SOURCE) $(SLICE_SDC) $(TOP_SCRIPTS)/abstract.tcl $(TOP_SCRIPTS)/timing_view.tcl $(top_settings),,$(SLICE_SOURCE))
+SLICE_KEY := $(call stage_key,$(SLICE_SOURCE) $(SLICE_SDC) $(TOP_SCRIPTS)/abstract.tcl $(TOP_SCRIPTS)/timing_view.tcl \
+  $(TOP_SCRIPTS)/slice_clock.tcl $(top_settings),,$(SLICE_SOURCE))
 SLICE_STAMP = $(SLICE_VIEWS)/key.$(SLICE_KEY)
 
 SYNTH_DIR = $(BUILD_DIR)/synth
@@ -118,6 +126,8 @@ else
 	$(call top_stage,$(SLICE_VIEWS),timing_ff,$(TOP_SCRIPTS)/timing_view.tcl,VIEW_CORNER=fast)
 	echo "slice views made from $(SLICE_DATABASE)" > $(SLICE_VIEWS)/source.txt
 endif
+	$(call top_stage,$(SLICE_VIEWS),clock_slow,$(TOP_SCRIPTS)/slice_clock.tcl,VIEW_CORNER=slow)
+	$(call top_stage,$(SLICE_VIEWS),clock_fast,$(TOP_SCRIPTS)/slice_clock.tcl,VIEW_CORNER=fast)
 	touch $@
 
 $(SYNTH_STAMP): | $(SLICE_STAMP)

@@ -55,7 +55,10 @@ detailed_placement
 # A slice's internal tree scales less from the slow to the fast corner than
 # the top's buffers (0.72 against 0.6), so the two can match at one corner
 # only. Delay buffers go in front of the spine's root, one at a time, while
-# the larger of the two corners' flat skews falls.
+# the larger of the two corners' skews falls, so that the spread splits
+# between the corners. The skews count late arrivals alone, as the check
+# across the hierarchy does, and take the slices' own arrivals from the
+# windows timed at the slice views stage.
 unset_timing_derate
 estimate_parasitics -placement
 set worst [expr {max([flat_skew slow], [flat_skew fast])}]
@@ -85,7 +88,7 @@ while {$delay_buffers < $::env(CLOCK_DELAY_LIMIT)} {
   set worst $trial
   incr delay_buffers
 }
-puts [format "cts: %d delay buffers ahead of the spine's tree, flat skew %.1f ps slow, %.1f ps fast" $delay_buffers \
+puts [format "cts: %d delay buffers ahead of the spine's tree, skew %.1f ps slow, %.1f ps fast" $delay_buffers \
   [flat_skew slow] [flat_skew fast]]
 detailed_placement
 

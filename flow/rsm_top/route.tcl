@@ -27,19 +27,14 @@ detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITER
   -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] -verbose 1
 save_checkpoint $stage_dir detailed
 
-# REPAIR ON ROUTED WIRES
-# The layout tool's own repair on extracted wires comes from the tool include.
-foreach hook $::env(TOP_ROUTED_REPAIR_HOOKS) {
-  source $hook
-}
-
 # CLOCK TRIM ON ROUTED WIRES
-# Routing spreads the spine's tree further than the estimate that it was
-# aligned on (33 to 61 ps at the slow corner on the first routed top). While
-# the spine holds the latest register at the slow corner and the earliest at
-# the fast one, the last delay buffer ahead of its root comes out, if that
-# lowers the larger of the two flat skews, and its nets are routed again.
+# Routing moves the slices' clock pins about 15 ps later than the placement's
+# estimate that the chain was aligned on, and spreads the spine's tree
+# further. The last delay buffer ahead of the spine's root is taken out, or
+# one more is added after it, if that lowers the larger of the two corners'
+# skews, and the touched nets are routed again.
 set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set trim_limit 2
 for {set trim 0} {$trim < $trim_limit} {incr trim} {
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
@@ -55,37 +50,61 @@ for {set trim 0} {$trim < $trim_limit} {incr trim} {
   set last [$block findInst [lindex $delay_buffers end]]
   set input [get_pins [$last getName]/A]
   set output [get_pins [$last getName]/Y]
-  set slow_step [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
-  set fast_step [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
-  with_output_to_variable slow_text {report_clock_latency -clock clk -corner slow -include_internal_latency}
-  with_output_to_variable fast_text {report_clock_latency -clock clk -corner fast -include_internal_latency}
-  regexp {rise -> rise.*?network latency (\S+)\s.*?network latency (\S+)\s} $slow_text -> slow_early slow_late
-  regexp {rise -> rise.*?network latency (\S+)\s.*?network latency (\S+)\s} $fast_text -> fast_early fast_late
-  set slow_skew [flat_skew slow]
-  set fast_skew [flat_skew fast]
-  set after [expr {max($slow_skew - $slow_step, $fast_skew + $fast_step)}]
-  puts [format "route: flat skew %.1f ps slow (%s latest), %.1f ps fast (%s earliest), %.1f ps without %s" \
-    $slow_skew $slow_late $fast_skew $fast_early $after [$last getName]]
-  if {[string match u_slice_* $slow_late] || [string match u_slice_* $fast_early] \
-      || $after >= max($slow_skew, $fast_skew)} {
+  set slow_step [expr {[late_arrival $output slow] - [late_arrival $input slow]}]
+  set fast_step [expr {[late_arrival $output fast] - [late_arrival $input fast]}]
+  set now [expr {max([flat_skew slow], [flat_skew fast])}]
+  set fewer [expr {max([flat_skew slow -$slow_step], [flat_skew fast -$fast_step])}]
+  set more [expr {max([flat_skew slow $slow_step], [flat_skew fast $fast_step])}]
+  puts [format "route: skew %.1f ps with %d delay buffers, %.1f ps with one fewer, %.1f ps with one more" $now \
+    [llength $delay_buffers] $fewer $more]
+  if {$fewer >= $now && $more >= $now} {
     break
   }
   global_route -start_incremental
-  set feed [[$last findITerm A] getNet]
-  set driven [[$last findITerm Y] getNet]
-  foreach pin [$driven getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin disconnect
-      $pin connect $feed
+  if {$fewer < $now && $fewer <= $more} {
+    set feed [[$last findITerm A] getNet]
+    set driven [[$last findITerm Y] getNet]
+    foreach pin [$driven getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin disconnect
+        $pin connect $feed
+      }
     }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $driven
+  } else {
+    set feed [[$last findITerm Y] getNet]
+    regexp {(\d+)$} [$last getName] -> index
+    set name spine_clock_delay_[incr index]
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    foreach pin [$feed getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    detailed_placement
   }
-  odb::dbInst_destroy $last
-  odb::dbNet_destroy $driven
   global_route -end_incremental
   detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed $::env(ROUTE_SEED) \
     -verbose 1
 }
 read_sdc $::env(SDC_FILE)
+
+# REPAIR ON ROUTED WIRES
+# Repair follows the trim, because a delay buffer moved at the spine's root
+# shifts every hold slack between the spine and the slices. The trim's skew
+# figures take the derates off, so the constraints are read again first.
+# The layout tool's own repair on extracted wires comes from the tool include.
+foreach hook $::env(TOP_ROUTED_REPAIR_HOOKS) {
+  source $hook
+}
 set_thread_count $::env(THREADS)
 
 # FILL AND SUPPLIES

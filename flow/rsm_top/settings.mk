@@ -138,6 +138,10 @@ CLOCK_DELAY_LIMIT = 16
 SETUP_MARGIN = 10
 HOLD_MARGIN = 10
 
+# Slews in ps at a slice's clk pin for which the slice's own clock arrivals
+# are timed. The top's tree drives those pins at about 25 to 35 ps.
+SLICE_CLOCK_SLEWS = 10 20 40 80
+
 # GLOBAL ROUTING
 ROUTE_ADJUSTMENTS = M2 0.3 M3-M7 0.15
 
