@@ -76,7 +76,9 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_RE
 
 # A release run compares its main figures with runs/signoff.csv and cannot
 # write them. After a change that moves them, the checks that give them run
-# with --record, and the file is committed before make signoff.
+# with --record, and the file is committed before make signoff. The top's
+# power adds each slice's power from the slice's whole run, so it can be
+# recorded only after that run.
 SIGNOFF_RECORD_CHECKS = bench,size,placement,routing,exceptions,power
 .PHONY: signoff-record-slice signoff-record-top
 signoff-record-slice signoff-record-top: signoff-record-%:
