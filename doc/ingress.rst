@@ -266,7 +266,8 @@ review deadlocked that way.
   its group has no free cell left, counting in stream order from P's cell.
   The bytes cut off are reported as trimmed, so the offload engine resends
   them. If nothing is left, the segment is dropped (cause 2). Otherwise it is
-  accepted and its connection takes the grant.
+  judged again as cut: it takes the grant if the part kept still needs the
+  reserve, and is accepted without it if not.
 - Every cell taken by a segment on the reserve is marked in a 16-bit mask of
   the holder's slots. The grant ends when the holder holds none of them, which
   is checked as each of its segments finishes, or when the holder is closed by
