@@ -187,3 +187,65 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
 	  [ $$result = 0 ] && [ -n "$$verdict" ] || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "mutant-proof $*: $$patch_file PASS"; else echo "mutant-proof $*: $$patch_file FAIL"; fi; exit $$status
+
+# SLICE MUTANT PROOFS
+# Slice mutants 25 and 105 change no output that the slice can reach, which
+# the property checker shows on copies of the RTL. The mutant is made by its
+# patch in a copy, and MUTANT_PATCH runs a proof on another patch. Each proof
+# passes only when every job ends as wanted: a proof that is undecided or
+# stops on an error fails.
+SLICE_PROOF_DIR = $(CHECKS_DIR)/mutant_proofs
+SLICE_PROOF_TIMEOUT_S ?= 1200
+SLICE_FRONT_FILES = rtl/slice/rsm_ingress_pkg.sv rtl/slice/rsm_state_unpack.sv rtl/slice/rsm_track_window.sv rtl/slice/rsm_state_front.sv
+SLICE_ENGINE_FILES = rtl/slice/rsm_slice_pkg.sv rtl/slice/rsm_track_merge.sv rtl/slice/rsm_frame_step.sv rtl/slice/rsm_desc_build.sv rtl/slice/rsm_seg_engine.sv
+
+# Mutant 25 changes the retire condition of every bank controller. Its proof
+# has two parts. At the controller, with no write in three cycles in a row,
+# an entry is never taken by a partial write while its merge read is in
+# flight, the only way the change reaches a word; with writes in every cycle
+# the same check must find such an entry. At the slice, first beats leave the
+# state front at least two cycles apart, and with that the working stage
+# never writes one bank in three cycles in a row; without it the check must
+# fail. The cell store routes each write to the banks of its cell group and
+# half alone.
+slice25_jobs = bank:rtl_any:PASS bank:mutant_spaced:PASS bank:mutant_any:FAIL \
+  writes:front:PASS writes:engine:PASS writes:engine_unspaced:FAIL
+
+.PHONY: mutant-proof-slice25 mutant-proof-slice105
+mutant-proof-slice25:
+	@dir=$$(mkdir -p $(SLICE_PROOF_DIR) && realpath $(SLICE_PROOF_DIR))/slice25; \
+	patch_file=$(or $(MUTANT_PATCH),$(MUTANT_CASES)/slice25_retire_merging.patch); \
+	rm -rf $$dir && mkdir -p $$dir/mutant/rtl/slice; \
+	cp rtl/slice/rsm_bank_ctrl.sv $$dir/mutant/rtl/slice/; \
+	patch -s -p1 -d $$dir/mutant < $$patch_file > $$dir/patch.log 2>&1 || { cat $$dir/patch.log; echo "mutant-proof slice25: $$patch_file does not apply, FAIL"; exit 1; }; \
+	if cmp -s rtl/slice/rsm_bank_ctrl.sv $$dir/mutant/rtl/slice/rsm_bank_ctrl.sv; then echo "mutant-proof slice25: $$patch_file changes nothing, FAIL"; exit 1; fi; \
+	cp $$dir/mutant/rtl/slice/rsm_bank_ctrl.sv $$dir/rsm_bank_ctrl_mutant.sv; \
+	cp rtl/slice/rsm_bank_ctrl.sv $(SLICE_FRONT_FILES) $(SLICE_ENGINE_FILES) $(MUTANT_CASES)/slice25_*.sv $(MUTANT_CASES)/slice25_*.sby $$dir/; \
+	status=0; \
+	for job in $(slice25_jobs); do \
+	  set -- $$(echo $$job | tr : ' '); \
+	  (cd $$dir && timeout $(SLICE_PROOF_TIMEOUT_S) sby -f slice25_$$1.sby $$2 > $$1.$$2.log 2>&1); \
+	  verdict=$$(grep -o 'DONE ([A-Z]*' $$dir/$$1.$$2.log | tail -n 1 | cut -c 7-); \
+	  echo "mutant-proof slice25 $$1 $$2: $${verdict:-no verdict}, $$3 wanted"; \
+	  [ "$$verdict" = "$$3" ] || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "mutant-proof slice25: $$patch_file PASS"; else echo "mutant-proof slice25: $$patch_file FAIL"; fi; exit $$status
+
+# Mutant 105 lets the hold register of the state front follow the engine's
+# result while the engine is closed. Both fronts run side by side with the
+# engine's handshake kept and its other outputs free. The outputs must agree
+# in every cycle, the plan and the load with every first beat the engine
+# takes, proved by induction over four cycles.
+mutant-proof-slice105:
+	@dir=$$(mkdir -p $(SLICE_PROOF_DIR) && realpath $(SLICE_PROOF_DIR))/slice105; \
+	patch_file=$(or $(MUTANT_PATCH),$(MUTANT_CASES)/slice105_hold_follow.patch); \
+	rm -rf $$dir && mkdir -p $$dir/mutant/rtl/slice; \
+	cp rtl/slice/rsm_state_front.sv $$dir/mutant/rtl/slice/; \
+	patch -s -p1 -d $$dir/mutant < $$patch_file > $$dir/patch.log 2>&1 || { cat $$dir/patch.log; echo "mutant-proof slice105: $$patch_file does not apply, FAIL"; exit 1; }; \
+	if cmp -s rtl/slice/rsm_state_front.sv $$dir/mutant/rtl/slice/rsm_state_front.sv; then echo "mutant-proof slice105: $$patch_file changes nothing, FAIL"; exit 1; fi; \
+	sed 's/^module rsm_state_front$$/module rsm_state_front_mutant/' $$dir/mutant/rtl/slice/rsm_state_front.sv > $$dir/rsm_state_front_mutant.sv; \
+	cp $(SLICE_FRONT_FILES) $(MUTANT_CASES)/slice105_front_miter.sv $(MUTANT_CASES)/slice105_front.sby $$dir/; \
+	(cd $$dir && timeout $(SLICE_PROOF_TIMEOUT_S) sby -f slice105_front.sby > front.log 2>&1); \
+	verdict=$$(grep -o 'DONE ([A-Z]*' $$dir/front.log | tail -n 1 | cut -c 7-); \
+	echo "mutant-proof slice105 front: $${verdict:-no verdict}, PASS wanted"; \
+	if [ "$$verdict" = PASS ]; then echo "mutant-proof slice105: $$patch_file PASS"; else echo "mutant-proof slice105: $$patch_file FAIL"; exit 1; fi
