@@ -189,11 +189,10 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
 	if [ $$status = 0 ]; then echo "mutant-proof $*: $$patch_file PASS"; else echo "mutant-proof $*: $$patch_file FAIL"; fi; exit $$status
 
 # SLICE MUTANT PROOFS
-# Slice mutants 25 and 105 change no output that the slice can reach, which
-# the property checker shows on copies of the RTL. The mutant is made by its
-# patch in a copy, and MUTANT_PATCH runs a proof on another patch. Each proof
-# passes only when every job ends as wanted: a proof that is undecided or
-# stops on an error fails.
+# Slice mutants 25 and 105 are put to the property checker on copies of the
+# RTL. The mutant is made by its patch in a copy, and MUTANT_PATCH runs a
+# proof on another patch. Each proof passes only when every job ends as
+# wanted: a proof that is undecided or stops on an error fails.
 SLICE_PROOF_DIR = $(CHECKS_DIR)/mutant_proofs
 SLICE_PROOF_TIMEOUT_S ?= 1200
 SLICE_FRONT_FILES = rtl/slice/rsm_ingress_pkg.sv rtl/slice/rsm_state_unpack.sv rtl/slice/rsm_track_window.sv rtl/slice/rsm_state_front.sv
@@ -207,7 +206,8 @@ SLICE_ENGINE_FILES = rtl/slice/rsm_slice_pkg.sv rtl/slice/rsm_track_merge.sv rtl
 # state front at least two cycles apart, and with that the working stage
 # never writes one bank in three cycles in a row; without it the check must
 # fail. The cell store routes each write to the banks of its cell group and
-# half alone.
+# half alone. The mutant's controller can still raise room_next a cycle
+# early, which is not covered here.
 slice25_jobs = bank:rtl_any:PASS bank:mutant_spaced:PASS bank:mutant_any:FAIL \
   writes:front:PASS writes:engine:PASS writes:engine_unspaced:FAIL
 
