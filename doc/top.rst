@@ -112,6 +112,9 @@ cycles of ``msg_ready``, and the new one. A pop that the merge stage has
 already committed for the next cycle is subtracted. With that one-cycle
 lookahead three entries hold a slice streaming at one beat a cycle. Without
 it the loop from ``msg_ready`` to the pop is four cycles and would need four.
+An empty buffer with no pop committed counts four beats after three cycles
+of ``msg_ready``, so while a slice is idle its ``msg_ready`` is low in one
+cycle of every four.
 Two entries are not enough without a path from the slice port straight into
 the merge stage, because a stall at ``egr_ready`` is not known two cycles
 ahead. Such a path would break the rule that every slice port is captured
@@ -402,6 +405,29 @@ slice event to counter value                    2
 ``seg_ready`` at the slice to a sent beat       2 (the permission rule)
 core-side APB access                            4 wait states (``pclk``)
 ==============================================  ===================================
+
+A segment that completes a message whose prefix is already parsed gives
+its piece's sop beat at ``egr_*`` within 21 cycles of its last beat at
+``ing_*``, for every slice. The slice's own 12 cycles hold only while
+``msg_ready`` stays high, but the idle receiving buffer holds it low in one
+cycle of four (see Receiving buffers). The slice's output registers load
+the head beat only on a ready seen two cycles earlier, so the beat can wait
+one cycle there.
+
+======================================================  =============
+step, for slice s                                       cycles
+======================================================  =============
+``ing_*`` last beat to ``seg_*`` of the slice           1 + s/2
+``seg_*`` last beat to the ``msg_*`` sop beat           12
+wait for ``msg_ready``, low in one cycle of four        0 or 1
+``msg_*`` sop beat to ``egr_*``                         7 - s/2
+total                                                   20 or 21
+======================================================  =============
+
+The stream run of the top testbench times twelve such completions in each
+slice, with the spine idle and ``egr_ready`` high, fails on any above 21,
+and prints ``FIGURE complete_latency_cycles``. With seed 1 every slice
+reached 21 and none went above.
 
 Registers
 ---------
