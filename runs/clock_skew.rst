@@ -97,3 +97,52 @@ two levels at one corner only. The slice alone spreads 43.9 ps, above the
 
 Not checked: the flat run of the layouts from ``make signoff`` of this
 record's commit, which the sign-off record gives.
+
+Splitting the spread between the corners (T7 to T9)
+---------------------------------------------------
+
+With the slice of S14, the top built by the flow as it stood (T7) came out
+at 60.8, 85.5 and 99.4 ps of core-clock skew at slow, typical and fast,
+0.6 ps inside the limit at fast. The delay chain ahead of the spine's tree
+was sized and trimmed by the flow's own figure: the timer's latency with
+both corners loaded, the latest slow arrival against the earliest fast one
+(91.0 and 113.7 ps on T7). That is not what the check across the hierarchy
+measures, so the chain was set for a spread that nobody judges.
+
+The flow now aligns the spine by the measure of the check: late arrivals
+without derates, at each corner on its own. A slice's own sinks are known
+at the top only through its timing view, so the slice views stage times
+each slice's earliest and latest sink behind its ``clk`` pin, for a range of
+pin slews, from the slice's hand-off netlist and SPEF, and the top adds the
+window to each pin's arrival. The delay buffers go in while the larger of
+the two corners' skews falls. After routing, the trim may take the last
+buffer out or add one more, by the same figure.
+
+The first try (T8) met the skew but left hold at +0.3 ps at the slow
+corner, on slice outputs into the egress buffers. The repair on routed
+wires ran before the trim, which moved the spine two buffers later. With
+the repair moved after the trim, it saw hold without derates, because the
+skew figures take them off, and passed paths that missed by 0.1 ps once
+the constraints were read again. T9 reads the constraints again before the
+repair.
+
+Flat runs of each layout's hand-off netlists and SPEFs (both levels,
+derates off for skew, on for slack; 249 of the top's port-buffer nets have
+no parasitics in the hand-off SPEF, so these runs are a comparison, and the
+sign-off figures are in the release record):
+
+=============================  ================  ================  ================
+figure                         T7 (before)       T8                T9 (kept)
+=============================  ================  ================  ================
+delay buffers, routed          12                14                14
+skew, slow                     60.8 ps           84.2 ps           84.2 ps
+skew, typical                  85.5 ps           61.0 ps           61.0 ps
+skew, fast                     99.4 ps           79.5 ps           79.5 ps
+flat hold, judged, worst       +12.4 ps (fast)   +0.7 ps (slow)    +12.4 ps (fast)
+top setup / hold, flow         +30.3 / +12.7 ps  +29.1 / +0.3 ps   +29.1 / +14.4 ps
+=============================  ================  ================  ================
+
+T9 keeps at least 15.8 ps of margin at every corner, against the 10 ps
+that the hot-spot ECO needs for moving clock buffers. The slices' trees
+still scale less than the top's from slow to fast, so the spread can only
+be shared between the corners, not removed.
