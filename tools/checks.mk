@@ -114,6 +114,7 @@ MUTANT_PROOFS = top23 top94 top109
 MUTANT_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
 MUTANT_LIBS = $(MUTANT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MUTANT_LIB_DIR)/fakeram_256x128.lib $(MUTANT_LIB_DIR)/fakeram7_256x32.lib
 MUTANT_BUDGET_S ?= 600
+MUTANT_THREADS ?= 3
 
 # Mutant 23 stays within rsm_apb_slave, whose registers pair one to one.
 mutant_patch_top23 = $(MUTANT_CASES)/top23_decode_default.patch
@@ -122,25 +123,31 @@ mutant_files_top23 = rtl/top/rsm_top_pkg.sv rtl/common/rsm_sync.sv rtl/common/rs
 mutant_boxes_top23 =
 mutant_job_top23 = clock: ['pclk']|mode: strict
 
-# Mutant 94 needs the sources of the grants, which the reader and the queue
-# reset, so it runs on the storage with its reset held for five cycles; the
-# free map and the bank controllers are boxes on both sides.
+# Mutant 94 differs at the storage inside the reset, where only the ingress,
+# in reset too, reads it, so it runs on the whole slice. The view holds the
+# core reset low for the five edges of the interface each time it falls, and
+# scan_en and test_mode are 0, as in functional mode. The slice reads past
+# the ends of arrays in the reader and the queue, so an x of the reference
+# may take any value here too (see mutant 109).
 mutant_patch_top94 = $(MUTANT_CASES)/top94_return_reset.patch
-mutant_top_top94 = rsm_storage_reset_view
-mutant_files_top94 = rtl/slice/rsm_slice_pkg.sv rtl/common/rsm_sram_256x128.sv rtl/common/rsm_clock_gate.sv \
-  rtl/slice/rsm_realign.sv rtl/slice/rsm_free_map.sv rtl/slice/rsm_bank_ctrl.sv rtl/slice/rsm_cell_store.sv \
-  rtl/slice/rsm_msg_queue.sv rtl/slice/rsm_reader.sv rtl/slice/rsm_storage.sv $(MUTANT_CASES)/rsm_storage_reset_view.sv
-mutant_boxes_top94 = rsm_free_map rsm_bank_ctrl
-mutant_job_top94 = clock: ['clk']|mode: reset|reset: {rst_n: 0}|reset_cycles: 6|clock_gates: as_enables
+mutant_top_top94 = rsm_slice_reset_view
+mutant_files_top94 = $(call checks_design_files,rsm_slice) $(MUTANT_CASES)/rsm_slice_reset_view.sv
+mutant_boxes_top94 =
+mutant_job_top94 = clock: ['clk']|mode: reset|reset: {rst_n: 0}|reset_cycles: 5|golden_x: dont_care|constants: {scan_en: 0, test_mode: 0}|clock_gates: as_enables
 
 # Mutant 109 changes msg_piece outside the sop beat, where the interface
 # leaves it undefined, so both sides go through the same view of the reader.
+# The reader's read of buffer past its sixth entry and the unused arm of the
+# output select are x in the reference and 0 in the lowered copy. Under
+# golden_x: free the search spent its budget on msg_data there and ended
+# with exit 2, so an x of the reference may take any value, as in the
+# netlist check.
 mutant_patch_top109 = $(MUTANT_CASES)/top109_msg_piece.patch
 mutant_top_top109 = rsm_reader_piece_view
 mutant_files_top109 = rtl/common/rsm_clock_gate.sv rtl/slice/rsm_realign.sv rtl/slice/rsm_reader.sv \
   $(MUTANT_CASES)/rsm_reader_piece_view.sv
 mutant_boxes_top109 =
-mutant_job_top109 = clock: ['clk']|mode: reset|reset: {rst_n: 0}|reset_cycles: 1|clock_gates: as_enables
+mutant_job_top109 = clock: ['clk']|mode: reset|reset: {rst_n: 0}|reset_cycles: 1|golden_x: dont_care|clock_gates: as_enables
 
 .PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 mutant-proofs:
@@ -179,7 +186,7 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
 	    echo "$(mutant_job_$*)" | tr '|' '\n'; \
 	    echo "report_json: '$$golden.report.json'"; \
 	    echo "trace_vcd: '$$golden.difference.vcd'"; \
-	    echo "threads: 4"; \
+	    echo "threads: $(MUTANT_THREADS)"; \
 	    echo "budget_wall_s: $(MUTANT_BUDGET_S)"; } > $$dir/$$golden.job.yaml; \
 	  (cd $$dir && $(EQUIVALENCE) --config $$golden.job.yaml > $$golden.equiv.log 2>&1); result=$$?; \
 	  verdict=$$(grep -o 'Verdict: .*' $$dir/$$golden.equiv.log | tail -n 1 | cut -c 1-400); \
