@@ -401,27 +401,71 @@ makes the mutant in a copy of the RTL. Both copies are written as references
 at the smallest level that holds the masking logic, with unrelated modules
 as the same black boxes on both sides, and each is lowered to gate cells
 with x taken as 0. The checker then runs both ways, the RTL against the
-mutant and the mutant against the RTL, with 4 threads, and a proof passes
-only when both end with exit 0. ``MUTANT_PATCH`` runs one proof on another
-patch. On the RTL as frozen:
+mutant and the mutant against the RTL, with 3 threads and a budget of 600 s
+each (``MUTANT_THREADS``, ``MUTANT_BUDGET_S``), and a proof passes only when
+both end with exit 0. ``MUTANT_PATCH`` runs one proof on another patch. The
+jobs of mutants 94 and 109 let an x of the reference take any value, as the
+netlist check does, because the RTL reads past the ends of some arrays
+(the reader's six-entry beat buffer among them). On the RTL as frozen:
 
 ========  ============================  ======================================  ==========================
 mutant    level                         job                                     verdict, both ways
 ========  ============================  ======================================  ==========================
-23        ``rsm_apb_slave``             registers paired one to one (strict)    equivalent, exit 0, 1 s
-94        storage, each reset held 5    free registers after a reset of 6       not equivalent, exit 1
-          cycles, free map and bank     cycles, clock gates as enables
-          controllers boxed
-109       reader, ``msg_piece`` shown   free registers after a reset of 1       no answer, exit 2 at the
-          only with ``msg_valid`` and   cycle, clock gates as enables           300 s budget
-          ``msg_sop``
+23        ``rsm_apb_slave``             registers paired one to one (strict)    equivalent, exit 0, under
+                                                                                1 s
+94        ``rsm_slice``, ``rst_n``      free registers after a reset of 5       no answer, exit 2 at the
+          held low 5 edges each time    cycles, x of the reference free,        600 s budget (the RTL
+          it falls, ``scan_en`` and     clock gates as enables                  against the mutant)
+          ``test_mode`` 0
+109       reader, ``msg_piece`` shown   free registers after a reset of 1       equivalent, exit 0, 2 s
+          only with ``msg_valid`` and   cycle, x of the reference free, clock   each
+          ``msg_sop``                   gates as enables
 ========  ============================  ======================================  ==========================
 
-Each job was also run on a patch that changes a real output, and failed:
-mutant 23's on ``apb_id_bit.patch`` (bit 0 of the ID register inverted,
-``apb_prdata[0]`` differs), mutant 94's on sign-off's caught mutant 99 and
-mutant 109's on its caught mutant 90 (``top99_stream_first.patch``,
-``top90_ctx_free.patch``).
+The interface defines ``msg_piece`` as valid with ``msg_sop``, and fields of
+that kind are looked at only on the sop beat, a beat being a cycle with
+``msg_valid`` high. The view of mutant 109 shows exactly that. Without the
+view the same job finds ``msg_piece[1]`` different (exit 1 both ways), so
+the view decides the verdict. With an x of the reference taken as a value
+that must hold for every choice, the RTL against the mutant ended with
+exit 2 at the 600 s budget, and 256 of the 258 points left open were the
+bits of ``msg_data``. The reader's read of its buffer past the sixth entry,
+and the unused arm of its output select, are x in the reference and 0 in
+the lowered copy, so the search had to show those states unreachable
+before it reached ``msg_piece``.
+
+Mutant 94 is not proved. At the storage, with every reset held five cycles,
+the checker shows ``sp_rd_data_valid`` from the pipeline's old contents
+inside the reset (exit 1), so the job moved to the whole slice, where only
+the ports count. There the search ends with exit 2 without a relation
+between the registers, and so does the RTL against its own lowered copy at
+the same level (exit 2 at a budget of 300 s, 15,080 registers left
+unknown), so the size of the slice, not the mutant, stops it. Two smaller
+tries also ended without a proof:
+
+- The storage with ``sp_rd_data_valid`` masked while the reset is asserted
+  gave exit 2 at a budget of 300 s. The ingress is the one reader of that
+  flag, and it reads it only while ``read_waiting`` is set, which the same
+  reset clears at its first edge.
+- The cell store alone differs after the reset (exit 1), because its grant
+  inputs are free there. The reader alone, fed the stream returns of the
+  reset or not, differs in ``msg_data`` (exit 1), because with free returns
+  a shifted beat just after the reset can use ``previous`` from a return
+  inside it. In the slice every return after the reset belongs to a token
+  issued after it, so this split needs assumptions at the reader's inputs
+  that were not written.
+
+Each job was also run on a patch that changes a real output, and failed
+with exit 1 both ways: mutant 23's on ``apb_id_bit.patch`` (bit 0 of the ID
+register inverted, ``apb_prdata[0]`` differs), mutant 94's on
+``msg_valid_reset.patch`` (``msg_valid`` set by the reset in the reader,
+``msg_valid`` differs in the cycle after the reset, 91 s for both ways),
+and mutant 109's on sign-off's caught mutant 90 (``top90_ctx_free.patch``)
+and on ``piece_sop_swap.patch`` (the bits of ``msg_piece`` swapped as a
+head is taken, ``msg_piece[0]`` differs). On the slice, sign-off's caught
+mutant 99 (``top99_stream_first.patch``) ended with exit 2 at the 600 s
+budget in the first direction, so that job finds differences that show
+within a few cycles of the reset, not ones that need a message to pass.
 
 The top bench judges no completion latency. A check of it at the top's
 ports was tried in the stream run: into an idle spine, a segment that
@@ -475,22 +519,23 @@ top     23       ``rsm_apb_slave``, line 92    a bit of the decode's default rea
 top     94       ``rsm_cell_store``, line 274  the return pipeline's reset never asserted
                                                (``u_slice_6``). It empties within five edges
                                                of a reset, because the reader, the queue and
-                                               the slow-path register stop the grants. Not
-                                               proved: at the storage, with every reset held
-                                               five cycles, the checker shows
-                                               ``sp_rd_data_valid`` from the pipeline's old
-                                               contents inside the reset, which only the
-                                               ingress, in reset too, reads. A proof would
-                                               need the whole slice. The interface asks for
-                                               ``rst_n`` low five edges or more
+                                               the slow-path register stop the grants, and
+                                               the slice's reset lasts two edges longer than
+                                               ``rst_n``. Not proved: at the storage the
+                                               checker shows ``sp_rd_data_valid`` from the
+                                               pipeline's old contents inside the reset,
+                                               which only the ingress, in reset too, reads,
+                                               and at the slice, with ``rst_n`` held five
+                                               edges as the interface asks, it found no
+                                               answer (exit 2). Open
 top     109      ``rsm_reader``, line 288      ``msg_piece`` loaded from the next head in every
                                                cycle, not only when a head is taken. The raw
                                                ports differ (``msg_piece`` outside the sop
                                                beat, not equivalent, exit 1). Through a view
                                                that shows ``msg_piece`` only with
                                                ``msg_valid`` and ``msg_sop``, as the interface
-                                               defines it, the checker found no answer within
-                                               its budget (exit 2), so it is not proved
+                                               defines it, proved equivalent both ways
+                                               (``make mutant-proofs``)
 ======  =======  ============================  ==================================================
 
 Bank controller unit bench
