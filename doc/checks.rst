@@ -414,8 +414,8 @@ mutant    level                         job                                     
 23        ``rsm_apb_slave``             registers paired one to one (strict)    equivalent, exit 0, under
                                                                                 1 s
 94        ``rsm_slice``, ``rst_n``      free registers after a reset of 5       no answer, exit 2 at the
-          held low 5 edges each time    cycles, x of the reference free,        600 s budget (the RTL
-          it falls, ``scan_en`` and     clock gates as enables                  against the mutant)
+          held low 5 edges each time    cycles, x of the reference free,        600 s budget
+          it falls, ``scan_en`` and     clock gates as enables
           ``test_mode`` 0
 109       reader, ``msg_piece`` shown   free registers after a reset of 1       equivalent, exit 0, 2 s
           only with ``msg_valid`` and   cycle, x of the reference free, clock   each
@@ -437,11 +437,12 @@ before it reached ``msg_piece``.
 Mutant 94 is not proved. At the storage, with every reset held five cycles,
 the checker shows ``sp_rd_data_valid`` from the pipeline's old contents
 inside the reset (exit 1), so the job moved to the whole slice, where only
-the ports count. There the search ends with exit 2 without a relation
-between the registers, and so does the RTL against its own lowered copy at
-the same level (exit 2 at a budget of 300 s, 15,080 registers left
-unknown), so the size of the slice, not the mutant, stops it. Two smaller
-tries also ended without a proof:
+the ports count. There the search finds no relation between the registers
+and ends with exit 2 both ways at the 600 s budget, and the RTL against the
+mutant ends the same way at 2,400 s. The RTL against its own lowered copy
+at the same level also ends with exit 2 (300 s budget, 15,080 registers
+left unknown), so the size of the slice stops the search, not the mutant.
+Two smaller tries also ended without a proof:
 
 - The storage with ``sp_rd_data_valid`` masked while the reset is asserted
   gave exit 2 at a budget of 300 s. The ingress is the one reader of that
