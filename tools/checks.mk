@@ -249,3 +249,71 @@ mutant-proof-slice105:
 	verdict=$$(grep -o 'DONE ([A-Z]*' $$dir/front.log | tail -n 1 | cut -c 7-); \
 	echo "mutant-proof slice105 front: $${verdict:-no verdict}, PASS wanted"; \
 	if [ "$$verdict" = PASS ]; then echo "mutant-proof slice105: $$patch_file PASS"; else echo "mutant-proof slice105: $$patch_file FAIL"; exit 1; fi
+
+# TOP BANK WATCH
+# tests/top_watch binds a watch of the bank schedule into every cell store of
+# the top bench, which sign-off builds without it because its bench may not
+# reach inside the design. Every run of the bench, with each seed, must end in
+# BENCH PASS with the watch's counts printed for all eight cell stores, and
+# the egress run must judge at least one prefetch yield. The APB slave starts
+# from random two-state values, as in the four-state run of the top.
+# top-bank-watch-mutant17 runs the egress run on a copy of the RTL with the
+# top's mutant 17 in u_slice_2 and passes only if the watch of that slice
+# fails it with every seed. MUTANT_PATCH runs it on another patch.
+TOP_WATCH_DIR = $(CHECKS_DIR)/top_watch
+TOP_WATCH_SEEDS ?= 1 2 3
+TOP_WATCH_STORES = 8
+TOP_WATCH_FILES ?= $(wildcard tests/top_watch/*.sv)
+top_bench = $(if $(1),$(shell python3 -c 'import json,sys; value = json.load(open("designs/rsm_top.json"))["bench"][sys.argv[1]]; print(value if isinstance(value, str) else " ".join(value))' $(1)))
+TOP_WATCH_RUNS ?= $(patsubst +test=%,%,$(call top_bench,plusargs))
+top_watch_sim = $(SIMULATOR) sim --timescale 1ns/1ps --seed $(2) --threads 1 --build-threads 2 \
+  --two-state=random:$(2) --two-state-scope $(call top_bench,top).dut.u_apb_slave \
+  $(CHECKS_MODELS) $(1) $(call top_bench,files) $(TOP_WATCH_FILES) --top $(call top_bench,top) +test=$(3) +period_ns=1
+
+.PHONY: top-bank-watch top-bank-watch-mutant17
+top-bank-watch:
+	@test -n "$(TOP_WATCH_FILES)" || { echo "top-bank-watch: no watch files in tests/top_watch, FAIL"; exit 1; }
+	@case " $(TOP_WATCH_RUNS) " in *" egress "*) ;; *) echo "top-bank-watch: the egress run is not among the runs, FAIL"; exit 1;; esac
+	@mkdir -p $(TOP_WATCH_DIR); status=0; judged=0; \
+	for seed in $(TOP_WATCH_SEEDS); do \
+	  for run in $(TOP_WATCH_RUNS); do \
+	    log=$(TOP_WATCH_DIR)/$$run.$$seed.log; \
+	    $(call top_watch_sim,$(call checks_design_files,rsm_top),$$seed,$$run) > $$log 2>&1; result=$$?; \
+	    counts=$$(sed -n 's/^BANK WATCH \([0-9]*\) cell stores, \([0-9]*\) cycles after a merge waited, \([0-9]*\) prefetch yields judged$$/\1 \2 \3/p' $$log | tail -n 1); \
+	    set -- $$counts; \
+	    if [ $$result != 0 ] || ! grep -q '^BENCH PASS$$' $$log || grep -q '^BENCH FAIL' $$log; then \
+	      echo "top-bank-watch $$run seed $$seed: FAIL, exit $$result"; grep '^ERROR' $$log | head -n 5; status=1; \
+	    elif [ "$$1" != $(TOP_WATCH_STORES) ]; then \
+	      echo "top-bank-watch $$run seed $$seed: FAIL, the watch counted $${1:-no} cell stores, $(TOP_WATCH_STORES) wanted"; status=1; \
+	    elif [ $$run = egress ] && [ $$3 = 0 ]; then \
+	      echo "top-bank-watch $$run seed $$seed: FAIL, no prefetch yield judged"; status=1; \
+	    else \
+	      echo "top-bank-watch $$run seed $$seed: BENCH PASS, $$2 cycles after a merge waited, $$3 prefetch yields judged"; \
+	      judged=$$((judged + $$2 + $$3)); \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$judged = 0 ]; then echo "top-bank-watch: the watch judged nothing"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "top-bank-watch: PASS, $$judged events judged"; else echo "top-bank-watch: FAIL"; fi; exit $$status
+
+top-bank-watch-mutant17:
+	@test -n "$(TOP_WATCH_FILES)" || { echo "top-bank-watch-mutant17: no watch files in tests/top_watch, FAIL"; exit 1; }
+	@dir=$(TOP_WATCH_DIR)/mutant17; patch_file=$(or $(MUTANT_PATCH),$(MUTANT_CASES)/top17_prefetch_yield.patch); \
+	rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/rtl; \
+	patch -s -p1 -d $$dir < $$patch_file > $$dir/patch.log 2>&1 || { cat $$dir/patch.log; echo "top-bank-watch-mutant17: $$patch_file does not apply, FAIL"; exit 1; }; \
+	if diff -r -q rtl $$dir/rtl > /dev/null; then echo "top-bank-watch-mutant17: $$patch_file changes none of the files, FAIL"; exit 1; fi; \
+	status=0; \
+	for seed in $(TOP_WATCH_SEEDS); do \
+	  log=$$dir/egress.$$seed.log; \
+	  $(call top_watch_sim,$(addprefix $$dir/,$(call checks_design_files,rsm_top)),$$seed,egress) > $$log 2>&1; result=$$?; \
+	  caught=$$(grep -m 1 '^ERROR.*\.u_slice_2\..*u_bank_watch: ' $$log | cut -c 1-240); \
+	  others=$$(grep -c '^ERROR.*\.u_slice_[013-7]\..*u_bank_watch: ' $$log); \
+	  if grep -q '^BENCH FAIL' $$log && [ -n "$$caught" ] && [ $$others = 0 ]; then \
+	    echo "top-bank-watch-mutant17 egress seed $$seed: caught, $$caught"; \
+	  elif [ $$others != 0 ]; then \
+	    echo "top-bank-watch-mutant17 egress seed $$seed: FAIL, the watch of another slice failed ($$others times)"; status=1; \
+	  else \
+	    echo "top-bank-watch-mutant17 egress seed $$seed: NOT CAUGHT, exit $$result"; grep -E '^(ERROR|BENCH|BANK WATCH)' $$log | head -n 4; status=1; \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "top-bank-watch-mutant17: $$patch_file PASS"; else echo "top-bank-watch-mutant17: $$patch_file FAIL"; fi; exit $$status
