@@ -13,7 +13,10 @@ lie outside what it measures, and our own checks cover them:
 - the four-state runs of both levels' RTL;
 - the worst IR drop of each supply net, and where it lies;
 - a unit bench of the bank controller, for a mutant that the slice bench
-  misses.
+  misses;
+- a watch of the bank schedule in every cell store during the top bench's
+  runs;
+- proofs of the surviving mutants that read as equivalent.
 
 Each check prints a closing line with ``PASS`` or ``FAIL`` and exits
 non-zero on a failure. A check that cannot run (a missing input, a crash, a
@@ -389,13 +392,13 @@ Mutants that survive the benches
 --------------------------------
 
 Sign-off's mutants check passes at both levels, but these mutants of its
-draw survive, in the whole runs of the final pass (the run records of the
-rebuild and of the top's whole run). Sign-off does not try survivors for
-differences that no output uses at this size, so each was read against
-the RTL by hand. Only slice mutant 25 has a better test so far, at unit
-level.
+draw survive. Sign-off does not try survivors for differences that no
+output uses at this size, so each was read against the RTL and then given
+a better test or a proof where one could be made. Sign-off's draw numbers
+its mutants on the RTL it is given: slice mutant 105 of the frozen RTL is
+mutant 107 of the RTL with the fix of R14, and the same change.
 
-The three top mutants that read as equivalent are put to the equivalence
+The top mutants that read as equivalent are put to the equivalence
 checker by ``make mutant-proofs``. For each, a patch in ``tests/cases/mutants``
 makes the mutant in a copy of the RTL. Both copies are written as references
 at the smallest level that holds the masking logic, with unrelated modules
@@ -468,49 +471,87 @@ mutant 99 (``top99_stream_first.patch``) ended with exit 2 at the 600 s
 budget in the first direction, so that job finds differences that show
 within a few cycles of the reset, not ones that need a message to pass.
 
-The top bench judges no completion latency. A check of it at the top's
-ports was tried in the stream run: into an idle spine, a segment that
-completes a message whose prefix was parsed before should have its piece's
-sop beat at ``egr_*`` within 20 cycles, the slice's 12 of the specification
-plus 1 + s/2 and 7 - s/2 of the latency table of the top's notes. On the
-unchanged RTL 96 such completions took up to 21 cycles, so the check was
-not added, and the difference of one cycle is open. With the bound at 21,
-mutants 11 and 17 gave the same worst latency and egress figure (21
-cycles, 247.5 Gb/s) as the RTL and passed.
+The slice mutants 25 and 107 are put to the property checker instead
+(``make mutant-proof-slice25`` and ``mutant-proof-slice105``, sby with
+k-induction, files in ``tests/cases/mutants``), because each needs a
+statement about the inputs that reach the changed logic, which the
+equivalence checker cannot carry at the slice's size:
+
+- Mutant 107 lets the state front's hold register follow the engine's
+  result while the engine is closed. The RTL's front and the mutant's run
+  side by side behind a model of the engine's handshake, with its other
+  outputs free and every register starting at zero. Every output agrees in
+  every cycle, and the plan and the load agree with every first beat the
+  engine takes (k-induction over four cycles, 140 s). The job fails on
+  ``slice105_other_conn.patch``, which drops ``same_conn`` instead.
+- Mutant 25 gives a wrong byte only when a partial write takes entry 2
+  while that entry's merge read is in flight. The target proves in 22 s
+  that the mutant controller never does this unless a bank is written in
+  three cycles running (and does it in seven cycles when it is), that the
+  state front never hands over first beats in two cycles running (this
+  check fails on ``slice25_front_early_first.patch``), and that with that
+  spacing and whole segments at the port the working stage never writes
+  one bank three cycles running. The routing of writes to their banks and
+  groups was read, not proved. The early retire still raises ``room_next``
+  a cycle early, and with the change in every bank the config and review
+  runs end up to nine cycles sooner. No bench bound can judge that without
+  cycle counts written into it.
+
+The top bench judges the completion latency in its stream run: a segment
+that completes a message, sent alone into an idle spine with ``egr_ready``
+high, must give its piece's sop beat at ``egr_*`` within 21 cycles (the
+latency table of the top's notes). It fails with the bound at 20, on 20 of
+96 completions, and when no completion is judged. The twenty-first cycle
+is the receiving buffer's: an empty buffer drops ``msg_ready`` one cycle in
+four, and the slice's output register then holds its head beat a cycle.
+
+``make top-bank-watch`` runs the top bench in the simulator with
+``tests/top_watch``, which binds a watch of the bank schedule into every
+cell store. Sign-off builds the bench without it, because its bench may
+not reach inside the design. After a merge has waited four cycles, its bank
+must be read neither for the prefetch nor for the stream, and must make a
+merge read unless the slow path reads it. A prefetch that no slow-path read
+or urgent bank stops must be granted unless it yields to a granted stream
+read of a bank it needs. Every run passes with seeds 1 to 3 and 1,627
+events judged, and the egress run's backlog case gives 86 to 88 prefetch
+yields a seed. ``make top-bank-watch-mutant17`` passes only if the watch of
+``u_slice_2`` alone fails the egress run with each seed on a copy with
+mutant 17. Both fail on a missing watch file, a watch without its bind, a
+patch that does not apply, and mutant 94's patch.
 
 ======  =======  ============================  ==================================================
 level   mutant   where                         what survives, and what reading the RTL shows
 ======  =======  ============================  ==================================================
 slice   25       ``rsm_bank_ctrl``, line 79    ``!entry_merging[2]`` of bank 3 taken as true in
-                                               ``retire_ready``: an entry that a write fills
-                                               while its merge read is in flight may retire
-                                               before the read returns, and if a write to a
-                                               new row takes the entry (with entries 0 and 1
-                                               busy) before then, the old row's bytes fill the
-                                               new row's gaps. A real gap of the slice
-                                               bench. The bank controller's unit bench
-                                               (below) finds a wrong byte with this change in
-                                               each of its settings; the slice bench, which
-                                               sign-off's draw runs, still lacks the sequence
-slice   105      ``rsm_state_front``, line     the held state reloaded from the engine's result
-                 217                           while the engine is idle on the same connection;
-                                               not analysed further
+                                               ``retire_ready``. A wrong byte needs a partial
+                                               write to take entry 2 while its merge read is
+                                               in flight, which needs writes to one bank in
+                                               three cycles running. Proved not to reach the
+                                               ports' data, with the routing of writes read by
+                                               hand (``make mutant-proof-slice25``); the
+                                               unit bench of the bank controller catches it.
+                                               Survives as a change of timing
+slice   107      ``rsm_state_front``, line     ``ahead_open`` taken as 1 in the hold register's
+                 217                           follow condition. Proved equivalent at the state
+                                               front behind the engine's handshake (``make
+                                               mutant-proof-slice105``)
 top     11       ``rsm_bank_ctrl``, line 199   the urgent wait of a merge never reached
-                                               (``u_slice_3``, bank 6). Merges there still get
-                                               a slot at least every second cycle that the
-                                               stream leaves, unless prefetches take it: a
-                                               change of timing alone. The four-cycle wait
-                                               cannot be seen at the top's ports, and the
-                                               bounds of the specification that can (egress
-                                               throughput, the rate of one slice, completion
-                                               latency as tried above) do not move. Survives
+                                               (``u_slice_3``, bank 6). Not caught, also with
+                                               the watch: at the top a merge waited four
+                                               cycles once in 27 runs (steer, seed 3), and got
+                                               its read in that cycle anyway. With the change
+                                               in every bank of every slice the egress,
+                                               steer, stream and cells runs still pass. A test
+                                               needs reader traffic that holds a merge off
+                                               bank 6 of slice 3 for four cycles. Survives
 top     17       ``rsm_cell_store``, line 104  ``prefetch_banks[4]`` stuck at 1 in
                                                ``stream_first`` (``u_slice_2``): a yielding
                                                prefetch also gives way to a stream read of
-                                               bank 4, and waits a cycle. A prefetch yields
-                                               only while the reader streams, where the
-                                               specification bounds no latency, and the
-                                               throughput figures do not move. Survives
+                                               bank 4 and waits a cycle, which no figure at
+                                               the ports shows. Caught by ``make
+                                               top-bank-watch-mutant17`` in the egress run with
+                                               seeds 1 to 3, first at 8,273.5 ns with seed 1.
+                                               Sign-off's draw still counts it as surviving
 top     23       ``rsm_apb_slave``, line 92    a bit of the decode's default read data
                                                inverted, which only unmapped addresses take,
                                                where the read data come from the core side.
