@@ -1,12 +1,15 @@
 # CONTINUOUS INTEGRATION
 # Three lanes run side by side: the bank controller's unit bench with its
-# mutant run and the slice's sign-off benches and mutants, the top's, and the slice's flow through placement with its checks. Each step writes its
+# mutant run, the proofs of two slice mutants and the slice's sign-off
+# benches and mutants; the top's, with the bank schedule watch; and the
+# slice's flow through placement with its checks. Each step writes its
 # verdict to build/ci/, and the summary fails if any step failed or did not
 # run.
 
 CI_DIR := build/ci
 CI_LANES := ci-lane-slice ci-lane-top ci-lane-flow
-CI_STEPS := bank-ctrl bank-ctrl-mutant bench-slice bench-top place-slice check-floorplan equiv-slice early-slice synth-top early-top
+CI_STEPS := bank-ctrl bank-ctrl-mutant slice25-proof slice105-proof bench-slice bench-top top-bank-watch top-bank-watch-mutant17 \
+  place-slice check-floorplan equiv-slice early-slice synth-top early-top
 
 .PHONY: ci ci-summary $(CI_LANES)
 
@@ -33,10 +36,14 @@ CI_BENCH_TOP = signoff run signoff/rsm_top.toml --only $(CI_BENCH_CHECKS) -j 4 -
 ci-lane-slice:
 	$(call ci_step,bank-ctrl,$(MAKE) --no-print-directory bank-ctrl-unit)
 	$(call ci_step,bank-ctrl-mutant,$(MAKE) --no-print-directory bank-ctrl-mutant)
+	$(call ci_step,slice25-proof,$(MAKE) --no-print-directory mutant-proof-slice25)
+	$(call ci_step,slice105-proof,$(MAKE) --no-print-directory mutant-proof-slice105)
 	$(call ci_step,bench-slice,$(CI_BENCH_SLICE))
 
 ci-lane-top:
 	$(call ci_step,bench-top,$(CI_BENCH_TOP))
+	$(call ci_step,top-bank-watch,$(MAKE) --no-print-directory top-bank-watch)
+	$(call ci_step,top-bank-watch-mutant17,$(MAKE) --no-print-directory top-bank-watch-mutant17)
 
 ci-lane-flow:
 	$(call ci_step,place-slice,$(MAKE) --no-print-directory place-slice)
