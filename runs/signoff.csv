@@ -14,6 +14,7 @@ rsm_slice,setup_slack_ns,0.015992
 rsm_slice,synth_cells,69234
 rsm_slice,timed_endpoints,73973
 rsm_slice,wire_length_um,981949
+rsm_top,bench_complete_latency_cycles,21
 rsm_top,bench_cycles,9760
 rsm_top,bench_egress_gbps,247.5
 rsm_top,cell_area_um2,10715.4
