@@ -102,7 +102,10 @@ detailed_placement
 # stitched again, so that their ends are buffered too, and the buffers are
 # kept through later repairs. An input's buffer takes over every load of the
 # port's net. An output's buffer drives the port alone, because the net of a
-# chain's last flop also has loads of its own far from the scan pins.
+# chain's last flop also has loads of its own far from the scan pins. The
+# net left behind an output is renamed, because it would still carry the
+# port's name, and a netlist written from the layout would then join the
+# two into a loop.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 set port_buffers {}
@@ -129,6 +132,7 @@ foreach port [$block getBTerms] {
   } else {
     $port disconnect
     $port connect $buffered
+    $net rename ${name}_source
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
