@@ -127,9 +127,10 @@ the constraints were read again. T9 reads the constraints again before the
 repair.
 
 Flat runs of each layout's hand-off netlists and SPEFs (both levels,
-derates off for skew, on for slack; 249 of the top's port-buffer nets have
-no parasitics in the hand-off SPEF, so these runs are a comparison, and the
-sign-off figures are in the release record):
+derates off for skew, on for slack; 249 nets behind the top's output port
+buffers kept their ports' names and had no parasitics in these runs, so
+the runs are a comparison; T10 renames them, and the sign-off figures are
+in the release record):
 
 =============================  ================  ================  ================
 figure                         T7 (before)       T8                T9 (kept)
@@ -142,7 +143,7 @@ flat hold, judged, worst       +12.4 ps (fast)   +0.7 ps (slow)    +12.4 ps (fas
 top setup / hold, flow         +30.3 / +12.7 ps  +29.1 / +0.3 ps   +29.1 / +14.4 ps
 =============================  ================  ================  ================
 
-T9 keeps at least 15.8 ps of margin at every corner, against the 10 ps
+T9, and T10 with the same clock, keep at least 15.8 ps of margin at every corner, against the 10 ps
 that the hot-spot ECO needs for moving clock buffers. The slices' trees
 still scale less than the top's from slow to fast, so the spread can only
 be shared between the corners, not removed.
