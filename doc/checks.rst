@@ -308,6 +308,25 @@ The bad input holds a VDD pin at 0.693 V, a drop of 1.0%, and the check
 failed on VDD against the slice's 0.8% while VSS passed at 0.3%. Against
 the top's 1.6% the same input passes.
 
+``scripts/ir_map.py`` shows where a rail drops. It bins the same voltages
+over the die (the outline comes from the run's ``layout/final.def``), draws
+each bin's worst pin on a colour scale that has the level's limit marked,
+and prints the five worst places. A place is the worst pin left and every
+pin within 10 um of it, with the box of the pins that reach 90% of its
+drop. ``make ir-maps`` writes ``runs/pictures/ir_LEVEL_NET.png`` for both
+rails of the slice's run, or of the top's with ``IR_MAP_LEVEL=rsm_top``.
+The map is not a check, so a drop over the limit does not fail it, but a
+missing file, a missing column or a row that cannot be read does. The bad
+input ``tests/cases/ir_map_bad`` has a VDD row with five fields and a VSS
+file without the Voltage column, and it has no GND file. Each of the three
+nets failed with exit code 1 and named the fault.
+
+.. code-block:: sh
+
+   make ir-maps                           # build/signoff_runs/rsm_slice
+   python3 scripts/ir_map.py --run tests/cases/ir_map_bad --net VDD \
+     --limits signoff/rsm_slice.limits.toml   # bad input, fails
+
 Results
 -------
 

@@ -194,6 +194,19 @@ ir-slice:
 ir-top:
 	@python3 scripts/ir_rails.py --run $(IR_TOP_RUN) --limits signoff/rsm_top.limits.toml
 
+# DROP MAPS
+# make ir-maps IR_MAP_LEVEL=rsm_top draws the top's run instead.
+IR_MAP_LEVEL = rsm_slice
+IR_MAP_RUN = $(if $(filter rsm_top,$(IR_MAP_LEVEL)),$(IR_TOP_RUN),$(IR_SLICE_RUN))
+IR_MAP_NETS = VDD VSS
+
+.PHONY: ir-maps
+ir-maps:
+	@for net in $(IR_MAP_NETS); do \
+	  python3 scripts/ir_map.py --run $(IR_MAP_RUN) --net $$net --limits signoff/$(IR_MAP_LEVEL).limits.toml \
+	    --out runs/pictures/ir_$(IR_MAP_LEVEL)_$$net.png || exit 1; \
+	done
+
 ifeq ($(LEVEL),rsm_slice)
 flat_liberty_slow = $(LIB_FILES) $(MACRO_LIB_FILES)
 flat_liberty_typical = $(TYPICAL_LIB_FILES) $(MACRO_LIB_FILES)
