@@ -203,3 +203,4 @@ Records
 - `Sign-off after a rebuild from nothing <signoff_rebuild.rst>`_ (S11, T4)
 - `The top's whole sign-off run <signoff_top.rst>`_ (S11, T4)
 - `Pending-store overflow assertion in the bench build <r15_overflow.rst>`_
+- `IR hot spots of the slice <ir_hotspots.rst>`_
