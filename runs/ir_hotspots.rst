@@ -118,22 +118,84 @@ worst places lies over a memory. Every M5 strap in the channel runs the
 full height without a break in the current file, so the 256-bit buses in
 the channel took no strap, and they are not a cause at these figures.
 
-What the repair can be
-----------------------
+ECO trial
+---------
 
-- A VDD and VSS pair of M5 straps in each strip, about 2 um from the halo,
-  over the height of each column, with stacks to the rails and V5 vias to
-  the M6 straps. That halves each stub.
-- The memory clock buffers placed one strap pitch into the channel.
+``eco/slice_straps.tcl`` takes the places that ``scripts/ir_map.py``
+printed (``--clusters 12`` for each rail) and, for each, finds its rail,
+the nearest M5 strap of its net and the M6 straps above and below by query
+of the database. It adds an M5 strap of the grid's 120 nm width from the
+hot spot's rail to the nearer M6 strap of its net, on the free M5 track
+nearest the hot spot, with a V5 via at the M6 end. Stacks land on the hot
+spot's rail and on the other rails of the net that the strap crosses. They
+are the grid's own V2 to V4 arrays, or single-cut vias where those do not
+fit. A place counts as free when no signal wire, signal via or grid shape
+comes within the spacing for the wider of the two shapes or within the
+end-of-line keepout. No M6 was needed, because the M6 straps already stand
+every 5.4 um.
+
+We ran it on a copy of the routed slice, read from the DEF into OpenROAD,
+with ``analyze_power_grid`` on both rails before and after the change in
+the same session. The instance powers and layer resistances came from the
+sign-off run's ``VDD.tcl``, and the slice's M6 pins were the sources. The
+before figures equal sign-off's, but the after figures are our estimate,
+not sign-off's figure:
+
+=====  ==========  =======  ==========  ======  ================
+rail   before      after    places      straps  pins over 2 mV
+=====  ==========  =======  ==========  ======  ================
+VDD    3.84 mV     3.67 mV  12          5       651 to 466
+VSS    4.17 mV     3.43 mV  12          5       696 to 509
+=====  ==========  =======  ==========  ======  ================
+
+Where a strap went in, the place fell by half to three quarters:
+
+==========================  ==============  ==============
+place                       VDD (mV)        VSS (mV)
+==========================  ==============  ==============
+bank 7, east strip          3.84 to 1.29    4.17 to 1.12
+bank 3, west strip          3.62 to 1.01    3.36 to 1.09
+bank 2, west strip          3.54 to 1.64    3.09 to 1.55
+``u_conn_state``, west      3.53 to 0.91    3.26 to 1.09
+bank 6, east strip          3.09 to 1.55    3.33 to 1.66
+==========================  ==============  ==============
+
+The other 14 places were left alone, so the worst drop only moved to the
+next of them (bank 0 on both rails). At each, no track had both a free M5
+run to an M6 strap and room on M2 to M4 for a stack at the hot spot's
+rail. The strips carry the memories' pin wiring. M5 in the west strip
+beside bank 0 and the east strip beside bank 5 is about 71 to 74% used
+(29% beside bank 7), M3 carries a wire on nearly every other track, and
+beside bank 0 an M4 wire runs on the track next to the rail from 20.4 to
+22.6 um.
+
+The router's checker (``drt::check_drc``), over a box 2 um around each new
+strap, found no fault before or after the change. A first version of the
+script kept only each layer's plain spacing (24 nm on M5). The checker
+then found 10 faults next to its 13 straps: nine M5 spacing faults,
+because M5 needs 72 nm beside a wire wider than 25 nm, and one end-of-line
+keepout on M4. The clearances above were added after that, and three
+places lost their strap. Both solves report every shape of each net as
+connected.
+
+What stays open
+---------------
+
+- The 14 places left alone need tracks. Ripping up a few signal wires and
+  rerouting them around a strap, or moving the memory clock buffers one
+  strap pitch into the channel, would reach them.
 - At the next full layout run, a grid whose pairs fall inside the rows at
-  each halo edge.
+  each halo edge would remove the stubs.
+- The ECO is not part of the flow. Its layout has not been through the GDS
+  merge or sign-off, so sign-off's ir, DRC and LVS checks have not seen it.
 
 What was read and what was not
 ------------------------------
 
 - Read: the run's ``VDD`` and ``VSS`` voltage and current files, the
   instance powers in its ``VDD.tcl``, and the special nets, tracks and
-  placement of the slice's routed DEF.
+  placement of the slice's routed DEF. The ECO trial also read the signal
+  wires near each place.
 - The top has no ir output in the build folder yet, so its hot spots are
   not named here.
 - Only static drop was read. The ir log gives 0.713 mA as the largest
