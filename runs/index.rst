@@ -185,6 +185,60 @@ figure.
      - 0
      - 15% outside the slices
 
+   * - S13
+     - slice, R14 cut in two cycles
+     - placement
+     - -58.4
+     - -32.7
+     - -
+     - -
+     - -
+     - -
+   * - S14
+     - slice, R14 fix
+     - GDS, views, whole sign-off
+     - +20.8
+     - 0
+     - 12.4
+     - 0 after detailed routing
+     - 0
+     - 53%
+   * - T7
+     - top, with S14
+     - detailed route, GDS, views
+     - +30.3
+     - 0
+     - 12.7
+     - 0 after detailed routing
+     - 0
+     - -
+   * - T8
+     - top, spine aligned by late-arrival skew
+     - detailed route, GDS, views
+     - +29.1
+     - 0
+     - 0.3
+     - 266 tracks (global), 0 after detailed routing
+     - 0
+     - -
+   * - T9
+     - top, as T8 with the routed repair after the trim
+     - detailed route, GDS, views
+     - +29.1
+     - 0
+     - 14.4
+     - 266 tracks (global), 0 after detailed routing
+     - 0
+     - -
+   * - T10
+     - top, as T9 with the nets behind output port buffers renamed
+     - detailed route, GDS, views
+     - +29.1
+     - 0
+     - 14.4
+     - 266 tracks (global), 0 after detailed routing
+     - 0
+     - -
 
 Records
 -------
@@ -198,9 +252,11 @@ Records
 - `Top through routing <top_routed.rst>`_ (T3, T4)
 - `RTL freeze <rtl_freeze.rst>`_
 - `First whole sign-off <signoff_first.rst>`_
-- `Clock skew and hold across the hierarchy <clock_skew.rst>`_ (T5, S12, T6)
+- `Clock skew and hold across the hierarchy <clock_skew.rst>`_ (T5, S12, T6, T7 to T9)
 - `make signoff from a clean checkout <signoff_make.rst>`_ (S11, T4)
 - `Sign-off after a rebuild from nothing <signoff_rebuild.rst>`_ (S11, T4)
 - `The top's whole sign-off run <signoff_top.rst>`_ (S11, T4)
 - `Pending-store overflow assertion in the bench build <r15_overflow.rst>`_
+- `Reserve progress (R14) <r14_reserve.rst>`_ (S13, S14)
+- `Sign-off under the release bars <signoff_release.rst>`_ (S14, T10)
 - `IR hot spots of the slice <ir_hotspots.rst>`_
