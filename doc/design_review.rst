@@ -219,8 +219,11 @@ The results on the design as it stands follow the table.
 Results
 -------
 
-Results on commit e65a761 (the sign-off bench check of each level, the two
-Murphi models, and the slice flow's run S6).
+Results on commits ``93553a6`` (slice) and ``dec1057`` (top): the whole
+sign-off runs of both levels under the release bars, in ``make signoff``
+from clean checkouts (run record of the release sign-off), the slice
+bench run alone for the pre-fix comparison, and the two Murphi models
+(``make model`` and ``make model-before-r14``).
 
 ====  ==========================================================================
 id    result
@@ -232,24 +235,34 @@ R4    Passes: packing in Slice ingress; slice config run and the four-state
       run each raise the protocol error.
 R5    Passes: slice review run; forwarding mutants in the storage half's own
       testbench are caught.
-R6    Passes: slice drops run (64 connections, 192 pieces delivered).
+R6    Passes: slice drops run, 64 connections with partial 512-byte
+      messages run out of cells, and each message is then delivered.
 R7    Passes: slice config run; both models.
 R8    Passes: top core_reset and apb_reset runs, each reset alone in
       mid-traffic with accesses swept across the stated windows.
-R9    Not run: the top's static drop with the bump sources has not been
-      through sign-off. The flow's own estimate was 1.37% and 1.13%.
-R10   Passes: slice review, stream (244 Gb/s) and virus runs.
-R11   Superseded by the first synthesis: the slice is 97.7 um by 575.6 um at
-      53% utilization (run S6); see the run record on slice size.
+R9    Passes: the top's ir check with the bump lattices as its sources,
+      VDD 0.987% and VSS 0.917% against the top's 1.6% (run T10). The record of the worst
+      drop per rail after the hot-spot ECO is still to come.
+R10   Passes: slice review, stream (243 Gb/s) and virus runs.
+R11   Superseded by the first synthesis: the slice is 96.12 um by 575.64 um
+      at 53% utilization (run S14, outline frozen at the RTL freeze); see
+      the run record on slice size.
 R12   Passes: pipeline model with the third source, and it fails without it;
       slice review run, the A, B, C pattern.
-R13   Passes: top ack run (85 reports, none lost) and slice drops run.
-R14   Open, as the table says.
-R15   Passes: slice review run, including small writes all into one bank.
-      The pending-store overflow assertion is not enabled in the sign-off
-      bench build, so it has not been seen to hold.
+R13   Passes: top ack run and cells run (every report checked against the
+      model) and slice drops run.
+R14   Fixed and passes: slice drops run, both cases and a stopped holder
+      (case 1: 251 of 251 connections in order; case 2: 10 of 10 messages,
+      then the 200 held ones), which fails on the pre-fix RTL; top cells
+      run with the cut predicted by the top's model (32 cuts a seed);
+      message model, the full-pool variant with both cases (111,280
+      states), which fails on liveness alone with the old rules. See the
+      run record on reserve progress.
+R15   Passes: slice review run, including small writes all into one bank,
+      with the pending-store overflow assertion evaluated in the sign-off
+      bench build. It was seen to fire with the writer's stall removed
+      (run record of the overflow assertion).
 R16   Passes: boundary permission checks in every slice run; top runs with
       random stalls.
 R17   Passes: slice rate run, 0.987 beats a cycle with 96-byte segments.
 ====  ==========================================================================
-

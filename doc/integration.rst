@@ -162,17 +162,18 @@ Status
 This section gives the sign-off state of each level at hand-off. The RTL
 and the outline are frozen (the run record on RTL freeze).
 
-- Slice: routed, with GDS and views (run S11). Its whole sign-off run,
-  made by ``make signoff`` from a clean checkout, ended SIGNOFF PASS, with
-  IR drop at 0.79% against the slice's 0.8% share. The GDS holds the SRAMs
-  as empty cells.
-- Top: routed, with GDS and views (run T4). Its whole sign-off run ended
-  SIGNOFF PASS, DRC and LVS among its 29 checks, with IR drop at 0.99%
-  against the top's 1.6% share. The run needs more than 48 GB of memory
-  (the run record of the top's whole sign-off run).
-- Across the hierarchy the core clock's late arrivals spread over 60.2,
-  77.9 and 95.5 ps at the slow, typical and fast corners, against 100 ps.
-  At the fast corner the slices' registers are clocked about 30 ps after
-  the top's on average, because their trees scale less between corners. An
-  integrator timing the die flat sees this skew, and the port budgets of
+- Slice: routed, with GDS and views (run S14, with the fix of R14). Its
+  whole sign-off run under the release bars, made by ``make signoff`` from
+  a clean checkout, ended SIGNOFF PASS: setup +25.1 ps, hold +12.2 ps,
+  111.1 mW on the virus workload, IR drop 0.548% (VDD) and 0.596% (VSS)
+  against the slice's 0.8% share. The GDS holds the SRAMs as empty cells.
+- Top: routed, with GDS and views (run T10). Its whole sign-off run under
+  the release bars ended SIGNOFF PASS, DRC and LVS among its 30 checks:
+  setup +30.5 ps, hold +12.3 ps, 906.9 mW, IR drop 0.987% (VDD) and 0.917%
+  (VSS) against the top's 1.6% share (the release sign-off record).
+- Across the hierarchy the core clock's late arrivals spread over 83.8,
+  67.8 and 87.0 ps at the slow, typical and fast corners, against 100 ps.
+  The slices' trees scale less between corners than the top's, so the
+  spine is aligned to split the spread between the slow and fast corners.
+  An integrator timing the die flat sees this skew, and the port budgets of
   the top count from the top's own mean arrival.

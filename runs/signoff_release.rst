@@ -26,7 +26,8 @@ slice phase         ``93553a6``  01:35 to 03:00  views and top layout stages alr
                                                  built (stage keys unchanged); the
                                                  slice's whole run ``SIGNOFF PASS``
 top phase, T9      ``9979e97``  03:02 to 03:13  stopped: structure, equiv and rtl fail
-top phase, T10     ``dec1057``  from 03:24      running at this commit
+top phase, T10     ``dec1057``  03:24 to 05:14  the top's whole run ``SIGNOFF PASS``;
+                                                 every own check passes
 ==================  ===========  ==============  =====================================
 
 The top's first phase on T9 was stopped after ten minutes:
@@ -107,17 +108,87 @@ We have not traced the cause of that change.
 The top's run
 -------------
 
-The top phase started at 03:24 and had not ended at this commit.
+``signoff run signoff/rsm_top.toml -j 12 --release`` took 1 h 40 min
+(against 2 h 47 min for T4 in an earlier pass, same DRC windows):
+
+::
+
+  PASS  structure    7 of 7 items passed, 53 s
+  PASS  equiv        6 of 6 items passed, 119 s
+  PASS  rtl          6 of 6 items passed, 398 s
+  PASS  bench        13 of 13 items passed, 413 s
+  PASS  mutants      2 of 2 items passed, 1019 s
+  PASS  slack        39 of 39 items passed, 3119 s
+  PASS  lvs          7 of 7 items passed, 3411 s
+  PASS  drc          3 of 3 items passed, 4266 s
+          note: the deck ran on 1054 of the die's 5270 windows; --seed draws others
+          note: 751286 markers lie in 17 rules that stock blocks break too, and are not judged
+  PASS  power        4 of 4 items passed, 4420 s
+          note: each rsm_slice counts with the 111.1 mW of its own run
+  PASS  clocks       16 of 16 items passed, 4909 s
+  PASS  ir           2 of 2 items passed, 5653 s
+  PASS  routing      5 of 5 items passed, 6026 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS rsm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+==============================  ==============================================
+figure                          T10
+==============================  ==============================================
+setup, func SS                  +30.5 ps
+hold, func FF                   +12.3 ps
+clock skew of the top's own     52.5 ps
+registers
+synthesized cells, registers    39,601, 17,235 (the slices' not counted)
+power on the virus workload     906.9 mW
+IR drop, VDD                    0.987% at ``u_slice_4``'s pin (474.01,
+                                322.47) um
+IR drop, VSS                    0.917% at ``load_slew12625`` (32.29, 32.94)
+                                um, the spine's west end
+coverage, lines / branches      98.7% / 98.0%
+mutants                         27 of 30, 18 of 20
+router and DRC violations       0 and 0
+==============================  ==============================================
+
+The IR maps of both rails are ``runs/pictures/ir_rsm_top_VDD.png`` and
+``ir_rsm_top_VSS.png`` (``make ir-maps IR_MAP_LEVEL=rsm_top``). These drops
+and the slice's are the figures before the hot-spot ECO.
 
 Own checks
 ----------
 
-The own checks run at the end of the top phase.
+All sixteen steps of ``make signoff`` passed (``signoff: 16 passed, 0
+failed, open or not run``). The figures of the checks that sign-off does
+not make:
+
+==============================  ==============================================
+check                           result
+==============================  ==============================================
+flat timing, paths with an end  setup +23.6 ps (slow), hold +12.2 ps (fast);
+in a slice                      within the top alone hold -4.2 ps at
+                                ``scan_out[34]``, fast, not judged
+core-clock skew across the      83.8 ps slow, 67.8 typical, 87.0 fast,
+hierarchy                       limit 100 ps
+SLVT share                      slice 22.5%, top 0%, limit 28%
+final layouts                   slice 52.9% utilization; top 90 of 90 items,
+                                channels 8.42 um
+scan shift                      4 chains in the slice, 37 at the top, no
+                                wrong or unknown bit
+four-state                      both levels pass
+IR per rail                     slice 0.548% / 0.596%, top 0.987% / 0.917%
+==============================  ==============================================
+
+The skew keeps 13.0 ps of margin at the fast corner and more at the others.
+On sign-off's extraction the fast corner reads 7.5 ps worse than on the
+flow's (79.5 ps on T9), and the slow corner the same.
 
 Memory
 ------
 
-To follow with the top phase.
+Memory in use, sampled each minute, peaked at 33.6 GB during the top's
+run, with under 1 GB in swap (47 GB of memory and a 40 GB swap file). The
+slice's run went beside a CI dry run and short simulation and proof
+runs.
 
 What was not checked
 --------------------
