@@ -232,7 +232,7 @@ figure.
      - -
    * - T10
      - top, as T9 with the nets behind output port buffers renamed
-     - detailed route, GDS, views
+     - detailed route, GDS, views, whole sign-off
      - +29.1
      - 0
      - 14.4

@@ -98,8 +98,10 @@ Open:
   reach 56 GB.
 - The IR hot spots of the slice are named ([runs/ir_hotspots.rst](runs/ir_hotspots.rst)) and a first strap script (`eco/slice_straps.tcl`) was tried on a copy of the routed slice; it is not part of the flow.
 
-No sign-off check fails, so `signoff/pending` is empty; the open points
-above are listed here and in the run records.
+No sign-off check fails. `signoff/pending` holds two rows of the
+project's own, for top mutants 94 and 11, which sign-off's mutant bars
+pass but which have neither a proof nor a test; the other open points are
+listed here and in the run records.
 
 ## Layout of the repository
 
