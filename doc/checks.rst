@@ -381,26 +381,31 @@ workload failed on a slice whose memory ``u_slot_aux`` was clocked behind a
 clock gate. Each was fixed, and the run record of the first whole sign-off
 has the causes.
 
-On the final layouts S11 and T4, with the netlists and SPEFs that their
-sign-off runs wrote:
+On the final layouts S14 and T10, with the netlists and SPEFs that their
+release sign-off runs wrote (``make signoff``, run record of the release
+sign-off):
 
 =======================  ===========================================================
 run                      result
 =======================  ===========================================================
-flat timing, 6 sessions  pass: setup +12.1 ps worst (slow), hold +7.3 ps worst
-                         (fast, into ``u_slice_5``); within the top alone, not
-                         judged, hold -30.5 ps at ``scan_out[33]`` (fast); 50 to
-                         85 s and 3.7 GB a session
-clock skew               pass: 60.2, 77.9 and 95.5 ps (slow, typical, fast);
-                         144.9, 144.4 and 149.3 ps with derates, not judged
-SLVT share               pass: slice 23.9% of 93,276 cells, top 0% of 58,062
-final layout, slice      pass: utilization 53.1%, no signal wire above M5
+flat timing, 6 sessions  pass: setup +23.6 ps worst (slow), hold +12.2 ps worst
+                         (fast, into ``u_slice_0``); within the top alone, not
+                         judged, hold -4.2 ps at ``scan_out[34]`` (fast); 35 to
+                         45 s and 3.7 GB a session
+clock skew               pass: 83.8, 67.8 and 87.0 ps (slow, typical, fast);
+                         171.1, 135.1 and 141.6 ps with derates, not judged
+SLVT share               pass: slice 22.5% of 91,272 cells, top 0% of 59,921
+final layout, slice      pass: utilization 52.9%, no signal wire above M5
 final layout, top        pass: 90 items, channels of 8.42 um, no signal wire above M7
-scan shift, slice        pass: 4 chains of 4,396 flops
-scan shift, top          pass: 37 chains through both levels' netlists, 22 s
-IR per rail, slice       pass: VDD 0.773%, VSS 0.792% against 0.8%
-IR per rail, top         pass: VDD 0.994%, VSS 0.966% against 1.6%
+scan shift, slice        pass: 4 chains of 4,412 or 4,413 flops, 17,649 in all
+scan shift, top          pass: 37 chains through both levels' netlists, 6 s
+IR per rail, slice       pass: VDD 0.548%, VSS 0.596% against 0.8%
+IR per rail, top         pass: VDD 0.987%, VSS 0.917% against 1.6%
 =======================  ===========================================================
+
+On S11 and T4 the same checks gave setup +12.1 ps, hold +7.3 ps, skew of
+60.2, 77.9 and 95.5 ps, and IR drops of 0.773% and 0.792% (slice) and
+0.994% and 0.966% (top).
 
 Until the flat run judged only the paths with an end in a slice and
 measured skew without derates, the same inputs failed both checks, hold
