@@ -260,3 +260,4 @@ Records
 - `Reserve progress (R14) <r14_reserve.rst>`_ (S13, S14)
 - `Sign-off under the release bars <signoff_release.rst>`_ (S14, T10)
 - `IR hot spots of the slice <ir_hotspots.rst>`_
+- `IR hot spots of the top <ir_hotspots_top.rst>`_ (T10)
