@@ -13,7 +13,7 @@ check-floorplan:
 ifdef LEVEL
 include flow/$(LEVEL)/settings.mk
 .EXPORT_ALL_VARIABLES:
-unexport content_key lib_set layout_stage
+unexport content_key lib_set layout_stage checks_design_files top_bench TOP_WATCH_RUNS top_watch_sim
 
 FLOW_HOME ?= /opt/orfs/flow
 LEVEL_DIR = flow/$(LEVEL)
