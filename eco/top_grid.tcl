@@ -534,19 +534,20 @@ foreach name $supplies {
 # SPINE COLUMNS
 # VSS has no bump row over the spine, so the spine's VSS current climbs the
 # M9 straps of each VSS column to the first row above it. Straps of the
-# largest M8 width at their wide spacing fill the free M9 beside every
-# column, from the lowest VSS M8 strap to the top of that first row, with
-# the grid's V8 arrays on every VSS M8 strap they cross.
+# grid's own M9 width, which passed the deck, at their wide spacing fill
+# the free M9 beside every column, from the lowest VSS M8 strap to the top
+# of that first row, with the grid's V8 arrays on every VSS M8 strap they
+# cross.
 set spine_column_nets {VSS}
 set m9 [dict get $layers M9]
 set via8 [dict get $vias M8]
 lassign [via_extent $via8 M8] v8_x0 v8_y0 v8_x1 v8_y1
 lassign [via_extent $via8 M9] v9_x0 v9_y0 v9_x1 v9_y1
-set m9_width [[dict get $layers M8] getMaxWidth]
-if {$v9_x1 - $v9_x0 > $m9_width} { error "ECO: via [$via8 getName] is wider than [um $m9_width] um" }
 foreach name $spine_column_nets {
   set net [$block findNet $name]
   if {[dict get $straps $name M9] eq ""} { error "ECO: no M9 strap of $name" }
+  set m9_width [tcl::mathfunc::min {*}[lmap strap [dict get $straps $name M9] { expr {[lindex $strap 2] - [lindex $strap 0]} }]]
+  if {$v9_x1 - $v9_x0 > $m9_width} { error "ECO: via [$via8 getName] is wider than [um $m9_width] um" }
   set rows [lsort -integer -index 1 [dict get $straps $name M8]]
   set low [lindex $rows 0 1]
   set high ""
