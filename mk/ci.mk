@@ -9,7 +9,7 @@
 CI_DIR := build/ci
 CI_LANES := ci-lane-slice ci-lane-top ci-lane-flow
 CI_STEPS := bank-ctrl bank-ctrl-mutant slice25-proof slice105-proof bench-slice bench-top top-bank-watch top-bank-watch-mutant17 \
-  place-slice check-floorplan equiv-slice early-slice synth-top early-top
+  place-slice check-floorplan equiv-slice early-slice synth-top early-top eco-configs
 
 .PHONY: ci ci-summary $(CI_LANES)
 
@@ -52,6 +52,7 @@ ci-lane-flow:
 	$(call ci_step,early-slice,signoff run signoff/rsm_slice.toml --early build/rsm_slice/place/place.def -j 4 --out $(CI_DIR)/signoff_slice_early)
 	$(call ci_step,synth-top,$(MAKE) --no-print-directory synth-top)
 	$(call ci_step,early-top,signoff run signoff/rsm_top.toml --early build/rsm_top/synth/synth.v -j 4 --out $(CI_DIR)/signoff_top_early)
+	$(call ci_step,eco-configs,signoff validate signoff/rsm_slice_eco.toml && signoff validate signoff/rsm_top_eco.toml)
 
 ci-summary:
 	@passed=0; failed=0; \

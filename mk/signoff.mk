@@ -1,18 +1,19 @@
 # SIGN-OFF
-# Rebuilds both levels to GDS and views, runs the sign-off command on each
-# level and then the project's own checks. The two whole runs go one after
-# the other, never side by side, because each can take up to 36 GB. The
-# slice's run needs only the slice's views, so it goes beside the top's
-# layout stages, which take under 10 GB. Every step runs whatever failed
-# before it, and the summary fails if any step failed, stayed open or did
-# not run.
+# Rebuilds both levels to GDS and views with their hot-spot ECOs, runs the
+# sign-off command on each level's ECO configuration and then the
+# project's own checks on the final layouts. The two whole runs go one
+# after the other, never side by side, because each can take up to 36 GB.
+# The slice's run needs only the slice's views, so it goes beside the
+# top's layout stages, which take under 10 GB. Every step runs whatever
+# failed before it, and the summary fails if any step failed, stayed open
+# or did not run.
 SIGNOFF_DIR = build/checks/signoff
 SIGNOFF_SUMMARY = build/checks/signoff_summary.txt
 SIGNOFF_RUNS = build/signoff_runs
 # The top's run is bound by DRC over about a thousand windows, one core a
 # window, while the slice's peaks in memory, so the top gets more cores.
-SIGNOFF_JOBS_rsm_slice = 4
-SIGNOFF_JOBS_rsm_top = 12
+SIGNOFF_JOBS_rsm_slice_eco = 4
+SIGNOFF_JOBS_rsm_top_eco = 12
 # The top's run needs more than 48 GB: it filled that much memory and had
 # 3 GB in swap, most of it in sign-off's own process while LVS traces the
 # top's metal (42.5 GB of it). Memory and swap
@@ -20,8 +21,8 @@ SIGNOFF_JOBS_rsm_top = 12
 # make signoff stops before it starts rather than being killed by the
 # kernel an hour into the top's run.
 SIGNOFF_TOP_MEMORY_GB = 56
-SIGNOFF_STEPS = views-slice route-top gds-top views-top signoff-slice signoff-top \
-  flat-timing clock-skew vt-share layout-slice layout-top scan-shift-slice scan-shift-top four-state ir-slice ir-top
+SIGNOFF_STEPS = views-slice eco-slice route-top gds-top views-top eco-top signoff-slice signoff-top \
+  flat-timing clock-skew vt-share layout-slice layout-top scan-shift-slice scan-shift-top four-state ir-slice ir-top handoff
 
 .PHONY: signoff signoff-summary
 
@@ -37,14 +38,16 @@ signoff: signoff-memory
 .PHONY: signoff-slice-phase signoff-top-phase
 signoff-slice-phase:
 	$(call signoff_step,views-slice,$(MAKE) --no-print-directory views-slice)
-	@( $(call signoff_step_sh,signoff-slice,$(call signoff_run,rsm_slice)) ) & \
+	$(call signoff_step,eco-slice,$(MAKE) --no-print-directory eco-views-slice)
+	@( $(call signoff_step_sh,signoff-slice,$(call signoff_run,rsm_slice_eco)) ) & \
 	  ( $(call signoff_step_sh,route-top,$(MAKE) --no-print-directory route-top); \
 	    $(call signoff_step_sh,gds-top,$(MAKE) --no-print-directory gds-top); \
-	    $(call signoff_step_sh,views-top,$(MAKE) --no-print-directory views-top) ); \
+	    $(call signoff_step_sh,views-top,$(MAKE) --no-print-directory views-top); \
+	    $(call signoff_step_sh,eco-top,$(MAKE) --no-print-directory eco-views-top) ); \
 	  wait
 
 signoff-top-phase: signoff-memory
-	$(call signoff_step,signoff-top,$(call signoff_run,rsm_top))
+	$(call signoff_step,signoff-top,$(call signoff_run,rsm_top_eco))
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,clock-skew,$(MAKE) --no-print-directory clock-skew)
 	$(call signoff_step,vt-share,$(MAKE) --no-print-directory vt-share)
@@ -55,6 +58,7 @@ signoff-top-phase: signoff-memory
 	$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state)
 	$(call signoff_step,ir-slice,$(MAKE) --no-print-directory ir-slice)
 	$(call signoff_step,ir-top,$(MAKE) --no-print-directory ir-top)
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@$(MAKE) --no-print-directory signoff-summary
 
 # Fails when memory and swap together are below SIGNOFF_TOP_MEMORY_GB.
@@ -82,8 +86,8 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_RE
 SIGNOFF_RECORD_CHECKS = bench,size,placement,routing,exceptions,power
 .PHONY: signoff-record-slice signoff-record-top
 signoff-record-slice signoff-record-top: signoff-record-%:
-	signoff run signoff/rsm_$*.toml --only $(SIGNOFF_RECORD_CHECKS) -j $(SIGNOFF_JOBS_rsm_slice) --record \
-	  --out $(SIGNOFF_RUNS)/rsm_$*_record
+	signoff run signoff/rsm_$*_eco.toml --only $(SIGNOFF_RECORD_CHECKS) -j $(SIGNOFF_JOBS_rsm_slice_eco) --record \
+	  --out $(SIGNOFF_RUNS)/rsm_$*_eco_record
 
 # $(1) is the step's name, $(2) its command. The verdict is pass, fail or
 # open, and the closing PASS, FAIL and SIGNOFF lines of its log go beside it.
@@ -124,8 +128,8 @@ FLAT_MODES = func shift
 FLAT_CORNERS = slow typical fast
 FLAT_SKEW_LIMIT = 100
 FLAT_SDC = constraints/rsm_top.sdc
-FLAT_TOP_RUN = $(SIGNOFF_RUNS)/rsm_top
-FLAT_SLICE_RUN = $(SIGNOFF_RUNS)/rsm_slice
+FLAT_TOP_RUN = $(SIGNOFF_RUNS)/rsm_top_eco
+FLAT_SLICE_RUN = $(SIGNOFF_RUNS)/rsm_slice_eco
 FLAT_TOP_NETLIST = $(FLAT_TOP_RUN)/layout/final.v
 FLAT_SLICE_NETLIST = $(FLAT_SLICE_RUN)/layout/final.v
 FLAT_TOP_SPEF_slow = $(FLAT_TOP_RUN)/parasitics/SS.spef
@@ -149,8 +153,8 @@ clock-skew:
 	@$(flat_summary) --check skew
 
 # SLVT SHARE
-VT_SLICE_NETLIST = build/rsm_slice/final/final.v
-VT_TOP_NETLIST = build/rsm_top/final/final.v
+VT_SLICE_NETLIST = build/rsm_slice/eco/final/final.v
+VT_TOP_NETLIST = build/rsm_top/eco/final/final.v
 VT_LIMIT = 28
 
 .PHONY: vt-share
@@ -161,8 +165,8 @@ vt-share:
 
 # FINAL LAYOUTS
 # The floorplan checks of both levels run again on the final layouts.
-LAYOUT_SLICE_DEF = build/rsm_slice/final/final.def
-LAYOUT_TOP_DEF = build/rsm_top/final/final.def
+LAYOUT_SLICE_DEF = build/rsm_slice/eco/final/final.def
+LAYOUT_TOP_DEF = build/rsm_top/eco/final/final.def
 LAYOUT_TOP_SCRIPT = scripts/check_top_floorplan.tcl
 
 .PHONY: layout-slice layout-top
@@ -175,36 +179,46 @@ layout-top:
 # SCAN SHIFT ON THE FINAL NETLISTS
 .PHONY: scan-shift-slice scan-shift-top
 scan-shift-slice:
-	@$(MAKE) --no-print-directory scan-shift SHIFT_LEVEL=rsm_slice SHIFT_CHAINS=4 SHIFT_NETLIST=build/rsm_slice/final/final.v
+	@$(MAKE) --no-print-directory scan-shift SHIFT_LEVEL=rsm_slice SHIFT_CHAINS=4 SHIFT_NETLIST=build/rsm_slice/eco/final/final.v
 
 scan-shift-top:
 	@$(MAKE) --no-print-directory scan-shift SHIFT_LEVEL=rsm_top SHIFT_CHAINS=37 \
-	  SHIFT_NETLIST="build/rsm_top/final/final.v build/rsm_slice/final/final.v"
+	  SHIFT_NETLIST="build/rsm_top/eco/final/final.v build/rsm_slice/eco/final/final.v"
 
 # IR DROP PER RAIL
-# Reads what the ir check of a sign-off run wrote. IR_SLICE_RUN and
-# IR_TOP_RUN can name any run folder, one before a repair or one after it.
-IR_SLICE_RUN = $(SIGNOFF_RUNS)/rsm_slice
-IR_TOP_RUN = $(SIGNOFF_RUNS)/rsm_top
+# Reads what the ir check of a sign-off run wrote, and holds each rail to
+# the limit, to the ECO's goal and below its worst drop before the ECO, in
+# mV, from the frozen design's release runs (S14 and T10). IR_SLICE_RUN and
+# IR_TOP_RUN can name any run folder.
+IR_SLICE_RUN = $(SIGNOFF_RUNS)/rsm_slice_eco
+IR_TOP_RUN = $(SIGNOFF_RUNS)/rsm_top_eco
+IR_SLICE_GOAL = 0.45
+IR_TOP_GOAL = 0.9
+IR_SLICE_BEFORE = VDD=3.839 VSS=4.172
+IR_TOP_BEFORE = VDD=6.909 VSS=6.422
 
 .PHONY: ir-slice ir-top
 ir-slice:
-	@python3 scripts/ir_rails.py --run $(IR_SLICE_RUN) --limits signoff/rsm_slice.limits.toml
+	@python3 scripts/ir_rails.py --run $(IR_SLICE_RUN) --limits signoff/rsm_slice.limits.toml --goal $(IR_SLICE_GOAL) \
+	  $(addprefix --before ,$(IR_SLICE_BEFORE))
 
 ir-top:
-	@python3 scripts/ir_rails.py --run $(IR_TOP_RUN) --limits signoff/rsm_top.limits.toml
+	@python3 scripts/ir_rails.py --run $(IR_TOP_RUN) --limits signoff/rsm_top.limits.toml --goal $(IR_TOP_GOAL) \
+	  $(addprefix --before ,$(IR_TOP_BEFORE))
 
 # DROP MAPS
-# make ir-maps IR_MAP_LEVEL=rsm_top draws the top's run instead.
+# make ir-maps IR_MAP_LEVEL=rsm_top draws the top's run instead. The maps of the
+# runs before the ECO were drawn with IR_MAP_NAME set to the level alone.
 IR_MAP_LEVEL = rsm_slice
 IR_MAP_RUN = $(if $(filter rsm_top,$(IR_MAP_LEVEL)),$(IR_TOP_RUN),$(IR_SLICE_RUN))
 IR_MAP_NETS = VDD VSS
+IR_MAP_NAME = $(IR_MAP_LEVEL)_eco
 
 .PHONY: ir-maps
 ir-maps:
 	@for net in $(IR_MAP_NETS); do \
 	  python3 scripts/ir_map.py --run $(IR_MAP_RUN) --net $$net --limits signoff/$(IR_MAP_LEVEL).limits.toml \
-	    --out runs/pictures/ir_$(IR_MAP_LEVEL)_$$net.png || exit 1; \
+	    --out runs/pictures/ir_$(IR_MAP_NAME)_$$net.png || exit 1; \
 	done
 
 ifeq ($(LEVEL),rsm_slice)

@@ -37,7 +37,20 @@ def main():
     parser.add_argument("--run", required=True, help="the run's --out folder")
     parser.add_argument("--limits", required=True, help="limits file with [limits] ir_drop_pct")
     parser.add_argument("--supply", type=float, default=0.7, help="volts at the power corner (ASAP7 typical)")
+    parser.add_argument("--goal", type=float, help="percent that each net must stay within after an ECO")
+    parser.add_argument("--before", action="append", default=[], metavar="NET=MV",
+                        help="a net's worst drop before the ECO, which the run must fall below")
     args = parser.parse_args()
+
+    before = {}
+    for item in args.before:
+        net, _, value = item.partition("=")
+        try:
+            before[net] = float(value)
+        except ValueError:
+            print(f"FAIL --before {item} is no NET=MV")
+            print("IR RAILS FAIL: could not run")
+            return 2
 
     try:
         limit = float(tomllib.load(open(args.limits, "rb"))["limits"]["ir_drop_pct"])
@@ -53,6 +66,10 @@ def main():
 
     failures = 0
     print(f"{args.run}: supply {args.supply:g} V, limit {limit:g}% ({10 * args.supply * limit:.2f} mV)")
+    nets = {path.name[: -len(".voltage.csv")] for path in files}
+    for net in sorted(set(before) - nets):
+        print(f"FAIL {net}: a figure before the ECO is given, but the run has no voltages of it")
+        failures += 1
     for path in files:
         net = path.name[: -len(".voltage.csv")]
         nominal = 0.0 if net.upper().startswith(("VSS", "GND")) else args.supply
@@ -69,8 +86,19 @@ def main():
         print(f"{verdict} {net}: worst drop {1000 * drop:.2f} mV, {share:.3f}% at {row['Instance']}/{row['Terminal']} "
               f"on {row['Layer']} ({float(row['X location']):.2f}, {float(row['Y location']):.2f}) um; "
               f"{over} of {len(values)} pins over the limit")
+        if args.goal is not None:
+            verdict = "FAIL" if share > args.goal else "pass"
+            failures += verdict == "FAIL"
+            print(f"{verdict} {net}: {share:.3f}% against the ECO's goal of {args.goal:g}%")
+        if net in before:
+            verdict = "FAIL" if 1000 * drop >= before[net] else "pass"
+            failures += verdict == "FAIL"
+            print(f"{verdict} {net}: {before[net]:.2f} mV before the ECO, {1000 * drop:.2f} mV after")
+        elif before:
+            print(f"FAIL {net}: no figure before the ECO is given")
+            failures += 1
     if failures:
-        print(f"IR RAILS FAIL: {failures} of {len(files)} nets")
+        print(f"IR RAILS FAIL: {failures} failed items over {len(files)} nets")
         return 1
     print(f"IR RAILS PASS: {len(files)} nets")
     return 0

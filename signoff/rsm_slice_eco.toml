@@ -1,6 +1,8 @@
 include = "signoff/rsm_slice.limits.toml"
 design = "designs/rsm_slice.json"
-name = "rsm_slice_eco"
+# The ECO keeps the frozen design's name, so that its figures are held to
+# the same record.
+name = "rsm_slice"
 # Each timing audit walks every port of about 90,000 cells on one thread, and
 # the slice's ran past the default hour, so every time-out is tripled.
 patience = 3
