@@ -26,24 +26,31 @@ failed, as its section says.
 Sign-off run
 ------------
 
-``make signoff`` rebuilds both levels from a clean checkout and judges
-them. It builds the slice to its views, then the top to GDS and views, and
-runs the sign-off command on the slice and then on the top. The two whole
-runs go one after the other, never side by side, because each can take up
-to 36 GB. Our own checks follow. Every step runs whatever failed before it.
-Each prints one line with its verdict and the closing lines of its log, and
-the summary goes to ``build/checks/signoff_summary.txt``. The target exits
-non-zero if any step failed, stayed open or did not run.
+``make signoff`` rebuilds both levels from a clean checkout, with their
+hot-spot ECOs, and judges the final layouts. It builds the slice to its
+views and runs the slice's ECO, then the top to GDS and views and the
+top's ECO on the slice's post-ECO views. It runs the sign-off command on
+each level's ECO configuration (``signoff/rsm_slice_eco.toml`` and
+``signoff/rsm_top_eco.toml``), first the slice's and then the top's. The
+two whole runs go one after the other, never side by side, because each can
+take up to 36 GB. Our own checks follow, on the post-ECO netlists, layouts
+and runs, and the hand-off is collected last. Every step runs whatever
+failed before it. Each prints one line with its verdict and the closing
+lines of its log, and the summary goes to
+``build/checks/signoff_summary.txt``. The target exits non-zero if any step
+failed, stayed open or did not run.
 
 ==================  ====================================================
 step                command
 ==================  ====================================================
 views-slice         ``make views-slice``
+eco-slice           ``make eco-views-slice``
 route-top           ``make route-top``
 gds-top             ``make gds-top``
 views-top           ``make views-top``
-signoff-slice       ``signoff run signoff/rsm_slice.toml``, whole
-signoff-top         ``signoff run signoff/rsm_top.toml``, whole
+eco-top             ``make eco-views-top``
+signoff-slice       ``signoff run signoff/rsm_slice_eco.toml``, whole
+signoff-top         ``signoff run signoff/rsm_top_eco.toml``, whole
 flat-timing         ``make flat-timing``
 clock-skew          ``make clock-skew``
 vt-share            ``make vt-share``
@@ -54,14 +61,21 @@ scan-shift-top      ``make scan-shift-top``
 four-state          ``make four-state``
 ir-slice            ``make ir-slice``
 ir-top              ``make ir-top``
+handoff             ``make handoff``
 ==================  ====================================================
 
-The sign-off runs take ``-j 4`` and write to ``build/signoff_runs/rsm_slice``
-and ``build/signoff_runs/rsm_top``. A sign-off step passes only on
+The sign-off runs take ``-j 4`` (slice) and ``-j 12`` (top), apply the
+release bars and write to ``build/signoff_runs/rsm_slice_eco`` and
+``build/signoff_runs/rsm_top_eco``. A sign-off step passes only on
 ``SIGNOFF PASS``. ``SIGNOFF OPEN`` exits 0 but is recorded as open, since
 the design is signed off only when one such run passes at every level and
 every own check passes. Logs and verdicts of the steps are in
 ``build/checks/signoff``.
+
+The ECO configurations keep the names ``rsm_slice`` and ``rsm_top``, so
+their main figures are held to the same rows of ``runs/signoff.csv`` as
+the frozen design's. The ECO moves none of them by more than the 2% that
+the record allows.
 
 Four-state run
 --------------
@@ -308,13 +322,26 @@ The bad input holds a VDD pin at 0.693 V, a drop of 1.0%, and the check
 failed on VDD against the slice's 0.8% while VSS passed at 0.3%. Against
 the top's 1.6% the same input passes.
 
+For the hot-spot ECO the check also takes the ECO's goal in percent
+(``--goal``) and each net's worst drop before the ECO in mV (``--before
+NET=MV``). A net fails over its goal, and unless its drop after the ECO is
+below the figure before. A figure for a net without voltages, or a net
+without a figure, fails too. ``make ir-slice`` and ``make ir-top`` pass the
+goals of the ECO configurations (0.45% and 0.9%) and the drops of the
+frozen design's release runs (slice VDD 3.839 and VSS 4.172 mV, top 6.909
+and 6.422 mV). Run on the frozen slice's own release run, the check failed
+on both rails against the goal of 0.45% and on VSS, whose drop equalled the
+figure given.
+
 ``scripts/ir_map.py`` shows where a rail drops. It bins the same voltages
 over the die (the outline comes from the run's ``layout/final.def``), draws
 each bin's worst pin on a colour scale that has the level's limit marked,
 and prints the five worst places. A place is the worst pin left and every
 pin within 10 um of it, with the box of the pins that reach 90% of its
-drop. ``make ir-maps`` writes ``runs/pictures/ir_LEVEL_NET.png`` for both
-rails of the slice's run, or of the top's with ``IR_MAP_LEVEL=rsm_top``.
+drop. ``make ir-maps`` writes ``runs/pictures/ir_LEVEL_eco_NET.png`` for
+both rails of the slice's ECO run, or of the top's with
+``IR_MAP_LEVEL=rsm_top``. The maps before the ECO, ``ir_LEVEL_NET.png``,
+came from the frozen design's runs with ``IR_MAP_NAME`` set to the level.
 The map is not a check, so a drop over the limit does not fail it, but a
 missing file, a missing column or a row that cannot be read does. The bad
 input ``tests/cases/ir_map_bad`` has a VDD row with five fields and a VSS

@@ -241,8 +241,10 @@ R7    Passes: slice config run; both models.
 R8    Passes: top core_reset and apb_reset runs, each reset alone in
       mid-traffic with accesses swept across the stated windows.
 R9    Passes: the top's ir check with the bump lattices as its sources,
-      VDD 0.987% and VSS 0.917% against the top's 1.6% (run T10). The record of the worst
-      drop per rail after the hot-spot ECO is still to come.
+      VDD 0.987% and VSS 0.917% against the top's 1.6% (run T10), and
+      after the hot-spot ECO VDD 0.630% and VSS 0.714% (run T11). The run
+      record of the hot-spot ECO has the worst drop per rail of both
+      levels before and after it.
 R10   Passes: slice review, stream (243 Gb/s) and virus runs.
 R11   Superseded by the first synthesis: the slice is 96.12 um by 575.64 um
       at 53% utilization (run S14, outline frozen at the RTL freeze); see

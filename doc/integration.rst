@@ -12,42 +12,60 @@ and its budgets in the Ericeira-RSM specification.
 Views
 -----
 
-``make views-slice`` and ``make views-top`` build the hand-off views of each
-level from a clean checkout, after its layout, under
-``build/rsm_slice/views/`` and ``build/rsm_top/views/``. The top's views
-take the slice's. Views are not committed. NAME below is ``rsm_slice`` or
-``rsm_top``.
+The hand-off is the final design, after the hot-spot ECO of each level
+(runs S15 and T11). ``make handoff`` collects it under
+``build/handoff/rsm_slice/`` and ``build/handoff/rsm_top/`` from the ECO
+stages' views and the two levels' sign-off runs, and fails if any file is
+missing. ``make signoff`` builds all of it from a clean checkout and
+collects it as its last step. Views are not committed. NAME below is
+``rsm_slice`` or ``rsm_top``.
 
-============  ========================  ==============================================
-view          file                      notes
-============  ========================  ==============================================
-layout        ``NAME.gds``              merged with the standard cells; the SRAMs
-                                        are empty cells, as the kit ships no
-                                        SRAM layout
-abstract      ``NAME.lef``              outline, pins, supply pins and obstructions
-timing        ``NAME_ss.lib``,          one file per corner: SS 0.63 V 100 C,
-              ``NAME_tt.lib``,          TT 0.70 V 25 C, FF 0.77 V 0 C
-              ``NAME_ff.lib``
-netlist       ``NAME.v``                final netlist, scan chains stitched
-parasitics    ``NAME_ss.spef``,         extracted from the routed layout, one
-              ``NAME_tt.spef``,         file per corner (ASAP7 has one set of
-              ``NAME_ff.spef``          rules, so the three are equal)
-constraints   ``NAME_func.sdc``,        the committed constraints read in each mode
-              ``NAME_shift.sdc``
-============  ========================  ==============================================
+=================  ============================  ==========================================
+view               file                          use
+=================  ============================  ==========================================
+layout             ``NAME.gds``                  merged with the standard cells and, in the
+                                                 top, the slice's GDS; the SRAMs are empty
+                                                 cells, as the kit ships no SRAM layout
+abstract           ``NAME.lef``                  placement and routing of the chip: outline,
+                                                 pins, supply pins and obstructions
+timing             ``NAME_ss.lib``,              chip timing, one file per corner: SS 0.63 V
+                   ``NAME_tt.lib``,              100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+                   ``NAME_ff.lib``
+netlist            ``NAME.v``                    gate-level simulation, equivalence and
+                                                 flat timing; scan chains stitched
+parasitics         ``NAME_ss.spef``,             flat timing with the netlist; one file per
+                   ``NAME_tt.spef``,             corner (ASAP7 has one set of rules, so the
+                   ``NAME_ff.spef``              three are equal)
+constraints        ``NAME_func.sdc``,            the committed constraints of each mode, as
+                   ``NAME_shift.sdc``            read by the layout tool
+power activity     ``NAME_virus_activity.tcl``   switching activity of every net in the
+                                                 power-virus run of the testbench, as the
+                                                 sign-off command's power check derived it,
+                                                 for the chip's own power and IR analysis
+IR results         ``ir/VDD.voltage.csv``,       voltage of every supply pin and current of
+                   ``ir/VSS.voltage.csv``,       every grid resistor from the level's
+                   ``ir/*.current.csv``,         sign-off IR run, with the worst drop of each
+                   ``ir/summary.txt``            rail and where it lies
+verdict            ``signoff_verdict.txt``       the verdict of the level's whole sign-off
+                                                 run, and whether it used the release bars
+=================  ============================  ==========================================
 
 Each Liberty file is written in a session that holds only that corner, and
 from constraints that leave out the clock port's driving cell. Otherwise that
-cell's delay would be counted into every arc of the view. Figures that rest on the SRAM
-models, which have a typical view only, are estimates.
+cell's delay would be counted into every arc of the view. Figures that rest
+on the SRAM models, which have a typical view only, are estimates.
+
+The frozen design's views (``make views-slice`` and ``make views-top``, under
+``build/rsm_slice/views/`` and ``build/rsm_top/views/``) still build, but
+they are not the hand-off.
 
 Placement
 ---------
 
 The eight slices stand in one row over the spine, ``u_slice_0`` at the west
 end, all in the same orientation with their ports on their south edges. The
-slice pitch is 89 um (81 um of slice and an 8 um channel). The exact
-positions come from the top's floorplan and are fixed at RTL freeze.
+slice pitch is 104.544 um (96.12 um of slice and an 8.42 um channel). The
+exact positions come from the top's floorplan and are fixed at RTL freeze.
 
 =========  ========================================  ==============
 edge       interface                                 pin layers
@@ -136,10 +154,12 @@ The offload engine must:
 - ignore reports for a connection that it has closed, whose sequence number
   is not specified.
 
-Until Design review, R14 is settled, a slice short of cells can hang if the
-engine resends only full-size segments. Resending in short segments after a
-report lowers that risk but does not remove it. A segment of 577 bytes or
-fewer touches at most ten cells, the size of the reserve.
+When a slice is short of cells, the first connection whose in-order data
+does not fit is granted the reserve, and its segment is cut back to the end
+of its current piece and to the free cells. The rest is reported as
+trimmed, and the engine resends it (specification, section Window,
+islands, drops and ownership). Since the fix of Design review, R14, this
+makes progress whatever segment sizes the engine resends.
 
 The host side must take whole pieces and rebuild long messages from their
 ``egr_piece`` flags and ``egr_msg_len``. Holding ``egr_ready`` low fills the

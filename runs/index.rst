@@ -240,6 +240,25 @@ figure.
      - 0
      - -
 
+   * - S15
+     - slice, hot-spot ECO on S14
+     - GDS, views, whole sign-off
+     - +25.1 (sign-off)
+     - 0
+     - 12.2 (sign-off)
+     - 0 after the incremental route
+     - 0
+     - 53%
+   * - T11
+     - top, hot-spot ECO on T10, with S15
+     - GDS, views, whole sign-off
+     - +30.4 (sign-off)
+     - 0
+     - 12.1 (sign-off)
+     - no routing (metal-only ECO)
+     - 0
+     - -
+
 Records
 -------
 
@@ -261,3 +280,4 @@ Records
 - `Sign-off under the release bars <signoff_release.rst>`_ (S14, T10)
 - `IR hot spots of the slice <ir_hotspots.rst>`_
 - `IR hot spots of the top <ir_hotspots_top.rst>`_ (T10)
+- `Hot-spot IR ECO <eco.rst>`_ (S15, T11)

@@ -121,10 +121,10 @@ the channel took no strap, and they are not a cause at these figures.
 ECO trial
 ---------
 
-``eco/slice_straps.tcl`` takes the places that ``scripts/ir_map.py``
-printed (``--clusters 12`` for each rail) and, for each, finds its rail,
-the nearest M5 strap of its net and the M6 straps above and below by query
-of the database. It adds an M5 strap of the grid's 120 nm width from the
+The trial script (``eco/slice_straps.tcl``, since removed) took the
+places that ``scripts/ir_map.py`` printed (``--clusters 12`` for each rail)
+and, for each, found its rail, the nearest M5 strap of its net and the M6
+straps above and below by query of the database. It added an M5 strap of the grid's 120 nm width from the
 hot spot's rail to the nearer M6 strap of its net, on the free M5 track
 nearest the hot spot, with a V5 via at the M6 end. Stacks land on the hot
 spot's rail and on the other rails of the net that the strap crosses. They
@@ -178,16 +178,15 @@ keepout on M4. The clearances above were added after that, and three
 places lost their strap. Both solves report every shape of each net as
 connected.
 
-What stays open
----------------
+What followed
+-------------
 
-- The 14 places left alone need tracks. Ripping up a few signal wires and
-  rerouting them around a strap, or moving the memory clock buffers one
-  strap pitch into the channel, would reach them.
-- At the next full layout run, a grid whose pairs fall inside the rows at
-  each halo edge would remove the stubs.
-- The ECO is not part of the flow. Its layout has not been through the GDS
-  merge or sign-off, so sign-off's ir, DRC and LVS checks have not seen it.
+The 14 places that the trial could not reach needed tracks that the strips
+do not have. The ECO that was made instead (runs S15, the record of the
+hot-spot ECO) leaves M5 alone. It carries the rails on to the strap pairs
+in the halos, where M2 to M4 are freer, and moves the clock buffers that
+sat beyond the last stack onto it. The trial script was removed when that
+ECO landed, and its figures above stay our estimates.
 
 What was read and what was not
 ------------------------------
