@@ -242,7 +242,7 @@ R8    Passes: top core_reset and apb_reset runs, each reset alone in
       mid-traffic with accesses swept across the stated windows.
 R9    Passes: the top's ir check with the bump lattices as its sources,
       VDD 0.987% and VSS 0.917% against the top's 1.6% (run T10), and
-      after the hot-spot ECO VDD 0.630% and VSS 0.714% (run T11). The run
+      after the hot-spot ECO VDD 0.754% and VSS 0.817% (run T11, release run). The run
       record of the hot-spot ECO has the worst drop per rail of both
       levels before and after it.
 R10   Passes: slice review, stream (243 Gb/s) and virus runs.

@@ -108,17 +108,22 @@ slice  VDD   3.84 mV, 0.548%, east strip at the top    2.48 mV, 0.355%, a filler
                                                        (43.01, 36.45)
 slice  VSS   4.17 mV, 0.596%, bank 7's memory clock    2.73 mV, 0.390%, a register in the east
              buffer (74.52, 570.78)                    strip beside bank 5 (75.19, 400.14)
-top    VDD   6.91 mV, 0.987%, ``u_slice_4``            4.41 mV, 0.630%, the spine's top row at
-             (474.01, 322.47)                          its west end, ``rebuffer3885``
-                                                       (32.67, 32.67)
-top    VSS   6.42 mV, 0.917%, the spine's top row at   5.00 mV, 0.714%, the same cell,
+top    VDD   6.91 mV, 0.987%, ``u_slice_4``            5.28 mV, 0.754%, ``_42892_`` at the
+             (474.01, 322.47)                          core's east edge (842.13, 46.17)
+top    VSS   6.42 mV, 0.917%, the spine's top row at   5.72 mV, 0.817%, the same cell,
              its west end, ``load_slew12625``          ``load_slew12625`` (32.29, 32.94)
              (32.29, 32.94)
 =====  ====  ========================================  ========================================
 
-The sum of the two levels' worst drops falls from 1.54% to 0.99% of the
-supply on VDD and from 1.51% to 1.10% on VSS, against the 2.4% that both
-levels share at the virus power.
+The "after" figures are those of the whole release runs in ``make
+signoff`` (the release 1.0 record). The top's partial run above, on the
+same layout, read 4.41 mV (VDD) and 5.00 mV (VSS) at the spine's west end;
+the whole run reads 5.28 and 5.72 mV, the figures that the ECO script's own
+estimate on a copy of the routed top had given. We have not traced the
+difference between the two runs, and the whole run's figures stand. The
+sum of the two levels' worst drops falls from 1.54% to 1.11% of the supply
+on VDD and from 1.51% to 1.21% on VSS, against the 2.4% that both levels
+share at the virus power.
 The maps after the ECO are ``runs/pictures/ir_rsm_slice_eco_*.png`` and
 ``ir_rsm_top_eco_*.png``, beside the maps before it.
 
@@ -159,7 +164,7 @@ What failed or went unchecked
 - At the top, 66 VSS M5 joins (all of those at the spine's west end, where
   signal wires hold the M5 tracks) and 43 M7 pieces found no free track and
   were left out. The top's VSS worst stays at the spine's west end, at
-  0.714% against the goal of 0.9%.
+  0.817% against the goal of 0.9%.
 - The top's clock buffers at the spine's west end were not moved, for the
   reason given above.
 - The drops are static, at the virus power, with ideal supplies at the bump

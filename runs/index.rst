@@ -281,3 +281,4 @@ Records
 - `IR hot spots of the slice <ir_hotspots.rst>`_
 - `IR hot spots of the top <ir_hotspots_top.rst>`_ (T10)
 - `Hot-spot IR ECO <eco.rst>`_ (S15, T11)
+- `Release 1.0 <release_1.0.rst>`_ (S15, T11)
