@@ -176,23 +176,47 @@ bypasses the reset synchronizers, so the resets act straight from the pins in
 test. Chain lengths are set when the chains are stitched after placement,
 and are given in the netlist view.
 
+The slice as a block
+--------------------
+
+Chip integration that reuses ``rsm_slice`` alone takes these figures from
+its post-ECO views (run S15, release 1.0):
+
+- Ports: every port is registered next to its pin, and each side of the
+  boundary owns half of the period: 500 ps outside the slice for every
+  input and output, counted from the mean clock arrival at the slice's
+  port registers (``rsm_slice_func.sdc``). Inputs are taken as driven by a
+  BUFx2 and outputs as loaded by 5 fF.
+- Clock: the Liberty views give a minimum period of 979.2 ps at SS, 735.3
+  ps at TT and 614.5 ps at FF. The clock insertion from the ``clk`` pin,
+  with an ideal edge, is 255.0 to 326.8 ps at SS, 200.8 to 270.9 ps at TT
+  and 172.3 to 241.9 ps at FF (min and max clock tree paths, rise and
+  fall); sign-off measures 46.1 ps of skew inside the slice.
+- Power: 111.1 mW on the power-virus workload at TT, of which the memories
+  take 72.9 mW (locked memory power added to their Liberty power, so an
+  estimate) and the clock 7.2 mW; leakage 1.7 mW.
+- IR: the slice's worst static drop under the virus is 0.355% on VDD and
+  0.390% on VSS of its 0.8% share, over its M6 supply straps.
+
 Status
 ------
 
-This section gives the sign-off state of each level at hand-off. The RTL
-and the outline are frozen (the run record on RTL freeze).
+This section gives the sign-off state of each level at hand-off, from
+release 1.0 (``make signoff`` on a clean checkout of ``7ca9c73``, the
+release record). The RTL and the outline are frozen (the run record on
+RTL freeze).
 
-- Slice: routed, with GDS and views (run S14, with the fix of R14). Its
-  whole sign-off run under the release bars, made by ``make signoff`` from
-  a clean checkout, ended SIGNOFF PASS: setup +25.1 ps, hold +12.2 ps,
-  111.1 mW on the virus workload, IR drop 0.548% (VDD) and 0.596% (VSS)
-  against the slice's 0.8% share. The GDS holds the SRAMs as empty cells.
-- Top: routed, with GDS and views (run T10). Its whole sign-off run under
-  the release bars ended SIGNOFF PASS, DRC and LVS among its 30 checks:
-  setup +30.5 ps, hold +12.3 ps, 906.9 mW, IR drop 0.987% (VDD) and 0.917%
-  (VSS) against the top's 1.6% share (the release sign-off record).
-- Across the hierarchy the core clock's late arrivals spread over 83.8,
-  67.8 and 87.0 ps at the slow, typical and fast corners, against 100 ps.
+- Slice: S15, the hot-spot ECO on S14. Its whole sign-off run of the ECO
+  configuration under the release bars ended SIGNOFF PASS: setup +25.1
+  ps, hold +12.2 ps, 111.1 mW on the virus workload, IR drop 0.355% (VDD)
+  and 0.390% (VSS) against the slice's 0.8% share. The GDS holds the SRAMs
+  as empty cells.
+- Top: T11, the hot-spot ECO on T10, built with S15's views. Its whole
+  sign-off run under the release bars ended SIGNOFF PASS, DRC and LVS
+  among its 30 checks: setup +30.4 ps, hold +12.1 ps, 906.9 mW, IR drop
+  0.754% (VDD) and 0.817% (VSS) against the top's 1.6% share.
+- Across the hierarchy the core clock's late arrivals spread over 83.3,
+  68.0 and 87.1 ps at the slow, typical and fast corners, against 100 ps.
   The slices' trees scale less between corners than the top's, so the
   spine is aligned to split the spread between the slow and fast corners.
   An integrator timing the die flat sees this skew, and the port budgets of
