@@ -119,5 +119,6 @@ What was not checked
 - DRC ran on the windows that sign-off draws, not on the whole die.
 - Memory use was not sampled in this run.
 - Top mutants 94 and 11 have neither a proof nor a test (pending rows).
-- After ``7ca9c73`` only documents, run records and pictures changed, so no
+- After ``7ca9c73`` only documents, run records, pictures and the pending
+  list (its row on the memory power) changed, so no
   input of either run changed before the release commit.
