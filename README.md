@@ -22,8 +22,9 @@ from nothing on a new machine: both levels to GDS, the hot-spot ECO of each
 (S15 and T11), a whole sign-off run of each level's ECO configuration under
 the release bars (`--release`), and the own checks on the final layouts.
 The commits after `7ca9c73` change only documents, run records and
-pictures. Release 1.0 is the commit that last changed this paragraph
-(`git log -1 -L` on it gives the hash); its record is
+pictures. Release 1.0 is the commit that last changed this paragraph,
+the last commit of the release (`git log -1 README.md` gives its hash);
+its record is
 [runs/release_1.0.rst](runs/release_1.0.rst).
 [runs/index.rst](runs/index.rst) has the run table. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV, hold at the fast corner too. The
