@@ -45,7 +45,7 @@ The results on the design as it stands follow the table.
      - Slice bench, 1,024-byte unaligned segments and long messages.
        Message-level model, progress check.
    * - R3
-     - A 512-byte body whose prefix starts at byte 59 to 63 of a cell spans
+     - A 512-byte body whose prefix starts at byte 60 to 63 of a cell spans
        ten cells, but a queue entry listed nine. Either a cell leaks or four
        body bytes are lost.
      - high

@@ -261,9 +261,10 @@ review deadlocked that way.
 - An in-order segment that does not fit otherwise may use every free cell of
   each group if no grant is held or its own connection holds it. It first
   spends three extra S3 cycles, in which its plan is cut back to the nearer of
-  two ends: the end of its current piece (the end of the prefix while the
-  prefix is incomplete), and the start of the first cell it needs for which
-  its group has no free cell left, counting in stream order from P's cell.
+  two ends: the end of its current piece (the end of the prefix when the
+  prefix was incomplete before the segment), and the start of the first
+  cell it needs for which its group has no free cell left, counting in
+  stream order from P's cell.
   The bytes cut off are reported as trimmed, so the offload engine resends
   them. If nothing is left, the segment is dropped (cause 2). Otherwise it is
   judged again as cut: it takes the grant if the part kept still needs the

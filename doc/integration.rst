@@ -114,9 +114,9 @@ The integrator provides:
 - ``pclk`` at 100 MHz, asynchronous to ``clk``.
 - ``rst_n`` and ``presetn``, active low. Each may be asserted at any time,
   alone or with the other, and is released through a synchronizer inside the
-  block. Each must stay low for at least four cycles of its clock while the
-  clock runs, because the registers take the synchronized reset on a clock
-  edge.
+  block. ``rst_n`` must stay low for at least five rising edges of ``clk``,
+  and ``presetn`` for at least four ``pclk`` cycles, while its clock runs,
+  because the registers take the synchronized reset on a clock edge.
 - ``scan_en`` and ``test_mode`` tied low in functional operation.
 
 After ``rst_n`` rises, the block keeps ``ing_ready`` low for the 256-cycle

@@ -207,9 +207,11 @@ without it.
 The sender need not pace segments. The slice works one beat a cycle and at
 most one segment in two cycles, and lowers ``seg_ready`` when its input
 buffer fills. It also holds ``seg_ready`` low in reset and during the
-initialization sweep, while it takes a command, and while the framer reads
-stored prefixes back after a hole is filled. It holds ``cfg_ready`` low in
-reset, during the sweep, and while it cannot take another command.
+initialization sweep, while it takes a command, while the framer reads
+stored prefixes back after a hole is filled, and after a close of an open
+connection or a protocol error until every piece queued before it has been
+sent and the connection's cells have returned. It holds ``cfg_ready`` low
+in reset, during the sweep, and while it cannot take another command.
 
 Messages
 --------
@@ -300,24 +302,31 @@ Free cells
 
 Ten of the 512 cells are a reserve, five in each bank group. A segment's
 stream cell ``s`` always takes a cell of group ``s[0]``, so free cells are
-counted per group. The cells counted as free for a segment in a group are the
-cells of that group owned by no connection and no queued piece, less five,
-with these exceptions:
+counted per group. The ordinary free cells of a group are the cells of that
+group owned by no connection and no queued piece, less five. A segment may
+use only these, with these exceptions:
 
 - The reserve is granted to one connection at a time, the first whose
   in-order bytes find too few free cells without it. The segment that
   triggers the grant may use the reserve, and so may the holder's later
   in-order segments.
-- Such a segment keeps its bytes only up to the end of its current piece, or
-  up to the end of the prefix while the prefix is incomplete, and only up to
+- Such a segment, when it does not fit in the ordinary free cells, keeps its
+  bytes only up to the end of its current piece, or up to the end of the
+  prefix when the prefix was incomplete before the segment, and only up to
   the first cell it needs for which its group has no free cell left. The
   bytes cut off are added to ``evt_trim_bytes``, and ``evt_seq`` reports the
-  new P.
+  new P. A segment whose cut-back part fits in the ordinary free cells
+  takes no grant.
 - The grant ends when the holder holds no cell that it took under the grant,
   which is once the pieces those cells belong to are queued, or when the
-  holder is closed by a command or a protocol error. A holder whose sender
-  stops keeps the grant until it is closed, so the offload engine must
-  resend from every reported point or close the connection.
+  holder is closed by a command or a protocol error. The cells that it took
+  under the grant are those taken by its segments that did not fit in the
+  ordinary free cells. A holder whose sender stops keeps the grant until it
+  is closed, so the offload engine must resend from every reported point or
+  close the connection.
+- For a segment whose first beat reaches the port within four cycles after
+  the last beat of the holder's segment that ends the grant, or that waits
+  behind that segment, whether the grant has ended is free.
 - Out-of-order bytes do not use the reserve.
 
 When a piece is queued while P is exactly its end and no out-of-order byte
@@ -326,10 +335,11 @@ with the connection.
 
 Which cells are free at a given moment depends on when the reader returns
 the cells of sent pieces, and so on ``msg_ready``. A testbench therefore
-checks that a cause-2 drop was possible rather than predicting it. A drop
-is possible when, in some bank group, the segment needed at least one new
-cell, and the cells of that group held by connections, by pieces not yet sent
-in full, needed by the segment and kept as reserve together exceed 256.
+checks that a cause-2 drop was possible rather than predicting it. For a
+segment that may not use the reserve, a drop is possible when, in some bank
+group, the segment needed at least one new cell, and the cells of that
+group held by connections, by pieces not yet sent in full, needed by the
+segment and kept as reserve together exceed 256.
 
 Events
 ~~~~~~
@@ -337,7 +347,8 @@ Events
 Each segment gives exactly one ``evt_seg_accepted`` or ``evt_seg_dropped``
 pulse, in segment order. ``evt_conn`` and ``evt_seq`` are valid with it.
 ``evt_seq`` is P after the segment, except on a cause-0 drop, where it is not
-specified.
+specified. On the segment that makes a bad prefix in order, ``evt_seq``
+reports P past all of the segment's in-order bytes.
 
 ==================  ===================================================
 cause               the segment is dropped because
@@ -393,12 +404,13 @@ APB registers
 
 The APB port is APB3 in the ``pclk`` domain, with word accesses only.
 Registers on the APB side answer with no wait state, ``apb_pready`` being
-high in the first cycle of the access phase. Registers on the core side are
-reached through a request and acknowledge handshake between the clock
-domains, and ``apb_pready`` rises when the acknowledge returns. The number of
-wait states is not fixed, but a core-side access ends within eight ``pclk``
-cycles of its access phase, the first access after an APB reset included. No
-access waits on a slice.
+high in the first cycle of the access phase. An access to them whose setup
+phase is the first ``pclk`` cycle after ``presetn`` rises has one wait state.
+Registers on the core side are reached through a request and acknowledge
+handshake between the clock domains, and ``apb_pready`` rises when the
+acknowledge returns. A core-side access has four wait states, and ends
+within eight ``pclk`` cycles of its access phase around a reset of either
+side. No access waits on a slice.
 
 ==========================  =========  =====  ===========  ==============
 offset                      name       side   access       reset
@@ -471,8 +483,8 @@ An access ends with ``apb_pslverr`` high, has no effect, and returns
 - a write to ``CMD_OP`` with an op other than 1 or 2,
 - a write to ``CMD_OP`` that opens with ``CMD_QUEUE`` = 63,
 - a write to ``CMD_OP`` while the addressed slice's command register is busy,
-- an access to a core-side register that starts while the core side is in
-  reset, or is in flight when the core reset is asserted.
+- an access to a core-side register that starts or is in flight around a
+  core reset, in the windows given under Requests that meet.
 
 Resets at the ports
 -------------------
@@ -502,7 +514,7 @@ Two segments of one connection
   follows, down to the minimum spacing of two cycles. The outcome is that of
   taking the segments one after the other in port order. Segments of
   different connections do not affect each other, except through the free
-  cells and the reserve.
+  cells, the reserve and the wait after a close.
 
 A segment and a command for one connection
   They take effect in the order in which they reached the slice's ports. A
@@ -517,7 +529,11 @@ A segment and a command for one connection
 A close with pieces still queued
   Pieces queued before the close leave, in order and complete. Data not yet
   queued is discarded. The connection's cells return to the free map, one a
-  cycle, after the last of those pieces has been sent.
+  cycle, after the last of those pieces has been sent. Until then the slice
+  works no segment of any connection. Segments that arrive meanwhile wait at
+  the port, and ``seg_ready`` falls once its buffer is full. With
+  ``msg_ready`` low this lasts as long as the stall. A protocol error with
+  pieces still queued has the same wait.
 
 An open while a close is still freeing cells
   The open takes effect as a fresh connection. Nothing held before the close
@@ -536,18 +552,44 @@ Counter reads while counting
   sampled the request, which lies within the access. An event in that same
   cycle may or may not be included. No event is lost or counted twice. With
   ``egr_ready`` held high, each segment's event is counted within 1,000
-  ``clk`` cycles of its last beat at the ingress, so exact comparisons are
-  made only after traffic has stopped for that long.
+  ``clk`` cycles of its last beat at the ingress, plus about eight cycles for
+  every stored prefix that the slice reads back for that segment or a
+  segment ahead of it in the same slice. Exact comparisons are made only
+  after traffic has stopped for that long.
 
 An APB access across a core reset
-  A core-side access in flight when ``rst_n`` falls, or starting while it is
-  low, ends with ``apb_pslverr``. Whatever such a write did on the core side
-  is cleared by the reset. An access whose setup phase falls within four
-  ``pclk`` cycles after ``rst_n`` rises may end either with ``apb_pslverr``
-  and no effect, or normally with its effect, and the outcome is free. Later
-  accesses end normally. APB-side registers answer normally throughout. A
-  command captured after ``rst_n`` rises keeps its slice's busy bit set
-  until the slice has finished its initialization sweep and taken it.
+  A core-side access in flight when ``rst_n`` falls ends as in the first
+  table, where ``P`` is the ``pclk`` edge at which a normal answer sets
+  ``apb_pready``.
+
+  ===================================================  ====================
+  ``rst_n`` falls                                      the access ends
+  ===================================================  ====================
+  more than three ``clk`` periods before edge ``P-2``  with ``apb_pslverr``
+  within three ``clk`` periods before edge ``P-2``     either
+  at or after edge ``P-2``                             normally
+  ===================================================  ====================
+
+  A core-side access whose setup phase begins around a core reset ends as
+  in the second table. ``T`` is eleven ``clk`` and three ``pclk`` periods
+  after a reset of at least three ``pclk`` periods, and thirteen ``clk`` and
+  six ``pclk`` periods after a shorter one.
+
+  ===================================================  ====================
+  setup phase of the access begins                     the access ends
+  ===================================================  ====================
+  while ``rst_n`` is low                               with ``apb_pslverr``
+  up to two ``pclk`` periods after ``rst_n`` rises     with ``apb_pslverr``
+  more than ``T`` after ``rst_n`` rises                normally
+  in between                                           either
+  ===================================================  ====================
+
+  Where a table gives either, the access ends with ``apb_pslverr`` and no
+  effect, or normally with its effect, and the outcome is free. Whatever a write in
+  flight did on the core side is cleared by the reset. APB-side registers
+  answer normally throughout. A command captured after ``rst_n`` rises keeps
+  its slice's busy bit set until the slice has finished its initialization
+  sweep and taken it.
 
 An APB access across an APB reset
   An access in flight when ``presetn`` falls is abandoned. If it was a write

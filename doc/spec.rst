@@ -82,9 +82,11 @@ A core reset alone does the following:
   the per-slice command registers and the acknowledge FIFOs.
 - It leaves the APB-side registers (``CMD_CONN``, ``CMD_SEQ``,
   ``CMD_QUEUE``) and the APB state machine as they are.
-- An APB access to a core-side register that is in flight when the core reset
-  is asserted, or that starts while the core side is in reset, ends with
-  ``apb_pslverr``.
+- An APB access to a core-side register that starts while the core side is
+  in reset ends with ``apb_pslverr``. One that is in flight when the core
+  reset is asserted ends with ``apb_pslverr``, or normally if the reset
+  comes late in the access. The windows are given in the Ericeira-RSM
+  interface, section Requests that meet.
 - No port accepts a transfer while the logic behind it is in reset. The top
   holds ``ing_ready`` low, and ``egr_valid`` and ``ing_ack_valid`` stay low.
 
@@ -292,8 +294,8 @@ each next prefix follows the previous body directly.
   piece that is the body length.
 
 The piece size is set by the cell list. 512 body bytes with a 5-byte prefix
-that starts at byte 59 to 63 of a cell span ten cells, which is the most a
-queue entry lists. The first of them may hold only prefix bytes, and it
+that starts at byte 60 to 63 of a cell span ten cells, which is the most a
+queue entry lists. The first of them then holds only prefix bytes, and it
 returns to the free map without being read. How a piece appears at the ports
 is in the Ericeira-RSM interface, section Messages.
 

@@ -158,10 +158,11 @@ bench can check the rule in two ways.
 
 - After ``egr_ready`` has been low, with the ingress idle, long enough for
   every slice to present its next piece (a few hundred cycles is ample),
-  every slice with a piece outstanding holds one at the top. The pieces that
-  follow the rise of ``egr_ready`` then take one piece from each such slice,
-  in cyclic order from the slice after the last one served, before any
-  slice is served again.
+  every slice with a piece outstanding holds one at the top. After the rise
+  of ``egr_ready`` the pieces granted during the stall leave first, in the
+  order in which they reached the top. The pieces after them take one piece
+  from each such slice, in cyclic order from the slice after the last one
+  granted, before any slice is served again.
 - With ``egr_ready`` high, a slice that still has pieces to send can be
   passed over only by a decision made while its previous piece was still
   leaving its buffer, because its next piece then has not reached the top.
@@ -254,8 +255,11 @@ APB and the clock crossing
 
 The APB slave runs on ``pclk``. ID, CMD_CONN, CMD_SEQ and CMD_QUEUE live on
 the APB side and answer with ``apb_pready`` high in the first cycle of the
-access phase, in every state of the handshake and right after an APB reset.
-Unmapped addresses are decided on the core side.
+access phase, in every state of the handshake. An access whose setup phase
+is the first ``pclk`` cycle after ``presetn`` rises takes one wait state,
+with the right data, because the reset synchronizer still holds the APB
+side in reset in that cycle. Unmapped addresses are decided on the core
+side.
 
 Every other access crosses by a two-phase handshake, in which each request
 and each answer is one toggle of a level.
@@ -306,8 +310,9 @@ the APB side's synchronized ``alive`` to the core side.
   CMD_QUEUE, and nothing of the core side. A request in flight is executed
   and answered as usual, and a core-side access that starts after
   ``presetn`` rises waits, with ``apb_pready`` low, for that answer. With no
-  request in flight, an access whose setup phase is the first cycle after
-  ``presetn`` rises has six wait states.
+  request in flight, a core-side access whose setup phase is the first
+  cycle after ``presetn`` rises has five wait states, the usual four and
+  one more because the request is raised only in the access phase.
 
 Core reset and an access in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,21 +322,13 @@ reset reaches the APB side before the APB side has taken the access's
 acknowledge, and ends normally otherwise. In cycles, let ``P`` be the
 ``pclk`` edge at which ``apb_pready`` is set, so that the transfer completes
 at the next edge. The acknowledge was sampled by the first synchronizer flop
-at edge ``P-3`` and ``alive`` at edge ``P-2``.
-
-=====================================================  ==========================
-``rst_n`` falls                                        access ends with
-=====================================================  ==========================
-more than three ``clk`` periods before edge ``P-2``    ``apb_pslverr``, data 0
-at or after edge ``P-2``                               the answer of the access
-within three ``clk`` periods before edge ``P-2``       either
-=====================================================  ==========================
-
-The free window covers the ``clk`` edge on which ``alive`` falls, the
-crossing delay of up to one ``clk`` period, and the capture window of the
-synchronizer. A command whose access ends normally was captured before the
-reset, which clears it with the other command registers unless the slice has
-already taken it.
+at edge ``P-3`` and ``alive`` at edge ``P-2``. That sets the windows in the
+Ericeira-RSM interface, section Requests that meet. The free window of three
+``clk`` periods before edge ``P-2`` covers the ``clk`` edge on which
+``alive`` falls, the crossing delay of up to one ``clk`` period, and the
+capture window of the synchronizer. A command whose access ends normally
+was captured before the reset, which clears it with the other command
+registers unless the slice has already taken it.
 
 An access that starts while the core side is in reset, or within the
 synchronizer delay after, ends with ``apb_pslverr``. If the APB side already
@@ -340,20 +337,10 @@ state. Otherwise the request is raised, the core side never executes it, and
 the error follows when ``alive`` low arrives. After a reset that lasted at
 least three ``pclk`` periods, ``alive`` rises at most eleven ``clk`` cycles
 after ``rst_n`` (two for the reset synchronizer and nine for the wait above),
-and the APB side sees it within three ``pclk`` edges.
-
-=====================================================  ==========================
-setup phase of the access begins                       access ends with
-=====================================================  ==========================
-while ``rst_n`` is low                                 ``apb_pslverr``
-up to two ``pclk`` periods after ``rst_n`` rises       ``apb_pslverr``
-more than eleven ``clk`` and three ``pclk`` periods    the answer of the access
-after ``rst_n`` rises
-in between                                             either
-=====================================================  ==========================
-
-After a shorter reset the core side stays down until ``alive_seen`` has
-fallen, which adds at most three ``pclk`` and two ``clk`` periods.
+and the APB side sees it within three ``pclk`` edges. After a shorter reset
+the core side stays down until ``alive_seen`` has fallen, which adds at most
+three ``pclk`` and two ``clk`` periods. These are the bounds on the start of
+normal answers in the Ericeira-RSM interface, section Requests that meet.
 
 Register map
 ------------
