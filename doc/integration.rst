@@ -93,10 +93,11 @@ The block has one supply, VDD, and one ground, VSS.
 - Each slice brings its supply out as M6 straps, and the top's M7 straps land
   on them.
 - The top's M8 and M9 mesh runs under the bumps, and each bump feeds the M9
-  straps under its pad.
-- The chip's bump array must give each rail a separate lattice over the
-  block at a 50 um pitch, with VSS offset from VDD by 25 um in both directions. The
-  block's grid and its IR analysis assume those positions.
+  straps of its own rail under its pad.
+- The block's grid and its IR analysis assume one bump array at a 50 um
+  pitch over the block, carrying VDD and VSS in a checkerboard, centred on
+  the die: 17 columns from x = 22.06 um and 12 rows from y = 32.53 um, with
+  VDD where column and row add up to an even number.
 
 The static drop from the bumps to any cell is at most 2.4% of the supply
 under the power-virus workload, which is 3% at 1.25 times that power. The

@@ -519,12 +519,16 @@ M4 supply pins, and M6 straps that are the slice's supply pins. The top
 carries the spine's grid, M7 straps that land on the slices' M6 straps,
 and an M8 and M9 mesh under the bumps.
 
-Each rail has its own bump lattice at a 50 um pitch. The VSS lattice is
-offset from the VDD lattice by 25 um in both directions. Each bump feeds the
-M9 straps under its pad, and these feed points are the top's power sources.
-A bump then serves 2,500 um2 of its rail, against 5,000 um2 in a shared
-checkerboard, which the top's share needs (Design review, R9). The frozen
-844 um by 615 um die has 17 x 12 bumps of each rail (204).
+One 50 um bump array over the block carries both rails in a checkerboard.
+The frozen 844 um by 615 um die has 17 x 12
+bumps, 102 of each rail, and each bump's four neighbours belong to the other
+rail. Every column and row of the array has a line of M9 or M8 straps of
+both rails in turn, four of each rail under a 16 um pad, and each bump
+feeds the straps of its own rail under its pad. These feed points are the
+top's power sources. Below the first M8 line above the spine, M8 straps of
+the two rails take turns every 2 um over the spine and the slices' south
+ends, where the spine's cells and the slices' port registers draw their
+current.
 
 The limit is a static drop of 3% per rail at 1.25 times the power-virus
 power, at both levels. Static drop scales with current, and the limit at the

@@ -16,26 +16,22 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# BUMP LATTICE
-# Each rail has its own lattice at the bump pitch, VSS offset from VDD by
-# half a pitch in both directions. The lattice is centred on the die with
-# every pad inside it. VDD takes the even columns and rows of the half-pitch
-# grid, VSS the odd ones.
-set half [expr {$::env(BUMP_PITCH) / 2.0}]
+# BUMP ARRAY
+# One array at the bump pitch, centred on the die with every pad inside it,
+# carries both rails in a checkerboard. VDD takes the bumps whose column and
+# row add up to an even number, VSS the others.
+set pitch $::env(BUMP_PITCH)
 set pad $::env(BUMP_PAD)
-set columns [expr {int(floor(($die_width - $pad) / $half)) + 1}]
-set rows [expr {int(floor(($die_height - $pad) / $half)) + 1}]
-set first_x [expr {($die_width - ($columns - 1) * $half) / 2}]
-set first_y [expr {($die_height - ($rows - 1) * $half) / 2}]
+set columns [expr {int(floor(($die_width - $pad) / $pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $pad) / $pitch)) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $pitch) / 2}]
+set first_y [expr {($die_height - ($rows - 1) * $pitch) / 2}]
 
 set bumps {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
-    if {$column % 2 != $row % 2} {
-      continue
-    }
-    set net [expr {$column % 2 ? "VSS" : "VDD"}]
-    lappend bumps [list $net [expr {$first_x + $column * $half}] [expr {$first_y + $row * $half}]]
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    lappend bumps [list $net [expr {$first_x + $column * $pitch}] [expr {$first_y + $row * $pitch}]]
   }
 }
 
@@ -58,62 +54,72 @@ add_pdn_stripe -grid core -layer M6 -width $::env(STRAP_M6_WIDTH) -spacing $::en
 add_pdn_stripe -grid core -layer M7 -width $::env(STRAP_M7_WIDTH) -spacing $::env(STRAP_M7_SPACING) \
   -pitch $::env(STRAP_M7_PITCH) -offset $::env(STRAP_M7_OFFSET)
 
-# M9 columns and M8 rows run under the bumps of their own rail, each lattice
-# line a set of narrow straps that spans most of a pad. The layers allow
-# straps of 2 um at most, and the grid generator silently drops a strap that
-# comes within about 2 um of another of its rail, so the straps of a line
-# stand 4 um apart.
+# M9 columns and M8 rows run under every column and row of the array, each
+# line a set of narrow straps of both rails in turn that spans most of a
+# pad, so that every bump lands on the straps of its own rail in its line.
+# The grid generator silently drops a strap that comes too close to another:
+# 1.6 um straps were dropped even 1.4 um from one of the other rail, while
+# straps just under 1 um wide stand 1 um apart.
 set straps_per_line $::env(BUMP_STRAPS)
 set strap_width $::env(BUMP_STRAP_WIDTH)
 set strap_pitch $::env(BUMP_STRAP_PITCH)
-set span [expr {($straps_per_line - 1) * $strap_pitch + $strap_width}]
+set line_pitch $::env(BUMP_PITCH)
+set span [expr {(2 * $straps_per_line - 1) * $strap_pitch + $strap_width}]
 
-# Adds one rail's straps on a layer at the bump pitch, the first centred on
-# the given line.
-proc add_lattice_straps {layer net_name line origin} {
+# Adds one strap of a rail on a layer at the bump pitch, the first centred
+# on the given position.
+proc add_lattice_straps {layer net_name position origin} {
   set width $::env(BUMP_STRAP_WIDTH)
   add_pdn_stripe -grid core -layer $layer -nets $net_name -width $width \
     -spacing [expr {$::env(BUMP_PITCH) - $width}] -pitch $::env(BUMP_PITCH) \
-    -offset [expr {$line - $origin}] -extend_to_boundary
+    -offset [expr {$position - $origin}] -extend_to_boundary
 }
 
-foreach {net_name shift} [list VDD 0 VSS $half] {
-  for {set strap 0} {$strap < $straps_per_line} {incr strap} {
-    add_lattice_straps M9 $net_name [expr {$first_x + $shift - $span / 2 + $strap_width / 2 + $strap * $strap_pitch}] \
-      $core_left
+# The first line's straps, in order of position, alternating VDD and VSS.
+proc line_straps {line} {
+  set span [expr {(2 * $::env(BUMP_STRAPS) - 1) * $::env(BUMP_STRAP_PITCH) + $::env(BUMP_STRAP_WIDTH)}]
+  set straps {}
+  for {set strap 0} {$strap < 2 * $::env(BUMP_STRAPS)} {incr strap} {
+    lappend straps [expr {$strap % 2 ? "VSS" : "VDD"}] \
+      [expr {$line - $span / 2 + $::env(BUMP_STRAP_WIDTH) / 2 + $strap * $::env(BUMP_STRAP_PITCH)}]
   }
+  return $straps
+}
+
+set first_column [expr {$first_x - floor(($first_x - $core_left) / $line_pitch) * $line_pitch}]
+foreach {net_name position} [line_straps $first_column] {
+  add_lattice_straps M9 $net_name $position $core_left
 }
 
 # SPINE
-# The spine is shorter than the bump pitch, so only one rail's bump row would
-# cross it. The M8 rows start above the spine instead, and the spine gets
-# straps of both rails in turn at the strap pitch, which reach the M9 columns
-# of either rail within a few microns of every cell.
+# The spine is lower than the bump pitch, so no M8 line would cross it. The
+# M8 lines start above the spine instead, and below the first of them the
+# spine and the slices' south ends get straps of both rails in turn at the
+# strap pitch, which reach the M9 columns of either rail within a few
+# microns of every cell.
 set strip_bottom $die_height
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SLICE)} {
     set strip_bottom [expr {min($strip_bottom, [[$inst getBBox] yMin] / double($dbu))}]
   }
 }
-set lowest {}
-foreach {net_name shift} [list VDD 0 VSS $half] {
-  set row [expr {$first_y + $shift}]
-  while {$row < $strip_bottom} {
-    set row [expr {$row + $::env(BUMP_PITCH)}]
-  }
-  set line [expr {$row - $span / 2 + $strap_width / 2}]
-  for {set strap 0} {$strap < $straps_per_line} {incr strap} {
-    add_lattice_straps M8 $net_name [expr {$line + $strap * $strap_pitch}] $core_bottom
-  }
-  lappend lowest [list $line $net_name]
+set row $first_y
+while {$row - $span / 2 > $strip_bottom} {
+  set row [expr {$row - $line_pitch}]
+}
+while {$row - $span / 2 < $strip_bottom} {
+  set row [expr {$row + $line_pitch}]
+}
+foreach {net_name position} [line_straps $row] {
+  add_lattice_straps M8 $net_name $position $core_bottom
 }
 
-lassign [lindex [lsort -real -index 0 $lowest] 0] line net_name
-set line [expr {$line - $strap_pitch}]
+set net_name VDD
+set line [expr {$row - $span / 2 + $strap_width / 2 - $strap_pitch}]
 while {$line - $strap_width / 2 >= $core_bottom} {
   set net_name [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
   add_pdn_stripe -grid core -layer M8 -nets $net_name -width $strap_width \
-    -spacing [expr {$::env(BUMP_PITCH) - $strap_width}] -pitch $::env(BUMP_PITCH) \
+    -spacing [expr {$line_pitch - $strap_width}] -pitch $line_pitch \
     -offset [expr {$line - $core_bottom}] -number_of_straps 1 -extend_to_boundary
   puts [format "pdn: spine strap of %s on M8 at %.3f um" $net_name $line]
   set line [expr {$line - $strap_pitch}]
@@ -210,7 +216,7 @@ foreach bump $bumps {
   }
 }
 close $csv
-puts [format "pdn: %d bumps, %d columns by %d rows of the half-pitch grid, first at %.3f %.3f" \
+puts [format "pdn: %d bumps, %d columns by %d rows, first at %.3f %.3f" \
   [llength $bumps] $columns $rows $first_x $first_y]
 
 # CHECKPOINT

@@ -77,9 +77,10 @@ SIDE_LAYERS = M5 M7
 
 # POWER GRID
 # Spine grid as in the slice: M1 and M2 rails, M5 and M6 straps. M7 straps
-# cover the die and land on the slices' M6 pins. M8 and M9 straps lie under
-# the bump rows and columns of their own rail, and over the spine the M8
-# straps of the two rails take turns.
+# cover the die and land on the slices' M6 pins. One bump array carries
+# both rails in a checkerboard. M8 and M9 straps of both rails in turn lie
+# under its rows and columns, and over the spine the M8 straps of the two
+# rails take turns.
 RAIL_WIDTH = 0.018
 STRAP_M5_WIDTH = 0.12
 STRAP_M5_SPACING = 0.072
@@ -96,8 +97,8 @@ STRAP_M7_OFFSET = 2.0
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
 BUMP_STRAPS = 4
-BUMP_STRAP_WIDTH = 1.6
-BUMP_STRAP_PITCH = 4.0
+BUMP_STRAP_WIDTH = 0.996
+BUMP_STRAP_PITCH = 2.0
 CUT_PITCH_V5 = 0.078 0.078
 CUT_PITCH_V6 = 0.08 0.08
 CUT_PITCH_V7 = 0.08 0.08
