@@ -119,7 +119,9 @@ module rsm_seg_engine
   logic [4:0]         trim_cells;     // first cell the groups cannot give
   logic [11:0]        trim_piece;     // piece end from P
   logic [10:0]        trim_cut;       // kept end after the cut
+  logic               trim_empty;     // the cut left no byte
   logic               trim_done;
+  logic               grant_check;    // holder's mask judged this cycle
 
   // ENQUEUE REGISTER
   logic               enq_held;
@@ -162,8 +164,12 @@ module rsm_seg_engine
   assign fits_reserve = ({6'd0, need_even} <= free_count[0]) && ({6'd0, need_odd} <= free_count[1]);
   assign fits_plain = ((need_even == '0) || ({6'd0, need_even} + 10'(RESERVE_PER_GROUP) <= free_count[0]))
                    && ((need_odd == '0) || ({6'd0, need_odd} + 10'(RESERVE_PER_GROUP) <= free_count[1]));
-  assign grant_free = !grant_valid || (grant_conn == conn);
-  assign use_reserve = !fits_plain && plan.in_sequence && grant_free && fits_reserve;
+  // A grant whose holder's mask is judged empty in this cycle is already free
+  // for a segment decided now.
+  assign grant_free = !grant_valid || (grant_conn == conn) || (grant_check && (grant_slots == '0));
+  // A segment whose cut left nothing stays off the reserve, because cells that
+  // come back before its decision would let it keep bytes past its piece end.
+  assign use_reserve = !fits_plain && plan.in_sequence && grant_free && fits_reserve && !trim_empty;
 
   // RESERVE TRIM
   // A segment that needs the reserve first spends three cycles here, to find
@@ -223,7 +229,7 @@ module rsm_seg_engine
   assign cell_cap = (trim_cells == '0) ? 12'd0 : ({1'b0, trim_cells, 6'd0} - {6'd0, in_order[5:0]});
   assign cap = (trim_piece < cell_cap) ? trim_piece : cell_cap;
 
-  // with no byte left the plan stays, and the decision drops the segment
+  // with no byte left the plan stays, and trim_empty keeps it off the reserve
   assign cut = ((cap == '0) || (cap >= {1'b0, plan.kept_end})) ? plan.kept_end : cap[10:0];
 
   // the plan rebuilt for the shorter kept end
@@ -721,6 +727,7 @@ module rsm_seg_engine
         end
         2'd1: begin
           trim_cut <= cut;
+          trim_empty <= cap == '0;
           trim_step <= 2'd2;
         end
         default: begin
@@ -741,6 +748,7 @@ module rsm_seg_engine
       if (offer_sop) begin
         plan <= offer_plan;
         trim_step <= 2'd0;
+        trim_empty <= 1'b0;
         trim_done <= 1'b0;
         on_reserve <= 1'b0;
         step <= '0;
@@ -806,9 +814,10 @@ module rsm_seg_engine
   end
 
   // The holder's mask is judged in the cycle after its segment finishes,
-  // unless the holder is back in the working stage by then.
-  logic               grant_check;
-
+  // unless the holder is back in the working stage by then. The segment that
+  // takes the grant is judged too, because a one-beat segment can queue its
+  // piece and finish in its decision cycle. A protocol error in that cycle
+  // closes the connection, and the grant is not set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
@@ -816,11 +825,11 @@ module rsm_seg_engine
       grant_slots <= '0;
       grant_check <= 1'b0;
     end else begin
-      grant_check <= open && grant_mine && finish;
+      grant_check <= open && (grant_mine || grant_take) && finish;
       if (grant_valid && close_valid && (grant_conn == close_conn)) begin
         grant_valid <= 1'b0;
       end else if (open && grant_take && !grant_mine) begin
-        grant_valid <= 1'b1;
+        grant_valid <= !do_fail;
         grant_conn <= conn;
         grant_slots <= grant_slots_now;
       end else if (open && grant_mine) begin
