@@ -121,6 +121,7 @@ module rsm_ingress_ctrl
   logic [1:0]         fence_read;
   logic [1:0]         fence_write;
   logic               head_mid;
+  logic               fence_pending;     // the head command arrives in this cycle
   logic               at_fence;
 
   assign arrived_count_next = arrived_count + 8'(seg_arrived_sop);
@@ -157,7 +158,14 @@ module rsm_ingress_ctrl
     end
   end
 
-  assign at_fence = cmd_valid && (taken_count == fence[fence_read]);
+  // A command that reaches the head in its arrival cycle has no entry yet,
+  // since the entry is written at the end of that cycle, so it is compared
+  // with the count being written. That count is reached only when no first
+  // beat arrives with the command and every earlier one has been taken,
+  // because the head never takes a first beat before it arrives.
+  assign fence_pending = cmd_arrived && (fence_read == fence_write);
+  assign at_fence = cmd_valid && (fence_pending ? (taken_count == arrived_count) && !seg_arrived_sop
+                                                : (taken_count == fence[fence_read]));
   assign sop_allow = (release_count == '0) && !at_fence;
   assign run = state == CTRL_RUN;
   assign port_allow = state != CTRL_INIT;
