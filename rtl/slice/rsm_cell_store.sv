@@ -47,7 +47,10 @@ module rsm_cell_store #(
 );
 
   // SLOW-PATH REQUEST REGISTER
+  // A request can wait one cycle for its banks (see ARBITER), so a new one is
+  // refused in the cycle after an acceptance.
   logic       slow_valid;
+  logic       slow_grant;
   logic [8:0] slow_cell;
   logic       slow_half;
 
@@ -56,8 +59,8 @@ module rsm_cell_store #(
       sp_rd_ready <= 1'b0;
       slow_valid <= 1'b0;
     end else begin
-      sp_rd_ready <= 1'b1;
-      slow_valid <= sp_rd_valid && sp_rd_ready;
+      sp_rd_ready <= !(sp_rd_valid && sp_rd_ready);
+      slow_valid <= (sp_rd_valid && sp_rd_ready) || (slow_valid && !slow_grant);
     end
   end
 
@@ -69,8 +72,10 @@ module rsm_cell_store #(
   end
 
   // ARBITER
-  // The slow path wins every bank and blocks the reader for the cycle, so that
-  // it can share the half-cell return register with the stream.
+  // The slow path returns through the prefetch return register, so it keeps
+  // the prefetch off for its cycle. It gives way for one cycle to a stream
+  // read of its banks, which keeps a piece's beats contiguous at the message
+  // port. The spacing rule keeps the stream off those banks in the next cycle.
   logic [7:0] urgent;
   logic [7:0] slow_banks;
   logic [7:0] prefetch_banks;
@@ -98,13 +103,29 @@ module rsm_cell_store #(
   // which leaves it a slot for writes and merges at least every second cycle.
   logic [7:0] stream_recent;
   logic       stream_first;
+  logic [7:0] shared_banks;     // the prefetch reads the stream's word there
+  logic [7:0] contested_banks;
+
+  // A stream read of a word that the prefetch reads in the same cycle takes
+  // the prefetch's bank read, because both return registers load from it.
+  always_comb begin
+    shared_banks = '0;
+    for (int k = 0; k < 2; k++) begin
+      shared_banks[{stream_cell[0], stream_half, 1'(k)}] = prefetch_need[{stream_half, 1'(k)}]
+        && prefetch_group[{stream_half, 1'(k)}] == stream_cell[0]
+        && prefetch_row[{stream_half, 1'(k)}] == stream_cell[8:1];
+    end
+  end
+
+  assign contested_banks = prefetch_banks & stream_banks & ~shared_banks;
 
   // A yielding prefetch gives up a bank only to a stream read that
   // will be granted, so the bank is never left idle.
-  assign stream_first = prefetch_yield && stream_valid && (prefetch_banks & stream_banks) != '0 && (stream_banks & (urgent | stream_recent)) == '0;
+  assign stream_first = prefetch_yield && stream_valid && contested_banks != '0 && (stream_banks & (urgent | stream_recent)) == '0;
   assign prefetch_grant = prefetch_valid && !slow_valid && (prefetch_banks & urgent) == '0 && !stream_first;
-  assign stream_slot_free = (stream_banks & (urgent | stream_recent | (prefetch_grant ? prefetch_banks : 8'h00))) == '0;
-  assign stream_grant = stream_valid && !slow_valid && (!stream_read || stream_slot_free);
+  assign stream_slot_free = (stream_banks & (urgent | stream_recent | (prefetch_grant ? prefetch_banks & ~shared_banks : 8'h00))) == '0;
+  assign stream_grant = stream_valid && (!stream_read || stream_slot_free);
+  assign slow_grant = slow_valid && !(stream_grant && (stream_banks & slow_banks) != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +143,7 @@ module rsm_cell_store #(
     for (int b = 0; b < 8; b++) begin
       bank_read_valid[b] = 1'b0;
       bank_read_row[b] = stream_cell[8:1];
-      if (slow_valid && slow_banks[b]) begin
+      if (slow_grant && slow_banks[b]) begin
         bank_read_valid[b] = 1'b1;
         bank_read_row[b] = slow_cell[8:1];
       end else if (prefetch_grant && prefetch_banks[b]) begin
@@ -261,6 +282,8 @@ module rsm_cell_store #(
   // RETURN PIPELINE
   // Grant to return register is four cycles: relay in, macro, relay out, forward.
   logic [2:0]                         half_slow;
+  logic [2:0]                         slow_pipe_half;
+  logic                               slow_return_half;
   logic [2:0]                         half_stream;
   logic [2:0]                         half_group;
   logic [2:0]                         half_half;
@@ -279,7 +302,7 @@ module rsm_cell_store #(
       stream_return_valid <= 1'b0;
       prefetch_return_valid <= 1'b0;
     end else begin
-      half_slow <= {half_slow[1:0], slow_valid};
+      half_slow <= {half_slow[1:0], slow_grant};
       half_stream <= {half_stream[1:0], stream_grant};
       fetch_valid <= {fetch_valid[1:0], prefetch_grant};
       sp_rd_data_valid <= half_slow[2];
@@ -289,12 +312,17 @@ module rsm_cell_store #(
   end
 
   always_ff @(posedge clk) begin
-    half_group[0] <= slow_valid ? slow_cell[0] : stream_cell[0];
-    half_half[0] <= slow_valid ? slow_half : stream_half;
+    half_group[0] <= stream_cell[0];
+    half_half[0] <= stream_half;
     half_tag[0] <= stream_tag;
-    fetch_group[0] <= prefetch_group;
+    for (int w = 0; w < 4; w++) begin
+      fetch_group[0][w] <= (slow_grant && w / 2 == int'(slow_half)) ? slow_cell[0] : prefetch_group[w];
+    end
     fetch_tag[0] <= prefetch_tag;
+    slow_pipe_half[0] <= slow_half;
+    slow_return_half <= slow_pipe_half[2];
     for (int s = 1; s < 3; s++) begin
+      slow_pipe_half[s] <= slow_pipe_half[s-1];
       half_group[s] <= half_group[s-1];
       half_half[s] <= half_half[s-1];
       half_tag[s] <= half_tag[s-1];
@@ -316,17 +344,21 @@ module rsm_cell_store #(
     prefetch_return_tag <= fetch_tag[2];
   end
 
-  assign sp_rd_data = half_data;
+  assign sp_rd_data = slow_return_half ? prefetch_return_data[511:256] : prefetch_return_data[255:0];
   assign stream_return_data = half_data;
 
   // CHECKS
+  logic [7:0] granted_slow;
   logic [7:0] granted_prefetch;
   logic [7:0] granted_stream;
 
   assign granted_prefetch = prefetch_grant ? prefetch_banks : 8'h00;
   assign granted_stream = stream_grant ? stream_banks : 8'h00;
 
-  bank_conflict_check: assert property (@(posedge clk) disable iff (!rst_n) (granted_prefetch & granted_stream) == '0 && !(slow_valid && (prefetch_grant || stream_grant)));
+  assign granted_slow = slow_grant ? slow_banks : 8'h00;
+
+  bank_conflict_check: assert property (@(posedge clk) disable iff (!rst_n) (granted_prefetch & granted_stream & ~shared_banks) == '0 && (granted_slow & granted_stream) == '0 && !(slow_valid && prefetch_grant));
+  slow_wait_check: assert property (@(posedge clk) disable iff (!rst_n) (slow_valid && !slow_grant) |=> slow_grant);
   stream_spacing_check: assert property (@(posedge clk) disable iff (!rst_n) (granted_stream & stream_recent) == '0);
 
 endmodule

@@ -253,9 +253,11 @@ module rsm_msg_queue
       ring_used <= ring_used_next;
       ring_filled <= ring_filled_next;
       ring_room <= ring_used_next != (SLOT_BITS+1)'(SLOTS);
-      // Two waiting head beats cover the output for at least two cycles, so
-      // the next prefetch can give a shared bank to the stream.
-      prefetch_yield <= ring_filled_next >= (SLOT_BITS+1)'(3);
+      // A head beat stays in the ring until its piece has left, so the
+      // prefetch gives way to the stream for as long as a piece is leaving or
+      // waiting. It keeps its priority only for the first piece of an idle
+      // queue, whose head beat bounds the completion latency.
+      prefetch_yield <= ring_filled_next != '0;
     end
   end
 
@@ -401,12 +403,28 @@ module rsm_msg_queue
   assign head_piece_bytes = piece_size(entry_piece[out_ptr][0], entry_msg_len[out_ptr][9:0]);
   assign head_beat = ring_beat[ring_read];
 
-  assign issue_ready = entry_valid[load_ptr] && !entry_loaded[load_ptr];
+  // An entry enqueued while the stream issue waits at the tail is offered in
+  // its enqueue cycle, so its first stream read can share the cycle of its
+  // prefetch. Its first read cell is one of the first three.
+  logic       issue_bypass;
+  logic [8:0] bypass_cell;
+
+  assign issue_bypass = !entry_valid[load_ptr] && enq_valid;
+
+  always_comb begin
+    case (issue_cell_index[1:0])
+      2'd0: bypass_cell = enq_desc.cells[0];
+      2'd1: bypass_cell = enq_desc.cells[1];
+      default: bypass_cell = enq_desc.cells[2];
+    endcase
+  end
+
+  assign issue_ready = issue_bypass || (entry_valid[load_ptr] && !entry_loaded[load_ptr]);
   assign issue_entry = load_ptr;
-  assign issue_skip_first = entry_skip_first[load_ptr];
-  assign issue_offset = entry_offset[load_ptr];
-  assign issue_piece_bytes = piece_size(entry_piece[load_ptr][0], entry_msg_len[load_ptr][9:0]);
-  assign issue_cell = entry_cells[issue_cell_entry][issue_cell_index];
+  assign issue_skip_first = issue_bypass ? enq_skip_first : entry_skip_first[load_ptr];
+  assign issue_offset = issue_bypass ? enq_desc.body_offset : entry_offset[load_ptr];
+  assign issue_piece_bytes = issue_bypass ? enq_desc.piece_bytes : piece_size(entry_piece[load_ptr][0], entry_msg_len[load_ptr][9:0]);
+  assign issue_cell = (issue_bypass && issue_cell_entry == load_ptr) ? bypass_cell : entry_cells[issue_cell_entry][issue_cell_index];
 
   assign return_ready = entry_valid[return_ptr] && entry_fetched[return_ptr] && entry_streamed[return_ptr] && !entry_returned[return_ptr];
   assign return_cell_count = entry_cell_count[return_ptr];
@@ -443,6 +461,7 @@ module rsm_msg_queue
 
   descriptor_check: assert property (@(posedge clk) disable iff (!rst_n) !enq_valid || descriptor_ok);
   enqueue_full_check: assert property (@(posedge clk) disable iff (!rst_n) !enq_valid || !entry_valid[tail]);
+  issue_bypass_check: assert property (@(posedge clk) disable iff (!rst_n) !issue_bypass || load_ptr == tail);
   prefetch_order_check: assert property (@(posedge clk) disable iff (!rst_n) !load_from_enq || fetch_ptr == tail);
   ring_order_check: assert property (@(posedge clk) disable iff (!rst_n) !head_advance || (ring_used != '0 && entry_fetched[out_ptr]));
 

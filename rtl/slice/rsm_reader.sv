@@ -92,6 +92,28 @@ module rsm_reader #(
   assign load_first = {4'b0, issue_offset[5]} + 5'd1;
   assign load_stop = (issue_offset[4:0] == '0) ? {4'b0, issue_offset[5]} + load_beats - 5'd1 : {4'b0, issue_offset[5]} + load_beats;
 
+  // TOKEN SOURCE
+  // With the context empty, the first token of an entry loads straight from
+  // the issue port. This saves a cycle ahead of the first read, which the
+  // head beat of an idle reader needs to be followed without a gap. A piece
+  // with a stream has more than 32 body bytes, so its first token always
+  // reads.
+  logic                source_issue;
+  logic [PTR_BITS-1:0] source_entry;
+  logic [4:0]          source_shift;
+  logic [4:0]          source_tail;
+  logic [4:0]          source_first;
+  logic [4:0]          source_stop;
+  logic [4:0]          source_q;
+
+  assign source_issue = !ctx_valid;
+  assign source_entry = source_issue ? issue_entry : ctx_entry;
+  assign source_shift = source_issue ? issue_offset[4:0] : ctx_shift;
+  assign source_tail = source_issue ? issue_piece_bytes[4:0] : ctx_tail;
+  assign source_first = source_issue ? load_first : ctx_first;
+  assign source_stop = source_issue ? load_stop : ctx_stop;
+  assign source_q = source_issue ? load_first : ctx_q;
+
   // TOKEN REGISTER
   logic                token_valid;
   logic                token_emit;      // the token completes a beat
@@ -101,8 +123,10 @@ module rsm_reader #(
   logic [PTR_BITS-1:0] token_entry;
   logic [2:0]          reserved;        // buffer places promised to issued beats
   logic                credit;
+  logic                token_free;
   logic                token_take;
   logic                token_load;
+  logic                direct_load;
   logic                next_last;
   logic                ctx_free;
 
@@ -110,14 +134,16 @@ module rsm_reader #(
   assign stream_valid = token_valid && (!token_emit || credit);
   assign stream_tag = {token_emit, token_last, token_shift, token_tail, token_entry};
   assign token_take = stream_valid && stream_grant;
-  assign token_load = ctx_valid && (!token_valid || token_take);
-  assign next_last = ctx_q == ctx_stop;
+  assign token_free = !token_valid || token_take;
+  assign direct_load = source_issue && issue_ready && !issue_no_stream && token_free;
+  assign token_load = (ctx_valid && token_free) || direct_load;
+  assign next_last = source_q == source_stop;
   assign ctx_free = !ctx_valid || (token_load && next_last);
 
-  assign issue_cell_entry = ctx_entry;
-  assign issue_cell_index = 4'(ctx_skip) + 4'(ctx_q[4:1]);
+  assign issue_cell_entry = source_entry;
+  assign issue_cell_index = source_issue ? 4'(issue_skip_first) + 4'(issue_offset[5]) : 4'(ctx_skip) + 4'(ctx_q[4:1]);
   assign issue_advance = ctx_free && issue_ready;
-  assign issue_no_stream = load_beats == 5'd1;
+  assign issue_no_stream = issue_piece_bytes <= 10'd32;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,7 +151,7 @@ module rsm_reader #(
       token_valid <= 1'b0;
     end else begin
       if (issue_advance) begin
-        ctx_valid <= !issue_no_stream;
+        ctx_valid <= !issue_no_stream && !(direct_load && next_last);
       end else if (ctx_free) begin
         ctx_valid <= 1'b0;
       end
@@ -146,19 +172,19 @@ module rsm_reader #(
       ctx_first <= load_first;
       ctx_stop <= load_stop;
       ctx_last_read <= 5'(({4'b0, issue_offset} + issue_piece_bytes - 10'd1) >> 5);
-      ctx_q <= load_first;
+      ctx_q <= direct_load ? load_first + 5'd1 : load_first;
     end else if (token_load) begin
       ctx_q <= ctx_q + 5'd1;
     end
     if (token_load) begin
-      stream_read <= (ctx_q <= ctx_last_read);
+      stream_read <= source_issue || (ctx_q <= ctx_last_read);
       stream_cell <= issue_cell;
-      stream_half <= ctx_q[0];
-      token_emit <= ctx_shift == '0 || ctx_q != ctx_first;
+      stream_half <= source_q[0];
+      token_emit <= source_shift == '0 || source_q != source_first;
       token_last <= next_last;
-      token_shift <= ctx_shift;
-      token_tail <= ctx_tail;
-      token_entry <= ctx_entry;
+      token_shift <= source_shift;
+      token_tail <= source_tail;
+      token_entry <= source_entry;
     end
   end
 
@@ -250,8 +276,42 @@ module rsm_reader #(
   logic       take_stream;
   logic       final_beat;
 
+  // STREAM LEAD
+  // A beat granted in cycle r can be taken from r+4 on. The head beat leaves
+  // only when the next four beats of its piece are granted early enough to
+  // follow it one a cycle. Later beats keep pace because the stream reads one
+  // half a cycle and the prefetch and the slow path give way to it. Only an
+  // urgent merge in one of its banks can still hold it for a cycle.
+  logic [3:0] beat_grants;      // emitting grants one to four cycles back
+  logic [3:0] beat_sum [4];
+  logic [3:0] beats_by;         // beat k+1 can follow k+1 cycles after the head
+  logic       stream_on_time;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_grants <= '0;
+    end else begin
+      beat_grants <= {beat_grants[2:0], token_take && token_emit};
+    end
+  end
+
+  always_comb begin
+    beat_sum[0] = {1'b0, buffer_count} + 4'(beat_grants[3]);
+    for (int k = 1; k < 4; k++) begin
+      beat_sum[k] = beat_sum[k-1] + 4'(beat_grants[3-k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      beats_by[k] = beat_sum[k] > 4'(k);
+    end
+  end
+
+  assign stream_on_time = (head_piece_bytes <= 10'd32 || beats_by[0])
+                       && (head_piece_bytes <= 10'd64 || beats_by[1])
+                       && (head_piece_bytes <= 10'd96 || beats_by[2])
+                       && (head_piece_bytes <= 10'd128 || beats_by[3]);
+
   assign head_beats = (head_piece_bytes == '0) ? 5'd1 : 5'((head_piece_bytes + 10'd31) >> 5);
-  assign take_head = ready_q && !out_stream && head_ready;
+  assign take_head = ready_q && !out_stream && head_ready && stream_on_time;
   assign take_stream = ready_q && out_stream && buffer_count != '0;
   assign buffer_pop = take_stream;
   assign final_beat = take_head ? head_beats == 5'd1 : out_remaining == 5'd1;
