@@ -61,7 +61,11 @@
       "+test=reset",
       "+test=backpressure",
       "+test=review",
-      "+test=rate"
+      "+test=rate",
+      "+test=grant",
+      "+test=cut",
+      "+test=fence",
+      "+test=contiguity"
     ]
   },
   "spec": "doc/spec.rst",
