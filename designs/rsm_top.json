@@ -86,7 +86,8 @@
       "+test=ack",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=cells"
+      "+test=cells",
+      "+test=contiguity"
     ]
   },
   "spec": "doc/spec.rst",
