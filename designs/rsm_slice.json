@@ -62,10 +62,7 @@
       "+test=backpressure",
       "+test=review",
       "+test=rate",
-      "+test=grant",
-      "+test=cut",
-      "+test=fence",
-      "+test=contiguity"
+      "+test=rules"
     ]
   },
   "spec": "doc/spec.rst",
