@@ -563,8 +563,8 @@ not reach inside the design. After a merge has waited four cycles, its bank
 must be read neither for the prefetch nor for the stream, and must make a
 merge read unless the slow path reads it. A prefetch that no slow-path read
 or urgent bank stops must be granted unless it yields to a granted stream
-read of a bank it needs. Every run passes with seeds 1 to 3 and 1,627
-events judged, and the egress run's backlog case gives 86 to 88 prefetch
+read of a bank it needs. Every run passes with seeds 1 to 3 and 1,926
+events judged, and the egress run's backlog case gives 82 to 84 prefetch
 yields a seed. ``make top-bank-watch-mutant17`` passes only if the watch of
 ``u_slice_2`` alone fails the egress run with each seed on a copy with
 mutant 17. Both fail on a missing watch file, a watch without its bind, a
@@ -595,13 +595,14 @@ top     11       ``rsm_bank_ctrl``, line 199   the urgent wait of a merge never 
                                                steer, stream and cells runs still pass. A test
                                                needs reader traffic that holds a merge off
                                                bank 6 of slice 3 for four cycles. Survives
-top     17       ``rsm_cell_store``, line 104  ``prefetch_banks[4]`` stuck at 1 in
-                                               ``stream_first`` (``u_slice_2``): a yielding
+top     17       ``rsm_cell_store``, line 120  ``prefetch_banks[4]`` stuck at 1 where
+                                               ``stream_first`` reads it, in
+                                               ``contested_banks`` (``u_slice_2``): a yielding
                                                prefetch also gives way to a stream read of
                                                bank 4 and waits a cycle, which no figure at
                                                the ports shows. Caught by ``make
                                                top-bank-watch-mutant17`` in the egress run with
-                                               seeds 1 to 3, first at 8,273.5 ns with seed 1.
+                                               seeds 1 to 3, first at 1,465.5 ns with seed 1.
                                                Sign-off's draw still counts it as surviving
 top     23       ``rsm_apb_slave``, line 92    a bit of the decode's default read data
                                                inverted, which only unmapped addresses take,

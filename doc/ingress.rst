@@ -266,13 +266,16 @@ review deadlocked that way.
   cell it needs for which its group has no free cell left, counting in
   stream order from P's cell.
   The bytes cut off are reported as trimmed, so the offload engine resends
-  them. If nothing is left, the segment is dropped (cause 2). Otherwise it is
-  judged again as cut: it takes the grant if the part kept still needs the
-  reserve, and is accepted without it if not.
+  them. If nothing is left, the segment stays off the reserve, because cells
+  that come back before its decision would let it keep bytes past its piece
+  end. It is then dropped (cause 2) unless it fits without the reserve by its
+  decision. Otherwise it is judged again as cut: it takes the grant if the
+  part kept still needs the reserve, and is accepted without it if not.
 - Every cell taken by a segment on the reserve is marked in a 16-bit mask of
   the holder's slots. The grant ends when the holder holds none of them, which
   is checked as each of its segments finishes, or when the holder is closed by
-  a command or a protocol error.
+  a command or a protocol error. A protocol error in the cycle in which a
+  segment takes the grant leaves the grant free.
 - A piece's last cell is freed with the piece instead of being lent when the
   in-order end is exactly the piece end and no island byte lies in that cell,
   because the cell then holds no byte of the next piece. If the spill
@@ -295,10 +298,17 @@ the offload engine must resend from it or close the connection.
 The decision is made in the segment's first S3 cycle, or in the cycle after
 the cut. The three extra cycles find the cut point, clamp it to the kept
 end and rebuild the plan from it, each from registers, so that the cut stays
-off the working stage's longest paths. The grant's end is judged in the
-cycle after the holder's segment finishes, from the registered mask. Only one segment is in S3, and the one before it has made all its
-takes by then, so ``free_count`` already counts every cell taken. Cells
-freed between the two cycles only add to it, so the cut plan always fits.
+off the working stage's longest paths. Only one segment is in S3, and the
+one before it has made all its takes by then, so ``free_count`` already
+counts every cell taken. Cells freed between the two cycles only add to it,
+so the cut plan always fits.
+
+The grant's end is judged in the cycle after the holder's segment finishes,
+from the registered mask, unless the holder is back in S3 by then. The
+segment that takes the grant is judged too, because a one-beat segment can
+enqueue its piece and finish in its decision cycle. A grant whose mask is
+judged empty in a cycle is already free for a segment decided in that
+cycle.
 
 Framer
 ------
@@ -365,7 +375,9 @@ Port order between commands and segments is kept by a fence. The sop-count
 register holds the number of first beats that have reached the input
 register. When a command arrives, that count (a first beat in the same cycle
 counts as earlier) is stored with it. The head stops taking first beats when
-it reaches the count. The command starts when the segment in progress has
+it reaches the count. The count is stored at the end of the arrival cycle,
+so a command that reaches the head in that cycle is compared with the count
+being stored. The command starts when the segment in progress has
 left the head and the stages, write-back and enqueue register are empty.
 Later beats wait in the skid buffer, and ``seg_ready`` falls only when it
 is full.

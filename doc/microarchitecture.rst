@@ -99,10 +99,11 @@ Cell store read port for the framer's slow path
 
 =====================  =====  =====================================================
 sp_rd_valid            in     read request
-sp_rd_ready            out    the request is accepted when valid and ready are high
+sp_rd_ready            out    the request is accepted when valid and ready are high;
+                              registered, low in the cycle after an acceptance
 sp_rd_cell[8:0]        in     physical cell
 sp_rd_half             in     half-cell
-sp_rd_data_valid       out    the data of an accepted request, exactly five
+sp_rd_data_valid       out    the data of an accepted request, five or six
                               cycles after the accepting cycle
 sp_rd_data[255:0]      out    the half-cell
 =====================  =====  =====================================================
@@ -155,9 +156,9 @@ on every enqueue:
   it.
 
 The ingress hands the piece's last half-cell to the cell store no later than
-the cycle after the piece's ``enq_valid``. That is safe because the queue
-accepts no read of an entry before the cycle after its ``enq_valid``, and the
-cell store forwards a write to a read accepted in its hand-over cycle.
+the cycle after the piece's ``enq_valid``. That is safe because no read of an
+entry is granted before the cycle after its ``enq_valid``, and the cell store
+forwards a write to a read granted in its hand-over cycle.
 
 Events
 ------

@@ -52,17 +52,23 @@ register. The forwarding mux and the bank select follow the long wire in
 cycle ``r+3``, which is the most loaded stage at about 250 ps of wire and
 four levels of logic.
 
-========================  =================================================
+========================  =====================================================
 port                      read latency
-========================  =================================================
-``sp_rd_*``               5 cycles from acceptance to ``sp_rd_data_valid``
+========================  =====================================================
+``sp_rd_*``               5 or 6 cycles from acceptance to ``sp_rd_data_valid``
 prefetch (internal)       4 cycles from grant to the prefetch return register
 stream (internal)         4 cycles from grant to the half-cell return register
-========================  =================================================
+========================  =====================================================
 
-``sp_rd_ready`` is a register that is high in every cycle after reset. An
-accepted slow-path request is registered and granted in the next cycle ahead
-of every other read, so its latency is fixed.
+An accepted slow-path request is registered and granted in the next cycle,
+unless the stream is granted a read of one of its two banks in that cycle.
+The request then waits for one cycle only, because the spacing rule
+(see Bank schedule) keeps the stream off those banks in the cycle after
+(``slow_wait_check``). ``sp_rd_ready`` is a register that is low in the
+cycle after an acceptance and high in every other cycle after reset, so the
+request register holds one request at most. The slow path returns through
+the prefetch return register, and ``sp_rd_data`` selects the two words of
+the requested half from it.
 
 The half-cell and prefetch return registers load in every cycle, whether or
 not a read returns. They are used only in the cycle after a return, and a
@@ -74,25 +80,39 @@ Bank schedule
 
 Each bank does one access a cycle. The arbiter grants reads for a cycle, and
 each bank controller fills every cycle without a read with one of its own
-operations. The reads come in this priority:
+operations. Three clients read the banks:
 
-1. the slow-path read, which blocks the other two clients for its cycle so
-   that it can share the half-cell return register with the stream,
-2. the head-beat prefetch (up to three words in three different banks),
-3. the stream read of one half-cell (two banks).
+- the head-beat prefetch, up to three words in three different banks,
+- the stream, one half-cell (two banks),
+- the slow path, one half-cell (two banks).
 
-The prefetch gives way to the stream on a bank that both want while three or
-more head beats wait in the ring (``prefetch_yield``, see Head-beat ring).
-The prefetch and the stream are held off every bank whose controller asserts
-``urgent`` (see below). The stream is also held off a bank that it read in
-the previous cycle. A stream reads half-cells alternately, so this rule costs
-nothing inside a piece, and it guarantees every bank a cycle without a stream
-read at least every second cycle. We use it in place of the fixed schedule of
-the plan (half 0 read on odd cycles and half 1 on even cycles). The fixed
-schedule gives the same write slots but stalls the stream one cycle at the
-start of every piece whose first streamed half does not match the cycle. In a
-block-level simulation with a backlog in the queue, the reader moved a beat
-in the following share of the cycles that ``msg_ready`` permitted:
+The prefetch goes ahead of the stream on a bank that both want, except while
+it yields (see below). The stream goes ahead of the slow path, which then
+waits one cycle (see Read pipeline). Because the slow path returns through
+the prefetch return register, the prefetch is not granted while a slow-path
+request is held. The prefetch and the stream are held off every bank whose
+controller asserts ``urgent`` (see below), and the slow path is not.
+
+A stream read of a word that the prefetch reads in the same cycle (same
+bank and row) shares the prefetch's bank read, because both return registers
+load from the bank output. Such a bank is no conflict for either client. This
+happens, for example, when the first stream read of an entry is granted in
+the cycle of its prefetch (see Stream issue).
+
+While ``prefetch_yield`` is high (see Head-beat ring), the prefetch gives way
+to the stream on a bank that both want and do not share. It does so only for
+a stream read that will be granted, so the bank is never left idle.
+
+The stream is also held off a bank that it read in the previous cycle. A
+stream reads half-cells alternately, so this rule costs nothing inside a
+piece. It guarantees every bank a cycle without a stream read at least every
+second cycle, and it bounds the wait of a slow-path read to one cycle. We
+use it in place of the fixed schedule of the plan (half 0 read on odd cycles
+and half 1 on even cycles). The fixed schedule gives the same write slots but
+stalls the stream one cycle at the start of every piece whose first streamed
+half does not match the cycle. In a block-level simulation with a backlog in
+the queue, the reader moved a beat in the following share of the cycles that
+``msg_ready`` permitted:
 
 =========================  ==============  ============
 pieces                     fixed schedule  spacing rule
@@ -275,7 +295,8 @@ needed 3,384, 6,768 and 13,536 flip-flops.
 The progress flags are valid, prefetch requested, head beat present, taken by
 the stream issue, stream done, sent and cells returned. Each unit keeps its
 own pointer and works on the entry at it when that entry is valid and its own
-flag is clear. An entry is freed when it has been sent and its cells
+flag is clear. The stream issue can also take an entry in its enqueue cycle
+(see Stream issue). An entry is freed when it has been sent and its cells
 returned. ``enq_ready`` and ``egress_idle`` are registers computed from the
 entry count after this cycle's enqueue and release. ``egress_idle`` is high
 only when no entry is left, which means every piece has been loaded into the
@@ -317,8 +338,8 @@ output registers load it in ``c+6``, and the slot can take a new request in
 slots. ``HEAD_SLOTS`` in ``rsm_msg_queue`` sets the size (7), and the ring is
 never larger than the queue. In the block-level simulation with bodies of up
 to 32 bytes and a backlog, the reader moved a beat in this share of the
-cycles that ``msg_ready`` permitted (six seeds, depth 16, with the yield rule
-below):
+cycles that ``msg_ready`` permitted (six seeds, depth 16, with the prefetch
+yielding while three or more head beats waited):
 
 =====  =====
 slots  share
@@ -336,24 +357,31 @@ we keep seven and save its 256 flip-flops.
 With fewer slots than entries, some prefetches run while the stream is
 already draining the queue, and the prefetch, which comes first at the
 arbiter, takes banks that the stream needs. The queue therefore asserts
-``prefetch_yield`` (a register) while at least three head beats wait in the
-ring. The output then has work for at least three cycles, and the prefetch
-waits for a cycle in which the stream does not want its banks. With an empty
-ring the prefetch keeps its priority, so the latency below is unchanged. A
-threshold of two moved the stream faster still, but then the small merging
-writes of the review run of the slice testbench (design review R10) took 52
-cycles against the 51 allowed, as they did with a head beat in every entry.
-Three gives 49. The share of permitted cycles in which a beat moved, with a
-backlog (six seeds, depth 16):
+``prefetch_yield`` (a register) while the ring holds any head beat. A head
+beat stays in the ring until its piece has left, so the prefetch yields for
+as long as a piece is leaving or waiting to leave. With an empty ring the
+prefetch keeps its priority, because the head beat of the first piece of an
+idle queue bounds the latency below.
+
+In the review run of the slice testbench (design review R10), small merging
+writes must be taken at the input rate while the reader streams. With seeds
+1 to 3, 24 of them took 50 cycles against the 69 allowed beside short
+pieces, and 46 to 49 cycles against 68 beside 512-byte pieces.
+
+In the block-level simulation with a backlog (six seeds, depth 16), a beat
+moved in this share of the permitted cycles:
 
 ===============  ========================  ==========================
 bodies           head beat in every entry  ring of seven slots,
-                 and prefetch first        prefetch yields
+                 and prefetch first        yield at three head beats
 ===============  ========================  ==========================
 1 to 512 bytes   95.8%                     99.0%
 1 to 100 bytes   95.4%                     98.6%
 1 to 32 bytes    95.2%                     96.4%
 ===============  ========================  ==========================
+
+The block-level figures of this section were not repeated with the yield
+rule above.
 
 Reader
 ------
@@ -379,6 +407,16 @@ entry is loaded in the cycle in which the last token of the current one is
 formed, so pieces follow each other without a gap. A piece of one beat has no
 tokens and is marked stream done at once.
 
+When the context is empty, the first token of an entry is formed straight
+from the issue port in the cycle in which the entry is taken, which saves
+the cycle of the context load. That token always reads, because a piece with
+tokens has more than 32 body bytes. The queue offers an entry to the issue
+in its enqueue cycle when the issue waits at the tail (``issue_bypass_check``),
+taking the first read cell (one of ``cells[0]`` to ``cells[2]``) from the
+enqueue port. An idle reader's first stream read can therefore be granted in
+the cycle after ``enq_valid``, together with the prefetch of the same entry,
+and shares its words where both read them (see Bank schedule).
+
 Realignment and beat buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -401,9 +439,21 @@ two cycles earlier (second review, case 5). A loaded beat always leaves, and
 nothing is held at the port. Every ``msg_`` output and ``evt_msg_out`` come
 straight from registers. ``evt_msg_out`` is loaded together with ``msg_sop``.
 
-The head beat comes from the queue entry at the output pointer, together with
-the descriptor fields, ``msg_beats`` (``ceil(piece_bytes/32)``, at least 1)
-and ``msg_len`` extended to 32 bits. Later beats come from the beat buffer.
+A piece leaves on consecutive cycles while ``msg_ready`` permits them. Its
+head beat is loaded only when beats 1 to 4 of the piece (as many as it has)
+can follow one a cycle. A beat granted in cycle ``r`` is in the beat buffer
+from ``r+5``, so for a head beat loaded in ``t``, beat ``k`` must be in the
+buffer or granted by ``t+k-5``. Later beats keep that pace, because the
+stream reads one half a cycle and the prefetch and the slow path give way to
+it. Only an urgent merge in one of its banks can still hold a stream read
+for a cycle. The slice testbench fails a run on an idle cycle inside a piece
+that ``msg_ready`` permitted, and the stream and latency runs (seed 1) and
+the review run (seeds 1 to 3) had none.
+
+The head beat comes from the ring, and the descriptor fields from the queue
+entry at the output pointer, together with ``msg_beats``
+(``ceil(piece_bytes/32)``, at least 1) and ``msg_len`` extended to 32 bits.
+Later beats come from the beat buffer.
 ``msg_last_bytes`` is ``piece_bytes[4:0]`` on the last beat and 0 elsewhere.
 
 Cell return
@@ -420,24 +470,29 @@ Latency
 With the queue empty, the reader idle and ``msg_ready`` permitting, an entry
 enqueued in cycle ``e`` leaves as follows:
 
-=====  ===========================================================
+=====  ================================================================
 cycle  step
-=====  ===========================================================
-e      ``enq_valid``, the prefetch request register loads
-e+1    prefetch grant
+=====  ================================================================
+e      ``enq_valid``, the prefetch request register and the first token
+       load
+e+1    prefetch grant and first stream grant
 e+2    relay registers drive the macros
 e+3    relay registers capture the words
 e+4    forwarding, prefetch return register loads
-e+5    realignment, head beat written into the entry
-e+6    output registers load from the entry
+e+5    realignment, head beat written into the ring
+e+6    output registers load the head beat
 e+7    ``msg_sop`` beat at the port
-=====  ===========================================================
+=====  ================================================================
 
 The storage half therefore spends seven of the twelve cycles of the
-completion latency budget. With the queue empty, a prefetch can be delayed
-only by a slow-path read or by an urgent merge in one of its banks. A full
-ring and ``prefetch_yield`` delay only prefetches of entries that have older
-entries ahead of them.
+completion latency budget, and the latency run of the slice testbench
+(seed 1) measured 12 cycles in each of its 20 cases. With the queue empty,
+the head beat can be delayed only by a slow-path request, which holds the
+prefetch off for one or two cycles, by an urgent merge in a bank that the
+prefetch or the first stream reads need, or by the prefetch of a later entry
+granted before this head beat is in the ring, which goes ahead of the stream.
+A full ring and ``prefetch_yield`` delay only prefetches of entries that have
+older entries ahead of them.
 
 Alternatives measured
 ---------------------
@@ -475,13 +530,18 @@ assertion                         condition
 ================================  ===================================================
 ``overflow_check``                a write never finds the pending store full
 ``single_entry_check``            a write matches at most one pending entry
-``bank_conflict_check``           no two read clients share a bank in one cycle
+``bank_conflict_check``           two read clients get one bank only when the stream
+                                  shares a word with the prefetch, and the prefetch
+                                  is not granted while a slow-path request is held
+``slow_wait_check``               a slow-path request waits at most one cycle
 ``stream_spacing_check``          the stream never reads a bank two cycles running
 ``double_free_check``             a released cell is neither in the map nor cached
 ``take_check``                    ``alloc_take[g]`` only with ``alloc_valid[g]``
 ``offered_check``                 an offered cell is not in the map
 ``descriptor_check``              descriptor mask shapes and ``msg_len`` range
 ``enqueue_full_check``            an enqueue never finds its entry in use
+``issue_bypass_check``            the stream issue takes an entry in its enqueue
+                                  cycle only at the tail
 ``prefetch_order_check``          the prefetch bypass only serves the newest entry
 ``ring_order_check``              a piece leaves only with its head beat in the ring
 ``buffer_overflow_check``         the beat buffer never overflows
