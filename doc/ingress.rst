@@ -306,9 +306,8 @@ so the cut plan always fits.
 The grant's end is judged in the cycle after the holder's segment finishes,
 from the registered mask, unless the holder is back in S3 by then. The
 segment that takes the grant is judged too, because a one-beat segment can
-enqueue its piece and finish in its decision cycle. A grant whose mask is
-judged empty in a cycle is already free for a segment decided in that
-cycle.
+enqueue its piece and finish in its decision cycle. A segment of another
+connection decided in the cycle of that judgement still sees the grant.
 
 Framer
 ------
@@ -376,8 +375,8 @@ register holds the number of first beats that have reached the input
 register. When a command arrives, that count (a first beat in the same cycle
 counts as earlier) is stored with it. The head stops taking first beats when
 it reaches the count. The count is stored at the end of the arrival cycle,
-so a command that reaches the head in that cycle is compared with the count
-being stored. The command starts when the segment in progress has
+so a command that reaches the head in that cycle waits there for one
+cycle. The command starts when the segment in progress has
 left the head and the stages, write-back and enqueue register are empty.
 Later beats wait in the skid buffer, and ``seg_ready`` falls only when it
 is full.

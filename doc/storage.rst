@@ -66,11 +66,12 @@ The request then waits for one cycle only, because the spacing rule
 (see Bank schedule) keeps the stream off those banks in the cycle after
 (``slow_wait_check``). ``sp_rd_ready`` is a register that is low in the
 cycle after an acceptance and high in every other cycle after reset, so the
-request register holds one request at most. The slow path returns through
-the prefetch return register, and ``sp_rd_data`` selects the two words of
-the requested half from it.
+request register holds one request at most. The slow path shares the
+prefetch's return pipeline, and the two words of the requested half load a
+slow-path return register of their own beside the prefetch return register,
+so that no select lies between that register and the framer.
 
-The half-cell and prefetch return registers load in every cycle, whether or
+The half-cell, prefetch and slow-path return registers load in every cycle, whether or
 not a read returns. They are used only in the cycle after a return, and a
 word that was not read lies outside the bytes that the realigners keep, so
 they need no load enable.
@@ -88,9 +89,9 @@ operations. Three clients read the banks:
 
 The prefetch goes ahead of the stream on a bank that both want, except while
 it yields (see below). The stream goes ahead of the slow path, which then
-waits one cycle (see Read pipeline). Because the slow path returns through
-the prefetch return register, the prefetch is not granted while a slow-path
-request is held. The prefetch and the stream are held off every bank whose
+waits one cycle (see Read pipeline). Because the slow path shares
+the prefetch's return pipeline, the prefetch is not granted while a
+slow-path request is held. The prefetch and the stream are held off every bank whose
 controller asserts ``urgent`` (see below), and the slow path is not.
 
 A stream read of a word that the prefetch reads in the same cycle (same

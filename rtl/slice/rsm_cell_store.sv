@@ -72,7 +72,7 @@ module rsm_cell_store #(
   end
 
   // ARBITER
-  // The slow path returns through the prefetch return register, so it keeps
+  // The slow path returns through the prefetch's return pipeline, so it keeps
   // the prefetch off for its cycle. It gives way for one cycle to a stream
   // read of its banks, which keeps a piece's beats contiguous at the message
   // port. The spacing rule keeps the stream off those banks in the next cycle.
@@ -283,7 +283,7 @@ module rsm_cell_store #(
   // Grant to return register is four cycles: relay in, macro, relay out, forward.
   logic [2:0]                         half_slow;
   logic [2:0]                         slow_pipe_half;
-  logic                               slow_return_half;
+  logic [255:0]                       slow_return_data;
   logic [2:0]                         half_stream;
   logic [2:0]                         half_group;
   logic [2:0]                         half_half;
@@ -320,7 +320,6 @@ module rsm_cell_store #(
     end
     fetch_tag[0] <= prefetch_tag;
     slow_pipe_half[0] <= slow_half;
-    slow_return_half <= slow_pipe_half[2];
     for (int s = 1; s < 3; s++) begin
       slow_pipe_half[s] <= slow_pipe_half[s-1];
       half_group[s] <= half_group[s-1];
@@ -344,7 +343,15 @@ module rsm_cell_store #(
     prefetch_return_tag <= fetch_tag[2];
   end
 
-  assign sp_rd_data = slow_return_half ? prefetch_return_data[511:256] : prefetch_return_data[255:0];
+  // The slow path's half is picked before its own register, so that no
+  // select lies between the register and the framer.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      slow_return_data[128*k +: 128] <= bank_word[{fetch_group[2][{slow_pipe_half[2], 1'(k)}], slow_pipe_half[2], 1'(k)}];
+    end
+  end
+
+  assign sp_rd_data = slow_return_data;
   assign stream_return_data = half_data;
 
   // CHECKS

@@ -159,13 +159,10 @@ module rsm_ingress_ctrl
   end
 
   // A command that reaches the head in its arrival cycle has no entry yet,
-  // since the entry is written at the end of that cycle, so it is compared
-  // with the count being written. That count is reached only when no first
-  // beat arrives with the command and every earlier one has been taken,
-  // because the head never takes a first beat before it arrives.
+  // since the entry is written at the end of that cycle, so it waits there
+  // for one cycle.
   assign fence_pending = cmd_arrived && (fence_read == fence_write);
-  assign at_fence = cmd_valid && (fence_pending ? (taken_count == arrived_count) && !seg_arrived_sop
-                                                : (taken_count == fence[fence_read]));
+  assign at_fence = cmd_valid && !fence_pending && (taken_count == fence[fence_read]);
   assign sop_allow = (release_count == '0) && !at_fence;
   assign run = state == CTRL_RUN;
   assign port_allow = state != CTRL_INIT;

@@ -164,9 +164,7 @@ module rsm_seg_engine
   assign fits_reserve = ({6'd0, need_even} <= free_count[0]) && ({6'd0, need_odd} <= free_count[1]);
   assign fits_plain = ((need_even == '0) || ({6'd0, need_even} + 10'(RESERVE_PER_GROUP) <= free_count[0]))
                    && ((need_odd == '0) || ({6'd0, need_odd} + 10'(RESERVE_PER_GROUP) <= free_count[1]));
-  // A grant whose holder's mask is judged empty in this cycle is already free
-  // for a segment decided now.
-  assign grant_free = !grant_valid || (grant_conn == conn) || (grant_check && (grant_slots == '0));
+  assign grant_free = !grant_valid || (grant_conn == conn);
   // A segment whose cut left nothing stays off the reserve, because cells that
   // come back before its decision would let it keep bytes past its piece end.
   assign use_reserve = !fits_plain && plan.in_sequence && grant_free && fits_reserve && !trim_empty;
