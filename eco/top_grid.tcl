@@ -532,13 +532,13 @@ foreach name $supplies {
 }
 
 # SPINE COLUMNS
-# VSS has no bump row over the spine, so the spine's VSS current climbs the
-# M9 straps of each VSS column to the first row above it. Straps of the
-# grid's own M9 width, which passed the deck, at their wide spacing fill
-# the free M9 beside every column, from the lowest VSS M8 strap to the top
-# of that first row, with the grid's V8 arrays on every VSS M8 strap they
-# cross.
-set spine_column_nets {VSS}
+# A rail with no bump over the spine (ECO_SPINE_COLUMN_NETS) carries the
+# spine's current up the M9 straps of each of its columns to the first bump
+# row above. Straps of the grid's own M9 width, which passed the deck, at
+# their wide spacing fill the free M9 beside every column, from the lowest
+# M8 strap of the rail to the top of that first row, with the grid's V8
+# arrays on every M8 strap of the rail that they cross.
+set spine_column_nets $::env(ECO_SPINE_COLUMN_NETS)
 set m9 [dict get $layers M9]
 set via8 [dict get $vias M8]
 lassign [via_extent $via8 M8] v8_x0 v8_y0 v8_x1 v8_y1

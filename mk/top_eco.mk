@@ -18,9 +18,15 @@ eco_slice = SLICE_LEF=$(ECO_SLICE_VIEWS)/$(SLICE).lef MACRO_LEFS=$(ECO_SLICE_VIE
   FAST_LIB_FILES="$(CELL_FAST_LIB_FILES) $(ECO_SLICE_VIEWS)/$(SLICE)_ff.lib" \
   TYPICAL_LIB_FILES="$(call lib_set,TT,$(VT_FLAVOURS)) $(ECO_SLICE_VIEWS)/$(SLICE)_tt.lib"
 
+# Rails whose spine current is carried up to their first bump row above the
+# spine by added M9 straps. The checkerboard array has bumps of both rails
+# in its row over the spine, so none. Release 1.0's lattice had no VSS bump
+# there, and its ECO ran this part for VSS.
+ECO_SPINE_COLUMN_NETS ?=
+
 TOP_ECO_DIR = $(BUILD_DIR)/eco
 TOP_ECO_GRID_DIR = $(TOP_ECO_DIR)/grid
-TOP_ECO_GRID_KEY := $(call stage_key,eco/top_grid.tcl $(ECO_SLICE_FILES),$(FINAL_KEY))
+TOP_ECO_GRID_KEY := $(call stage_key,eco/top_grid.tcl $(ECO_SLICE_FILES),$(FINAL_KEY),$(ECO_SPINE_COLUMN_NETS))
 TOP_ECO_GRID_STAMP = $(TOP_ECO_GRID_DIR)/key.$(TOP_ECO_GRID_KEY)
 
 TOP_ECO_FINAL_DIR = $(TOP_ECO_DIR)/final
@@ -39,7 +45,7 @@ top-eco-views-top: $(TOP_ECO_VIEWS_STAMP)
 $(TOP_ECO_GRID_STAMP): | $(FINAL_STAMP)
 	@test -f $(ECO_SLICE_VIEWS)/key.* || (echo "eco-grid-top: the slice's ECO views are not built (make eco-views-slice)"; exit 1)
 	rm -rf $(TOP_ECO_GRID_DIR) && mkdir -p $(TOP_ECO_GRID_DIR)
-	$(call top_stage,$(TOP_ECO_GRID_DIR),stage,eco/top_grid.tcl,$(eco_slice) ECO_START=$(FINAL_DIR)/final.odb ECO_OUT=$(TOP_ECO_GRID_DIR)/grid)
+	$(call top_stage,$(TOP_ECO_GRID_DIR),stage,eco/top_grid.tcl,$(eco_slice) ECO_START=$(FINAL_DIR)/final.odb ECO_OUT=$(TOP_ECO_GRID_DIR)/grid ECO_SPINE_COLUMN_NETS="$(ECO_SPINE_COLUMN_NETS)")
 	touch $@
 
 $(TOP_ECO_FINAL_STAMP): | $(TOP_ECO_GRID_STAMP)
