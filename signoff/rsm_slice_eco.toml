@@ -20,9 +20,9 @@ gds = "build/rsm_slice/eco/final/final.gds"
 start = "build/rsm_slice/final/final.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V5", "M6"]
-except = ["clkbuf_7_13__f_clk", "clkbuf_leaf_120_clk", "u_ingress.u_conn_state.u_macro_clock_buffer",
+except = ["clkbuf_leaf_0__019242_", "u_ingress.u_conn_state.u_macro_clock_buffer", "u_ingress.u_slot_ptr.u_macro_clock_buffer",
   "u_storage.u_cell_store.u_cell_bank_0.u_macro_clock_buffer", "u_storage.u_cell_store.u_cell_bank_1.u_macro_clock_buffer",
-  "u_storage.u_cell_store.u_cell_bank_4.u_macro_clock_buffer"]
+  "u_storage.u_cell_store.u_cell_bank_2.u_macro_clock_buffer", "u_storage.u_cell_store.u_cell_bank_5.u_macro_clock_buffer"]
 reason = "the clock buffers named are moved onto the via stacks of their rails, since at the rails' ends they drew their current along 2 to 3 um of M2"
 
 [[macro]]
