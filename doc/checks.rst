@@ -445,9 +445,30 @@ Mutants that survive the benches
 Sign-off's mutants check passes at both levels, but these mutants of its
 draw survive. Sign-off does not try survivors for differences that no
 output uses at this size, so each was read against the RTL and then given
-a better test or a proof where one could be made. Sign-off's draw numbers
-its mutants on the RTL it is given: slice mutant 105 of the frozen RTL is
-mutant 107 of the RTL with the fix of R14, and the same change.
+a better test or a proof where one could be made.
+
+Sign-off's draw numbers its mutants on the RTL it is given, so every change
+of the RTL renumbers them. On the current RTL (reserve grant, command fence
+and reader contiguity) the slice's bench catches 29 of 30 mutants of the
+whole draw and 19 of 20 of the control draw, where sign-off proved one more
+equivalent, and the top's bench catches 27 of 30 and 19 of 20. Most
+survivors are the changes of the earlier draw under new numbers:
+
+=======  =========  =========================================================
+level    current    earlier numbers
+=======  =========  =========================================================
+slice    26         25
+slice    108        107, and 105 of the frozen RTL (before the fix of Design
+                    review, R14)
+top      10         11
+top      16         none, a new change
+top      23         23
+top      93         94, now at line 297
+=======  =========  =========================================================
+
+The make targets and patches keep the numbers under which they were
+written. Top mutants 17 and 109 of the earlier draw are not in the current
+one, and their watch target and proof still run.
 
 The top mutants that read as equivalent are put to the equivalence
 checker by ``make mutant-proofs``. For each, a patch in ``tests/cases/mutants``
@@ -458,9 +479,10 @@ with x taken as 0. The checker then runs both ways, the RTL against the
 mutant and the mutant against the RTL, with 3 threads and a budget of 600 s
 each (``MUTANT_THREADS``, ``MUTANT_BUDGET_S``), and a proof passes only when
 both end with exit 0. ``MUTANT_PATCH`` runs one proof on another patch. The
-jobs of mutants 94 and 109 let an x of the reference take any value, as the
+jobs of mutants 93 and 109 let an x of the reference take any value, as the
 netlist check does, because the RTL reads past the ends of some arrays
-(the reader's six-entry beat buffer among them). On the RTL as frozen:
+(the reader's six-entry beat buffer among them). On the RTL as frozen, with
+the earlier numbers:
 
 ========  ============================  ======================================  ==========================
 mutant    level                         job                                     verdict, both ways
@@ -486,9 +508,14 @@ exit 2 at the 600 s budget, and 256 of the 258 points left open were the
 bits of ``msg_data``. The reader's read of its buffer past the sixth entry,
 and the unused arm of its output select, are x in the reference and 0 in
 the lowered copy, so the search had to show those states unreachable
-before it reached ``msg_piece``.
+before it reached ``msg_piece``. On the current RTL the proofs of mutants
+23 and 109 were run again and pass (exit 0 both ways). That of mutant 93
+was not run again.
 
-Mutant 94 is not proved. At the storage, with every reset held five cycles,
+Mutant 93 is not proved. Its patch (``top94_return_reset.patch``) takes the
+reset away from the whole return pipeline, of which sign-off's mutant names
+``stream_return_valid``. The slow-path changes of the current RTL added no
+register to that reset. At the storage, with every reset held five cycles,
 the checker shows ``sp_rd_data_valid`` from the pipeline's old contents
 inside the reset (exit 1), so the job moved to the whole slice, where only
 the ports count. There the search finds no relation between the registers
@@ -512,7 +539,7 @@ Two smaller tries also ended without a proof:
 
 Each job was also run on a patch that changes a real output, and failed
 with exit 1 both ways: mutant 23's on ``apb_id_bit.patch`` (bit 0 of the ID
-register inverted, ``apb_prdata[0]`` differs), mutant 94's on
+register inverted, ``apb_prdata[0]`` differs), mutant 93's on
 ``msg_valid_reset.patch`` (``msg_valid`` set by the reset in the reader,
 ``msg_valid`` differs in the cycle after the reset, 91 s for both ways),
 and mutant 109's on sign-off's caught mutant 90 (``top90_ctx_free.patch``)
@@ -522,20 +549,21 @@ mutant 99 (``top99_stream_first.patch``) ended with exit 2 at the 600 s
 budget in the first direction, so that job finds differences that show
 within a few cycles of the reset, not ones that need a message to pass.
 
-The slice mutants 25 and 107 are put to the property checker instead
+The slice mutants 26 and 108 are put to the property checker instead
 (``make mutant-proof-slice25`` and ``mutant-proof-slice105``, sby with
 k-induction, files in ``tests/cases/mutants``), because each needs a
 statement about the inputs that reach the changed logic, which the
-equivalence checker cannot carry at the slice's size:
+equivalence checker cannot carry at the slice's size. Both pass on the
+current RTL, every job ending as wanted:
 
-- Mutant 107 lets the state front's hold register follow the engine's
+- Mutant 108 lets the state front's hold register follow the engine's
   result while the engine is closed. The RTL's front and the mutant's run
   side by side behind a model of the engine's handshake, with its other
   outputs free and every register starting at zero. Every output agrees in
   every cycle, and the plan and the load agree with every first beat the
   engine takes (k-induction over four cycles, 140 s). The job fails on
   ``slice105_other_conn.patch``, which drops ``same_conn`` instead.
-- Mutant 25 gives a wrong byte only when a partial write takes entry 2
+- Mutant 26 gives a wrong byte only when a partial write takes entry 2
   while that entry's merge read is in flight. The target proves in 22 s
   that the mutant controller never does this unless a bank is written in
   three cycles running (and does it in seven cycles when it is), that the
@@ -556,6 +584,23 @@ latency table of the top's notes). It fails with the bound at 20, on 20 of
 is the receiving buffer's: an empty buffer drops ``msg_ready`` one cycle in
 four, and the slice's output register then holds its head beat a cycle.
 
+The ack run ends with the cell returns of protocol errors. In every slice a
+hub connection holds two islands while eight neighbours, each one bit of
+the local id away from the hub, take an island past a bad prefix (a body
+length of 2^25) and then fail on it. The hub then fills its holes, and its
+messages must leave whole. The case also checks itself: every neighbour
+must be closed in the model, and every hub must give at least five pieces.
+Even slices take the hub a5 and odd ones 5a, so a return to the wrong
+connection in any one bit of the id lands on an open hub in four of the
+slices. The case adds about 8,400 cycles to the run (13,850 in all).
+
+With ``top16_release_conn.patch`` the run fails with seeds 1 to 3, first
+on beat 1 of a piece of hub 2d7 (slice 7) at 10,496.5 ns with seed 1.
+Without it the run passes with seeds 1 to 4. A Verilator build of the
+bench, as sign-off makes it, gives the same verdicts with seeds 1 and 2. A
+copy with bit 1 of ``error_conn`` stuck at 0 in ``u_slice_0`` fails the run
+too (seed 1, hub 528).
+
 ``make top-bank-watch`` runs the top bench in the simulator with
 ``tests/top_watch``, which binds a watch of the bank schedule into every
 cell store. Sign-off builds the bench without it, because its bench may
@@ -565,15 +610,16 @@ merge read unless the slow path reads it. A prefetch that no slow-path read
 or urgent bank stops must be granted unless it yields to a granted stream
 read of a bank it needs. Every run passes with seeds 1 to 3 and 1,926
 events judged, and the egress run's backlog case gives 82 to 84 prefetch
-yields a seed. ``make top-bank-watch-mutant17`` passes only if the watch of
+yields a seed. These figures hold on the current RTL too, with the ack
+run's protocol error returns. ``make top-bank-watch-mutant17`` passes only if the watch of
 ``u_slice_2`` alone fails the egress run with each seed on a copy with
-mutant 17. Both fail on a missing watch file, a watch without its bind, a
-patch that does not apply, and mutant 94's patch.
+mutant 17 of the earlier draw. Both fail on a missing watch file, a watch
+without its bind, a patch that does not apply, and mutant 93's patch.
 
 ======  =======  ============================  ==================================================
 level   mutant   where                         what survives, and what reading the RTL shows
 ======  =======  ============================  ==================================================
-slice   25       ``rsm_bank_ctrl``, line 79    ``!entry_merging[2]`` of bank 3 taken as true in
+slice   26       ``rsm_bank_ctrl``, line 79    ``!entry_merging[2]`` of bank 3 taken as true in
                                                ``retire_ready``. A wrong byte needs a partial
                                                write to take entry 2 while its merge read is
                                                in flight, which needs writes to one bank in
@@ -582,54 +628,52 @@ slice   25       ``rsm_bank_ctrl``, line 79    ``!entry_merging[2]`` of bank 3 t
                                                hand (``make mutant-proof-slice25``); the
                                                unit bench of the bank controller catches it.
                                                Survives as a change of timing
-slice   107      ``rsm_state_front``, line     ``ahead_open`` taken as 1 in the hold register's
-                 217                           follow condition. Proved equivalent at the state
-                                               front behind the engine's handshake (``make
+slice   108      ``rsm_state_front``, line     ``ahead_open`` taken as 1 in the hold register's
+                 217                           follow condition (``offer_load``). Proved
+                                               equivalent at the state front behind the
+                                               engine's handshake (``make
                                                mutant-proof-slice105``)
-top     11       ``rsm_bank_ctrl``, line 199   the urgent wait of a merge never reached
+top     10       ``rsm_bank_ctrl``, line 199   the urgent wait of a merge never reached
                                                (``u_slice_3``, bank 6). Not caught, also with
-                                               the watch: at the top a merge waited four
-                                               cycles once in 27 runs (steer, seed 3), and got
-                                               its read in that cycle anyway. With the change
-                                               in every bank of every slice the egress,
-                                               steer, stream and cells runs still pass. A test
-                                               needs reader traffic that holds a merge off
-                                               bank 6 of slice 3 for four cycles. Survives
-top     17       ``rsm_cell_store``, line 120  ``prefetch_banks[4]`` stuck at 1 where
-                                               ``stream_first`` reads it, in
-                                               ``contested_banks`` (``u_slice_2``): a yielding
-                                               prefetch also gives way to a stream read of
-                                               bank 4 and waits a cycle, which no figure at
-                                               the ports shows. Caught by ``make
-                                               top-bank-watch-mutant17`` in the egress run with
-                                               seeds 1 to 3, first at 1,465.5 ns with seed 1.
-                                               Sign-off's draw still counts it as surviving
+                                               the watch: on the earlier RTL a merge waited
+                                               four cycles once in 27 runs (steer, seed 3),
+                                               and got its read in that cycle anyway, and on
+                                               the current RTL once in 30 runs (steer, seed
+                                               1). With the change in every bank of every
+                                               slice the egress, steer, stream and cells runs
+                                               still passed on the earlier RTL. A test needs
+                                               reader traffic that holds a merge off bank 6 of
+                                               slice 3 for four cycles. Survives
+top     16       ``rsm_ingress_ctrl``, line    bit 4 of ``error_conn`` stuck at 1 where a
+                 88                            protocol error puts its connection on the return
+                                               list (``u_slice_7``). A close takes the other arm
+                                               of the select and is not changed. A protocol
+                                               error of a connection whose local id has bit 4
+                                               clear returns the cells of the connection 16 ids
+                                               above it and leaves its own in use. No run made
+                                               a protocol error in slice 7 before the ack
+                                               run's protocol error returns, which now fail on
+                                               it
+                                               (``top16_release_conn.patch``, seeds 1 to 3).
+                                               Sign-off's draw has not been run on that bench
 top     23       ``rsm_apb_slave``, line 92    a bit of the decode's default read data
                                                inverted, which only unmapped addresses take,
                                                where the read data come from the core side.
                                                Proved equivalent at ``rsm_apb_slave``, both
                                                ways, registers paired (``make
-                                               mutant-proofs``)
-top     94       ``rsm_cell_store``, line 274  the return pipeline's reset never asserted
-                                               (``u_slice_6``). It empties within five edges
-                                               of a reset, because the reader, the queue and
-                                               the slow-path register stop the grants, and
-                                               the slice's reset lasts two edges longer than
-                                               ``rst_n``. Not proved: at the storage the
-                                               checker shows ``sp_rd_data_valid`` from the
-                                               pipeline's old contents inside the reset,
-                                               which only the ingress, in reset too, reads,
-                                               and at the slice, with ``rst_n`` held five
-                                               edges as the interface asks, it found no
+                                               mutant-proofs``), also on the current RTL
+top     93       ``rsm_cell_store``, line 297  the return pipeline's reset never asserted
+                                               (``u_slice_6``, ``stream_return_valid``). It
+                                               empties within five edges of a reset, because
+                                               the reader, the queue and the slow-path register
+                                               stop the grants, and the slice's reset lasts two
+                                               edges longer than ``rst_n``. Not proved: at the
+                                               storage the checker shows ``sp_rd_data_valid``
+                                               from the pipeline's old contents inside the
+                                               reset, which only the ingress, in reset too,
+                                               reads, and at the slice, with ``rst_n`` held
+                                               five edges as the interface asks, it found no
                                                answer (exit 2). Open
-top     109      ``rsm_reader``, line 288      ``msg_piece`` loaded from the next head in every
-                                               cycle, not only when a head is taken. The raw
-                                               ports differ (``msg_piece`` outside the sop
-                                               beat, not equivalent, exit 1). Through a view
-                                               that shows ``msg_piece`` only with
-                                               ``msg_valid`` and ``msg_sop``, as the interface
-                                               defines it, proved equivalent both ways
-                                               (``make mutant-proofs``)
 ======  =======  ============================  ==================================================
 
 Bank controller unit bench
