@@ -258,6 +258,60 @@ figure.
      - no routing (metal-only ECO)
      - 0
      - -
+   * - S16-1
+     - slice, RTL with the mends of the reserve grant, fences and reader
+     - GDS, views
+     - -62.6
+     - -53.0
+     - 11.8
+     - 0 after detailed routing
+     - 0
+     - 54%
+   * - S16-2 to S16-6
+     - slice, the RTL bisected (release RTL with some of the mends)
+     - clock tree, two of them routed
+     - -101.3 to -4.9 (clock tree)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - S16
+     - slice, final RTL with the new repair settings
+     - GDS, views
+     - +13.8
+     - 0
+     - 10.2
+     - 0 after detailed routing
+     - 0
+     - 54%
+   * - S17
+     - slice, hot-spot ECO on S16
+     - GDS, views, whole sign-off
+     - see the record
+     - -
+     - -
+     - 0 after the incremental route
+     - -
+     - 54%
+   * - T12
+     - top on one 50 um bump array, with S16
+     - detailed route, GDS, views
+     - +29.4
+     - 0
+     - 10.3
+     - 232 (global), 0 after detailed routing
+     - 0
+     - -
+   * - T13
+     - top, hot-spot ECO on T12, with S17
+     - GDS, views
+     - see the record
+     - -
+     - -
+     - no routing (metal-only ECO)
+     - -
+     - -
 
 Records
 -------
@@ -282,3 +336,4 @@ Records
 - `IR hot spots of the top <ir_hotspots_top.rst>`_ (T10)
 - `Hot-spot IR ECO <eco.rst>`_ (S15, T11)
 - `Release 1.0 <release_1.0.rst>`_ (S15, T11)
+- `Reserve grant, command order and contiguity <interface_mends.rst>`_ (S16-1 to S16, S17)
