@@ -112,8 +112,10 @@ The results on the design as it stands follow the table.
        virus power, which gives about 2.6% of drop at the top, over its
        share.
      - high
-     - Each rail has a separate 50 um bump lattice, VSS offset from VDD by 25 um
-       in both directions, and the bumps are the top's power sources.
+     - The bumps stay one 50 um checkerboard, and the top's grid carries it:
+       every bump column and row has M9 or M8 straps of both rails in turn,
+       a dense M8 band of both rails covers the spine, and the bumps are the
+       top's power sources.
      - Top IR run with the bump sources, and the run record of the worst
        drop per rail before and after the ECO.
    * - R10
@@ -240,11 +242,11 @@ R6    Passes: slice drops run, 64 connections with partial 512-byte
 R7    Passes: slice config run; both models.
 R8    Passes: top core_reset and apb_reset runs, each reset alone in
       mid-traffic with accesses swept across the stated windows.
-R9    Passes: the top's ir check with the bump lattices as its sources,
-      VDD 0.987% and VSS 0.917% against the top's 1.6% (run T10), and
-      after the hot-spot ECO VDD 0.754% and VSS 0.817% (run T11, release run). The run
-      record of the hot-spot ECO has the worst drop per rail of both
-      levels before and after it.
+R9    Open on the checkerboard array of 204 bumps: the flow's estimate at
+      the top's placement (fixed slice power, 0.63 V) is VDD 1.04% and VSS
+      1.13%, against 1.28% and 1.25% for the earlier lattice of 408 bumps,
+      on which sign-off measured 0.987% and 0.917% (T10) and 0.754% and
+      0.817% after the ECO (T11). Sign-off's ir check on T13 is to come.
 R10   Passes: slice review, stream (243 Gb/s) and virus runs.
 R11   Superseded by the first synthesis: the slice is 96.12 um by 575.64 um
       at 53% utilization (run S14, outline frozen at the RTL freeze); see

@@ -11,109 +11,115 @@ messages onto the egress, counts events and holds the APB registers.
 
 <img src="runs/pictures/rsm_top_eco.png" alt="top after the hot-spot ECO" width="480">
 
-*The top after its hot-spot ECO (run T11), 844 by 615 um: eight slices side
+*The top after its hot-spot ECO (run T13), 844 by 615 um: eight slices side
 by side, `u_slice_0` at the west, above the 33 um spine; ingress on the west
 edge, egress on the east, APB on the north. The slice after its ECO (run
-S15) is in `runs/pictures/rsm_slice_eco.png`.*
+S17) is in `runs/pictures/rsm_slice_eco.png`.*
 
-This is release 1.0. Its figures come from `make signoff` on a clean
-checkout of commit `7ca9c73`, with an empty `HOME` and every stage rebuilt
-from nothing on a new machine: both levels to GDS, the hot-spot ECO of each
-(S15 and T11), a whole sign-off run of each level's ECO configuration under
-the release bars (`--release`), and the own checks on the final layouts.
-The commits after `7ca9c73` change only documents, run records and
-pictures. Release 1.0 is the commit that last changed this paragraph,
-the last commit of the release (`git log -1 README.md` gives its hash);
-its record is
-[runs/release_1.0.rst](runs/release_1.0.rst).
-[runs/index.rst](runs/index.rst) has the run table. Timing is at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV, hold at the fast corner too. The
-SRAMs have a typical-only timing view derated by 10%, so every timing
-figure that involves them is an estimate.
+This is the work after release 1.0 (`3b3d2c2`). The slice's RTL was mended
+where it broke five rules of the interface (the reserve grant of a holder
+closed by a protocol error or whose piece is queued at once, the reserve
+cut-back, a command overtaking an earlier segment, and idle cycles inside
+a piece at the egress), each with a bench case that fails on the release
+RTL ([runs/interface_mends.rst](runs/interface_mends.rst)). The top's power
+grid now stands on one 50 um bump array carrying both rails in a
+checkerboard, 204 bumps in all, as the statement of work gives it. Both
+levels were laid out again (S16, T12) and their hot-spot ECOs applied (S17,
+T13). The figures below come from runs of commit `a8b802e`; the commits
+after it change only documents, run records, pictures and the sign-off
+record `runs/signoff.csv`. [runs/index.rst](runs/index.rst) has the run
+table. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold
+at the fast corner too. The SRAMs have a typical-only timing view derated
+by 10%, so every timing figure that involves them is an estimate.
 
 ## Targets and measured results
 
-All figures below are from the release run of `make signoff` at `7ca9c73`
-(S15 and T11).
-
 | target | limit | measured | run |
 |---|---|---|---|
-| slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | sign-off: setup +25.1 ps (func, SS), hold +12.2 ps (func, FF), 42 of 42 items, whole run SIGNOFF PASS (estimate: typical-only SRAM view) | S15 |
-| top setup and hold, both modes, every corner | as above | sign-off: setup +30.4 ps (func, SS), hold +12.1 ps (func, FF), 39 of 39 items, whole run SIGNOFF PASS (estimate: typical-only SRAM view) | T11 |
-| flat timing across the hierarchy | no negative slack on paths with an end in a slice | setup +23.6 ps, hold +12.2 ps worst; paths within the top alone are left to its sign-off (hold -4.6 ps flat at port `scan_out[34]`, fast corner, against the mean arrival of both levels) | S15 + T11, own check |
-| input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs; sign-off's sdc and slack checks pass at both levels | S15, T11 |
-| slice utilization | 53% | 52.9% (routed) | S15 |
-| channels between slices | <= 10 um | 8.42 um | T11 |
-| pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass | S15, T11, own check |
-| core-clock skew across the hierarchy | <= 100 ps | 83.3 ps slow, 68.0 typical, 87.1 fast, late arrivals without derates as sign-off reports skew ([runs/clock_skew.rst](runs/clock_skew.rst)) | S15 + T11, own check |
-| SLVT share | <= 28% | slice 22.5%, top 0% | S15, T11, own check |
-| static IR drop at the virus power | 0.8% slice, 1.6% top per rail (2.4% in all, 3% at 1.25 x); ECO goals 0.45% slice, 0.9% top | slice VDD 0.355%, VSS 0.390% at 111.1 mW; top VDD 0.754%, VSS 0.817% at 906.9 mW; before the ECO 0.548% / 0.596% and 0.987% / 0.917% (estimate: SRAM power from the locked figures, see `signoff/pending`) | S15, T11 |
-| slice throughput (`slice_gbps`) | >= 200 Gb/s | 243 | slice bench |
-| completion latency (`complete_latency_cycles`) | <= 12 cycles in the slice | 12 in the slice; 21 from the top's ingress to its egress | both benches |
-| egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench |
-| coverage, lines and branches | >= 90% | slice 98.2% and 97.9%; top 98.7% and 98.0% | S15, T11 sign-off |
-| mutants | 85% of 30, 70% of 20 | slice 29 of 30, 19 of 20; top 27 of 30, 18 of 20 | S15, T11 sign-off |
-| slice size | about 26,000 instances (52,000 cells locked, 78,000 allowed) | 69,234 cells, 17,651 registers | S15 synthesis |
-| top size, own logic | about 16,000 instances (32,000 cells locked, 48,000 allowed) | 39,601 cells | T11 synthesis |
+| slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | flow: setup +13.8 ps, hold +10.2 ps after routing; sign-off's whole run is in progress (estimate: typical-only SRAM view) | S16, S17 |
+| top setup and hold, both modes, every corner | as above | flow: setup +29.4 ps, hold +10.3 ps after routing; no sign-off run yet (estimate: typical-only SRAM view) | T12 |
+| flat timing across the hierarchy | no negative slack on paths with an end in a slice | not run yet: it reads the parasitics of the slice's sign-off run | - |
+| input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs | S16, T12 |
+| slice utilization | 53% | 54.5% (routed, within the 5-point tolerance) | S17, own check |
+| channels between slices | <= 10 um | 8.42 um | T13 |
+| pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass | S17, T13, own check |
+| core-clock skew across the hierarchy | <= 100 ps | not run yet (read from the flat timing sessions) | - |
+| SLVT share | <= 28% | slice 24.5%, top 0% | S17, T13, own check |
+| static IR drop at the virus power | 0.8% slice, 1.6% top per rail (2.4% in all, 3% at 1.25 x); ECO goals 0.45% slice, 0.9% top | not yet measured by sign-off on the new layouts. The flow's own estimate at the top's placement (fixed slice power, 0.63 V) is VDD 1.04%, VSS 1.13% on the checkerboard, against 1.28% and 1.25% for the old lattice of twice the bumps | T12 placement |
+| slice throughput (`slice_gbps`) | >= 200 Gb/s | 245 | slice bench under sign-off |
+| completion latency (`complete_latency_cycles`) | <= 12 cycles in the slice | 12 in the slice; 21 from the top's ingress to its egress | both benches under sign-off |
+| egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench under sign-off |
+| contiguous pieces at the egress | no idle cycle inside a piece while ready is high | 0 pieces with idle cycles in every run of both benches | both benches |
+| coverage, lines and branches | >= 90% | slice 98.3% and 98.0%; top 98.6% and 98.0% | sign-off, bench checks |
+| mutants | 85% of 30, 70% of 20 | slice 29 of 30, 19 of 20; top 27 of 30, 19 of 20 (before the bench case that kills top 16) | sign-off, bench checks |
+| slice size | about 26,000 instances (52,000 cells locked, 78,000 allowed) | 72,314 cells, 17,915 registers | S16 synthesis |
+| top size, own logic | about 16,000 instances (32,000 cells locked, 48,000 allowed) | 39,782 cells | T12 synthesis |
 
 ## What is closed and what is open
 
-Both levels have signed off with the hot-spot ECO applied: in `make
-signoff` from a clean checkout, the whole run of each level's ECO
-configuration ended `SIGNOFF PASS` under `--release` (slice 29 checks, top
-30, none open), and the own checks passed (see the release record for the
-list of steps). The RTL and the outline are frozen (see
-[runs/rtl_freeze.rst](runs/rtl_freeze.rst)): slice 96.12 by 575.64 um, die
-844.13 by 615.06 um. The one RTL change since the freeze is the fix of R14
-of the design review ([runs/r14_reserve.rst](runs/r14_reserve.rst)).
+Neither level is signed off on the new layouts yet. The slice's whole run
+of its ECO configuration under `--release` is in progress, and the top's
+whole run (about 2 h 45 min at 12 cores) needs the slice's to have passed
+first. The own checks that need no sign-off run pass on S17 and T13: final
+layouts (top 90 of 90 floorplan checks), scan shift through the slice's 4
+chains and the top's 37 with no wrong or unknown bit, both four-state runs,
+and the SLVT share. Release 1.0 remains signed off as it was (its record is
+[runs/release_1.0.rst](runs/release_1.0.rst)), but on the old RTL and on a
+bump map twice as dense as the one specified.
+
+The outline is frozen (see [runs/rtl_freeze.rst](runs/rtl_freeze.rst)):
+slice 96.12 by 575.64 um, die 844.13 by 615.06 um. The RTL changes since
+the freeze are the fix of R14 of the design review
+([runs/r14_reserve.rst](runs/r14_reserve.rst)) and the interface mends.
 
 Closed, in the sense that it has landed and its checks pass:
 
 - the specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
-  the slice's internal contract and the review table, with every finding
-  fixed and its result and run (`doc/design_review.rst`);
+  the slice's internal contract and the review table (`doc/design_review.rst`);
 - the two Murphi models (`make model`), and the message model's two R14
   cases, which fail on liveness with the rules from before the fix (`make
   model-before-r14`);
 - the whole RTL of both levels at full size, with eleven SRAMs a slice
   behind wrappers (88 in all);
 - the slice testbench and the top testbench under the sign-off command,
-  with coverage and mutants of both levels in CI; the four-state runs of
+  with coverage and mutants of both levels in CI; the slice's rules run and
+  the top's contiguity run for the interface mends; the four-state runs of
   both levels; the bank controller's unit bench; the bank schedule watch of
   the top bench;
-- the surviving mutants: slice 25 and 107 and top 23 and 109 proved, top 17
-  caught by the bank schedule watch (`doc/checks.rst`);
+- the surviving mutants of the current draw: slice 26 and 108 and top 23
+  proved, top 16 caught by the ack run's protocol error returns on a copy
+  with its patch (`doc/checks.rst`); the earlier draw's top 17 caught by
+  the bank schedule watch and top 109 proved;
 - the hot-spot IR ECO of both levels as scripted stages on the routed
-  databases (`eco/`, `mk/slice_eco.mk`, `mk/top_eco.mk`), with its own
-  sign-off configurations and goals, and its record before and after
-  ([runs/eco.rst](runs/eco.rst));
-- S15 and T11 to GDS and views, with no router violations, and `make
-  handoff`, which collects the post-ECO views of both levels with the
-  virus activity and IR results (`doc/integration.rst`).
+  databases (`eco/`, `mk/slice_eco.mk`, `mk/top_eco.mk`), with their own
+  sign-off configurations and goals; on the new layout the top's ECO leaves
+  out its spine columns, which release 1.0 ran for VSS ([runs/eco.rst](runs/eco.rst));
+- S17 and T13 to GDS and views, with no router violations.
 
 Open:
 
-- Both levels are far above the planned instance counts (slice 69,234
-  cells against about 26,000 instances, top 39,601 against about 16,000),
+- Sign-off of both levels on S17 and T13, the flat timing and skew across
+  the hierarchy, and the IR drop per rail before and after the ECO on the
+  checkerboard bump array.
+- Both levels are far above the planned instance counts (slice 72,314
+  cells against about 26,000 instances, top 39,782 against about 16,000),
   though under the sign-off size bars.
 - Every timing figure through an SRAM rests on its typical-only view
   derated by 10%, and the IR and power figures on the locked memory power,
   which sign-off adds to each memory's Liberty power (pending row
   `limits-macro-power`): they are estimates.
-- Top mutant 94 has no proof: the equivalence checker gives no answer at
-  the slice's size, in either direction. Top mutant 11 is caught by no
+- Top mutant 93 has no proof: the equivalence checker gives no answer at
+  the slice's size, in either direction. Top mutant 10 is caught by no
   bench, because the top's traffic seldom makes a merge wait four cycles.
-  Both stay within the mutant bars.
-- The ECO left out what found no free track: 1,955 of the slice's 3,340
-  rail ends at a halo, 66 VSS M5 joins and 43 M7 pieces at the top; the
-  top's clock buffers at the spine's west end were not moved. DRC ran on the
+  Both stay within the mutant bars. Sign-off's draw has not yet run on the
+  bench with the protocol error returns, so it still counts top 16 as
+  surviving.
+- The ECO left out what found no free track: 1,731 of the slice's rail
+  ends at a halo, 74 M5 joins and 41 M7 pieces at the top. DRC runs on the
   windows that sign-off draws, not the whole die.
-- The top's sign-off run has needed more than the machine's 48 GB in an
-  earlier pass; `make signoff` stops at once unless memory and swap
-  together reach 56 GB.
 
-`signoff/pending` holds three rows of the project's own: top mutants 94
-and 11, which sign-off's mutant bars pass but which have neither a proof
+`signoff/pending` holds three rows of the project's own: top mutants 93
+and 10, which sign-off's mutant bars pass but which have neither a proof
 nor a test, and the locked memory power, which takes the memories' power
 twice over where the statement of work gives it once.
 
