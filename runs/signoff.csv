@@ -1,19 +1,19 @@
 name,figure,value
 rsm_slice,bench_complete_latency_cycles,12
-rsm_slice,bench_slice_gbps,243
-rsm_slice,cell_area_um2,13897.7
+rsm_slice,bench_slice_gbps,245
+rsm_slice,cell_area_um2,14764.7
 rsm_slice,core_area_um2,53884.2
 rsm_slice,die_area_um2,55330.5
-rsm_slice,excepted_endpoints,1840
+rsm_slice,excepted_endpoints,1848
 rsm_slice,exceptions,6
 rsm_slice,hold_slack_ns,0.013403
 rsm_slice,max_delays_ns,11
 rsm_slice,period_ns,1
-rsm_slice,power_mw,111.135
+rsm_slice,power_mw,112.761
 rsm_slice,setup_slack_ns,0.015992
-rsm_slice,synth_cells,69234
+rsm_slice,synth_cells,72303
 rsm_slice,timed_endpoints,73973
-rsm_slice,wire_length_um,981949
+rsm_slice,wire_length_um,1.08314e+06
 rsm_top,bench_complete_latency_cycles,21
 rsm_top,bench_cycles,9760
 rsm_top,bench_egress_gbps,247.5
