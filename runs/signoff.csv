@@ -17,7 +17,7 @@ rsm_slice,wire_length_um,1.08314e+06
 rsm_top,bench_complete_latency_cycles,21
 rsm_top,bench_cycles,9760
 rsm_top,bench_egress_gbps,247.5
-rsm_top,cell_area_um2,10755.3
+rsm_top,cell_area_um2,10882.5
 rsm_top,core_area_um2,516042
 rsm_top,die_area_um2,519189
 rsm_top,excepted_endpoints,426
@@ -27,6 +27,6 @@ rsm_top,max_delays_ns,1
 rsm_top,period_ns,1
 rsm_top,power_mw,912.878
 rsm_top,setup_slack_ns,0.024949
-rsm_top,synth_cells,39601
+rsm_top,synth_cells,39774
 rsm_top,timed_endpoints,75858
-rsm_top,wire_length_um,1.37203e+06
+rsm_top,wire_length_um,1.41946e+06
