@@ -45,7 +45,7 @@ by 10%, so every timing figure that involves them is an estimate.
 | pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass | S17, T13, own check |
 | core-clock skew across the hierarchy | <= 100 ps | not run yet (read from the flat timing sessions) | - |
 | SLVT share | <= 28% | slice 24.5%, top 0% | S17, T13, own check |
-| static IR drop at the virus power | 0.8% slice, 1.6% top per rail (2.4% in all, 3% at 1.25 x); ECO goals 0.45% slice, 0.9% top | not yet measured by sign-off on the new layouts. The flow's own estimate at the top's placement (fixed slice power, 0.63 V) is VDD 1.04%, VSS 1.13% on the checkerboard, against 1.28% and 1.25% for the old lattice of twice the bumps | T12 placement |
+| static IR drop at the virus power | 0.8% slice, 1.6% top per rail (2.4% in all, 3% at 1.25 x); ECO goals 0.45% slice, 0.9% top | slice after the ECO: VDD 0.41% (2.87 mV), VSS 0.349% (2.44 mV), sign-off's ir check in the slice's whole run. Top after the ECO, partial run (power and ir only) on the checkerboard array: VDD 0.73% (5.14 mV), VSS 0.93% (6.49 mV); in that run each slice drew only its Liberty power, not the 112.8 mW of the slice's run, so the top's figure is low and not a result. Neither level's drop before the ECO was measured on the new layouts (estimate: SRAM power from the locked figures, see `signoff/pending`) | S17, T13 |
 | slice throughput (`slice_gbps`) | >= 200 Gb/s | 245 | slice bench under sign-off |
 | completion latency (`complete_latency_cycles`) | <= 12 cycles in the slice | 12 in the slice; 21 from the top's ingress to its egress | both benches under sign-off |
 | egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench under sign-off |
