@@ -181,41 +181,41 @@ The slice as a block
 --------------------
 
 Chip integration that reuses ``rsm_slice`` alone takes these figures from
-its post-ECO views (run S15, release 1.0):
+its post-ECO views (run S17):
 
 - Ports: every port is registered next to its pin, and each side of the
   boundary owns half of the period: 500 ps outside the slice for every
   input and output, counted from the mean clock arrival at the slice's
   port registers (``rsm_slice_func.sdc``). Inputs are taken as driven by a
   BUFx2 and outputs as loaded by 5 fF.
-- Clock: the Liberty views give a minimum period of 979.2 ps at SS, 735.3
-  ps at TT and 614.5 ps at FF. The clock insertion from the ``clk`` pin,
-  with an ideal edge, is 255.0 to 326.8 ps at SS, 200.8 to 270.9 ps at TT
-  and 172.3 to 241.9 ps at FF (min and max clock tree paths, rise and
-  fall); sign-off measures 46.1 ps of skew inside the slice.
-- Power: 111.1 mW on the power-virus workload at TT, of which the memories
+- Clock: the Liberty views give a minimum period of 986.2 ps at SS, 768.4
+  ps at TT and 660.6 ps at FF. The clock insertion from the ``clk`` pin,
+  with an ideal edge, is 258.0 to 332.4 ps at SS, 206.8 to 277.0 ps at TT
+  and 178.6 to 248.7 ps at FF (min and max clock tree paths, rise and
+  fall); sign-off measures 39.4 ps of skew inside the slice.
+- Power: 112.8 mW on the power-virus workload at TT, of which the memories
   take 72.9 mW (locked memory power added to their Liberty power, so an
-  estimate) and the clock 7.2 mW; leakage 1.7 mW.
-- IR: the slice's worst static drop under the virus is 0.355% on VDD and
-  0.390% on VSS of its 0.8% share, over its M6 supply straps.
+  estimate) and the clock 7.8 mW; leakage 1.8 mW.
+- IR: the slice's worst static drop under the virus is 0.41% on VDD and
+  0.349% on VSS of its 0.8% share, over its M6 supply straps.
 
 Status
 ------
 
-This section gives the sign-off state of each level at hand-off, from
-release 1.0 (``make signoff`` on a clean checkout of ``7ca9c73``, the
-release record). The RTL and the outline are frozen (the run record on
-RTL freeze).
+This section gives the sign-off state of each level at hand-off.
 
-- Slice: S15, the hot-spot ECO on S14. Its whole sign-off run of the ECO
-  configuration under the release bars ended SIGNOFF PASS: setup +25.1
-  ps, hold +12.2 ps, 111.1 mW on the virus workload, IR drop 0.355% (VDD)
-  and 0.390% (VSS) against the slice's 0.8% share. The GDS holds the SRAMs
-  as empty cells.
-- Top: T11, the hot-spot ECO on T10, built with S15's views. Its whole
-  sign-off run under the release bars ended SIGNOFF PASS, DRC and LVS
-  among its 30 checks: setup +30.4 ps, hold +12.1 ps, 906.9 mW, IR drop
-  0.754% (VDD) and 0.817% (VSS) against the top's 1.6% share.
+- Slice: S17, the hot-spot ECO on S16 (the RTL with the interface mends).
+  Its whole sign-off run of the ECO configuration under the release bars
+  ended SIGNOFF PASS: setup +11.5 ps, hold +9.3 ps, 112.8 mW on the virus
+  workload, IR drop 0.41% (VDD) and 0.349% (VSS) against the slice's 0.8%
+  share. The GDS holds the SRAMs as empty cells.
+- Top: T13, the hot-spot ECO on T12, built with S17's views on the
+  checkerboard bump array. It is not signed off: its whole run has not been
+  made. The flow gives setup +29.4 ps and hold +10.3 ps after routing.
+- Release 1.0 (S15, T11, on the earlier RTL and a bump lattice per rail)
+  signed off at both levels (the release record). The skew across the
+  hierarchy below is from release 1.0 and has not been measured on S17
+  and T13.
 - Across the hierarchy the core clock's late arrivals spread over 83.3,
   68.0 and 87.1 ps at the slow, typical and fast corners, against 100 ps.
   The slices' trees scale less between corners than the top's, so the

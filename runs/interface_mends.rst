@@ -109,3 +109,26 @@ than the period was priced at; high effort, a lower price of area and
 wider spacing for long late nets closed it. Figures are the flow's own
 (slow corner, setup in ps); the rows without a routed figure were stopped
 after the clock tree.
+
+Sign-off of the slice
+---------------------
+
+The whole run of the slice's ECO configuration (S17) under ``--release``,
+with the record renewed first (``make signoff-record-slice``):
+
+::
+
+  PASS  slack        42 of 42 items passed, 5524 s
+  PASS  ir           2 of 2 items passed, 5607 s
+  PASS  drc          3 of 3 items passed, 8285 s
+  PASS  routing      5 of 5 items passed, 11282 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS rsm_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +11.5 ps (func, SS), hold +9.3 ps (func, FF), skew 39.4 ps, 112.8 mW
+on the virus workload, IR drop VDD 0.41% (2.87 mV) and VSS 0.349%
+(2.44 mV), 7 cells moved by the ECO. The run took 3 h 8 min at ``-j 4``
+beside the two record runs. The top's whole run was not made; a partial
+run of its power and ir checks on T13 gave VDD 0.73% and VSS 0.93%, but it
+took each slice's power from the slice's Liberty view instead of the
+slice's run, so it is not a result.

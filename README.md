@@ -36,7 +36,7 @@ by 10%, so every timing figure that involves them is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | flow: setup +13.8 ps, hold +10.2 ps after routing; sign-off's whole run is in progress (estimate: typical-only SRAM view) | S16, S17 |
+| slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | sign-off: setup +11.5 ps (func, SS), hold +9.3 ps (func, FF), 42 of 42 items, whole run of the ECO configuration under `--release` SIGNOFF PASS, 30 checks (estimate: typical-only SRAM view) | S17 |
 | top setup and hold, both modes, every corner | as above | flow: setup +29.4 ps, hold +10.3 ps after routing; no sign-off run yet (estimate: typical-only SRAM view) | T12 |
 | flat timing across the hierarchy | no negative slack on paths with an end in a slice | not run yet: it reads the parasitics of the slice's sign-off run | - |
 | input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs | S16, T12 |
@@ -57,10 +57,13 @@ by 10%, so every timing figure that involves them is an estimate.
 
 ## What is closed and what is open
 
-Neither level is signed off on the new layouts yet. The slice's whole run
-of its ECO configuration under `--release` is in progress, and the top's
-whole run (about 2 h 45 min at 12 cores) needs the slice's to have passed
-first. The own checks that need no sign-off run pass on S17 and T13: final
+The slice is signed off on the new layout: the whole run of its ECO
+configuration (S17) under `--release` ended `SIGNOFF PASS` with 30 checks
+passed and none open (skew 39.4 ps inside the slice, 112.8 mW on the virus
+workload). The top is not signed off on the new layout: its whole run
+(about 2 h 45 min at 12 cores) needs the slice's to have passed first and
+did not fit after it; only a partial run of its power and ir checks was
+made. The own checks that need no sign-off run pass on S17 and T13: final
 layouts (top 90 of 90 floorplan checks), scan shift through the slice's 4
 chains and the top's 37 with no wrong or unknown bit, both four-state runs,
 and the SLVT share. Release 1.0 remains signed off as it was (its record is
@@ -98,9 +101,10 @@ Closed, in the sense that it has landed and its checks pass:
 
 Open:
 
-- Sign-off of both levels on S17 and T13, the flat timing and skew across
-  the hierarchy, and the IR drop per rail before and after the ECO on the
-  checkerboard bump array.
+- The top's whole sign-off run on T13 (after `make signoff-record-top`
+  renews its power figure), the flat timing and skew across the hierarchy,
+  and the IR drop per rail before and after the ECO on the checkerboard
+  bump array, at the top with each slice drawing its run's power.
 - Both levels are far above the planned instance counts (slice 72,314
   cells against about 26,000 instances, top 39,782 against about 16,000),
   though under the sign-off size bars.
