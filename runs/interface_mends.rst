@@ -128,7 +128,18 @@ with the record renewed first (``make signoff-record-slice``):
 Setup +11.5 ps (func, SS), hold +9.3 ps (func, FF), skew 39.4 ps, 112.8 mW
 on the virus workload, IR drop VDD 0.41% (2.87 mV) and VSS 0.349%
 (2.44 mV), 7 cells moved by the ECO. The run took 3 h 8 min at ``-j 4``
-beside the two record runs. The top's whole run was not made; a partial
-run of its power and ir checks on T13 gave VDD 0.73% and VSS 0.93%, but it
-took each slice's power from the slice's Liberty view instead of the
-slice's run, so it is not a result.
+beside the two record runs. The top's whole run was not made. A partial
+run of its power and ir checks on T13, with each slice at the 112.8 mW of
+its run (920.6 mW in all), gives the drop on the specified bump array:
+
+===================  ============================  ==========================
+rail                 T11, lattice of 408 bumps     T13, checkerboard of 204
+===================  ============================  ==========================
+VDD                  0.754% (5.28 mV)              1.12% (7.83 mV)
+VSS                  0.817% (5.72 mV)              1.35% (9.45 mV)
+===================  ============================  ==========================
+
+Both are within the top's 1.6% share, and with the slice's drops within
+2.4% in all, but over the ECO's goal of 0.9%. An earlier partial run that
+took each slice's power from its Liberty view read 0.73% and 0.93%, and is
+not a result.

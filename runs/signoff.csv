@@ -25,7 +25,7 @@ rsm_top,exceptions,11
 rsm_top,hold_slack_ns,0.010416
 rsm_top,max_delays_ns,1
 rsm_top,period_ns,1
-rsm_top,power_mw,912.878
+rsm_top,power_mw,920.551
 rsm_top,setup_slack_ns,0.024949
 rsm_top,synth_cells,39774
 rsm_top,timed_endpoints,75858

@@ -45,7 +45,7 @@ by 10%, so every timing figure that involves them is an estimate.
 | pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass | S17, T13, own check |
 | core-clock skew across the hierarchy | <= 100 ps | not run yet (read from the flat timing sessions) | - |
 | SLVT share | <= 28% | slice 24.5%, top 0% | S17, T13, own check |
-| static IR drop at the virus power | 0.8% slice, 1.6% top per rail (2.4% in all, 3% at 1.25 x); ECO goals 0.45% slice, 0.9% top | slice after the ECO: VDD 0.41% (2.87 mV), VSS 0.349% (2.44 mV), sign-off's ir check in the slice's whole run. Top after the ECO, partial run (power and ir only) on the checkerboard array: VDD 0.73% (5.14 mV), VSS 0.93% (6.49 mV); in that run each slice drew only its Liberty power, not the 112.8 mW of the slice's run, so the top's figure is low and not a result. Neither level's drop before the ECO was measured on the new layouts (estimate: SRAM power from the locked figures, see `signoff/pending`) | S17, T13 |
+| static IR drop at the virus power | 0.8% slice, 1.6% top per rail (2.4% in all, 3% at 1.25 x); ECO goals 0.45% slice, 0.9% top | slice after the ECO: VDD 0.41% (2.87 mV), VSS 0.349% (2.44 mV), whole run. Top after the ECO on the checkerboard array, partial run of the power and ir checks with each slice at the 112.8 mW of its run (920.6 mW in all): VDD 1.12% (7.83 mV), VSS 1.35% (9.45 mV), inside the top's 1.6% share and 2.4% in all with the slice's, but over the ECO's goal of 0.9%. The drops before the ECO were not measured on the new layouts (estimate: SRAM power from the locked figures, see `signoff/pending`) | S17, T13 |
 | slice throughput (`slice_gbps`) | >= 200 Gb/s | 245 | slice bench under sign-off |
 | completion latency (`complete_latency_cycles`) | <= 12 cycles in the slice | 12 in the slice; 21 from the top's ingress to its egress | both benches under sign-off |
 | egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench under sign-off |
@@ -103,8 +103,8 @@ Open:
 
 - The top's whole sign-off run on T13 (after `make signoff-record-top`
   renews its power figure), the flat timing and skew across the hierarchy,
-  and the IR drop per rail before and after the ECO on the checkerboard
-  bump array, at the top with each slice drawing its run's power.
+  the IR drop per rail before the ECO on the new layouts, and the top's
+  ECO goal of 0.9% on the checkerboard array (1.12% and 1.35% now).
 - Both levels are far above the planned instance counts (slice 72,314
   cells against about 26,000 instances, top 39,782 against about 16,000),
   though under the sign-off size bars.
