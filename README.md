@@ -26,8 +26,8 @@ grid now stands on one 50 um bump array carrying both rails in a
 checkerboard, 204 bumps in all, as the statement of work gives it. Both
 levels were laid out again (S16, T12) and their hot-spot ECOs applied (S17,
 T13). The figures below come from runs of commit `a8b802e`; the commits
-after it change only documents, run records, pictures and the sign-off
-record `runs/signoff.csv`. [runs/index.rst](runs/index.rst) has the run
+after it change only documents, run records, pictures, the pending list and the
+sign-off record `runs/signoff.csv`. [runs/index.rst](runs/index.rst) has the run
 table. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold
 at the fast corner too. The SRAMs have a typical-only timing view derated
 by 10%, so every timing figure that involves them is an estimate.
@@ -122,10 +122,11 @@ Open:
   ends at a halo, 74 M5 joins and 41 M7 pieces at the top. DRC runs on the
   windows that sign-off draws, not the whole die.
 
-`signoff/pending` holds three rows of the project's own: top mutants 93
+`signoff/pending` holds four rows of the project's own: top mutants 93
 and 10, which sign-off's mutant bars pass but which have neither a proof
-nor a test, and the locked memory power, which takes the memories' power
-twice over where the statement of work gives it once.
+nor a test, the locked memory power, which takes the memories' power twice
+over where the statement of work gives it once, and the top's ECO goal of
+0.9%, missed on the checkerboard bump array.
 
 ## Layout of the repository
 
