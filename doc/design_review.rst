@@ -113,8 +113,8 @@ The results on the design as it stands follow the table.
        share.
      - high
      - The bumps stay one 50 um checkerboard, and the top's grid carries it:
-       every bump column and row has M9 or M8 straps of both rails in turn,
-       a dense M8 band of both rails covers the spine, and the bumps are the
+       M8 and M9 are covered by straps of both rails in turn, the spine's
+       M5 straps stand at half the slice's pitch, and the bumps are the
        top's power sources.
      - Top IR run with the bump sources, and the run record of the worst
        drop per rail before and after the ECO.

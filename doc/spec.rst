@@ -516,19 +516,19 @@ Power grid and IR drop
 The slice carries M1 and M2 rails under the standard-cell rows, M5 straps
 over the whole slice including the SRAM columns, where they join the macros'
 M4 supply pins, and M6 straps that are the slice's supply pins. The top
-carries the spine's grid, M7 straps that land on the slices' M6 straps,
-and an M8 and M9 mesh under the bumps.
+carries the spine's grid, with M5 straps at half the slice's pitch, since
+the spine's port buffers draw about twice the slice's power per area; M7
+straps that land on the slices' M6 straps; and an M8 and M9 mesh. M8 and M9
+carry no signal at the top, and each is covered from edge to edge by straps
+of the two rails in turn, 0.996 um wide at a 2 um pitch.
 
 One 50 um bump array over the block carries both rails in a checkerboard.
 The frozen 844 um by 615 um die has 17 x 12
 bumps, 102 of each rail, and each bump's four neighbours belong to the other
-rail. Every column and row of the array has a line of M9 or M8 straps of
-both rails in turn, four of each rail under a 16 um pad, and each bump
-feeds the straps of its own rail under its pad. These feed points are the
-top's power sources. Below the first M8 line above the spine, M8 straps of
-the two rails take turns every 2 um over the spine and the slices' south
-ends, where the spine's cells and the slices' port registers draw their
-current.
+rail. Every column and row of the array lies midway between two M9 or M8
+straps, so that a 16 um pad covers four M9 straps of each rail, and each
+bump feeds the straps of its own rail under its pad. These feed points are
+the top's power sources.
 
 The limit is a static drop of 3% per rail at 1.25 times the power-virus
 power, at both levels. Static drop scales with current, and the limit at the

@@ -232,8 +232,10 @@ proc count {key {amount 1}} {
 # Where a supply M5 strap of the spine stops short of the M6 strap of its
 # net just above it, the top rows reach M6 only through the strap below.
 # The strap is carried up over that M6 strap and takes a V5 array on it,
-# where M5 is free and the M6 strap lies outside every slice. Signal wires
-# on the neighbouring M5 tracks block most of these.
+# where M5 is free and the M6 strap lies outside every slice. The grid
+# stage carries them before routing since T14, so that this part finds
+# them carried; on a layout without that, signal wires on the neighbouring
+# M5 tracks block most of these.
 set via5 [dict get $vias M5]
 lassign [via_extent $via5 M5] v5_x0 v5_y0 v5_x1 v5_y1
 set m5 [dict get $layers M5]
@@ -242,6 +244,11 @@ foreach name $supplies {
   foreach strap [dict get $straps $name M5] {
     lassign $strap x0 y0 x1 y1
     set centre [expr {($x0 + $x1) / 2}]
+    set carried 0
+    foreach other [dict get $straps $name M5] {
+      if {[lindex $other 0] == $x0 && [lindex $other 2] == $x1 && [lindex $other 1] == $y1} { set carried 1 }
+    }
+    if {$carried} continue
     set target ""
     foreach row [dict get $straps $name M6] {
       lassign $row a b c d

@@ -54,75 +54,25 @@ add_pdn_stripe -grid core -layer M6 -width $::env(STRAP_M6_WIDTH) -spacing $::en
 add_pdn_stripe -grid core -layer M7 -width $::env(STRAP_M7_WIDTH) -spacing $::env(STRAP_M7_SPACING) \
   -pitch $::env(STRAP_M7_PITCH) -offset $::env(STRAP_M7_OFFSET)
 
-# M9 columns and M8 rows run under every column and row of the array, each
-# line a set of narrow straps of both rails in turn that spans most of a
-# pad, so that every bump lands on the straps of its own rail in its line.
-# The grid generator silently drops a strap that comes too close to another:
-# 1.6 um straps were dropped even 1.4 um from one of the other rail, while
-# straps just under 1 um wide stand 1 um apart.
-set straps_per_line $::env(BUMP_STRAPS)
+# M8 AND M9
+# Both layers carry only supply at the top. Each is covered from edge to
+# edge by straps of the two rails in turn at the strap pitch, half of its
+# area, so that the current of each bump spreads in both directions. The
+# straps stand so that every bump column and row lies midway between two
+# of them: a pad then covers BUMP_STRAPS straps of each rail, wherever the
+# checkerboard puts its rail. Straps just under 1 um wide, 1 um apart,
+# passed the deck; the grid generator drops wider ones at that spacing.
 set strap_width $::env(BUMP_STRAP_WIDTH)
 set strap_pitch $::env(BUMP_STRAP_PITCH)
-set line_pitch $::env(BUMP_PITCH)
-set span [expr {(2 * $straps_per_line - 1) * $strap_pitch + $strap_width}]
-
-# Adds one strap of a rail on a layer at the bump pitch, the first centred
-# on the given position.
-proc add_lattice_straps {layer net_name position origin} {
-  set width $::env(BUMP_STRAP_WIDTH)
-  add_pdn_stripe -grid core -layer $layer -nets $net_name -width $width \
-    -spacing [expr {$::env(BUMP_PITCH) - $width}] -pitch $::env(BUMP_PITCH) \
-    -offset [expr {$position - $origin}] -extend_to_boundary
-}
-
-# The first line's straps, in order of position, alternating VDD and VSS.
-proc line_straps {line} {
-  set span [expr {(2 * $::env(BUMP_STRAPS) - 1) * $::env(BUMP_STRAP_PITCH) + $::env(BUMP_STRAP_WIDTH)}]
-  set straps {}
-  for {set strap 0} {$strap < 2 * $::env(BUMP_STRAPS)} {incr strap} {
-    lappend straps [expr {$strap % 2 ? "VSS" : "VDD"}] \
-      [expr {$line - $span / 2 + $::env(BUMP_STRAP_WIDTH) / 2 + $strap * $::env(BUMP_STRAP_PITCH)}]
+set straps_per_pad $::env(BUMP_STRAPS)
+foreach {layer first origin} [list M9 $first_x $core_left M8 $first_y $core_bottom] {
+  foreach {net_name step} {VDD 0.5 VSS 1.5} {
+    set offset [expr {fmod($first + $step * $strap_pitch - $origin, 2 * $strap_pitch)}]
+    if {$offset < 0} { set offset [expr {$offset + 2 * $strap_pitch}] }
+    add_pdn_stripe -grid core -layer $layer -nets $net_name -width $strap_width \
+      -spacing [expr {2 * $strap_pitch - $strap_width}] -pitch [expr {2 * $strap_pitch}] \
+      -offset $offset -extend_to_boundary
   }
-  return $straps
-}
-
-set first_column [expr {$first_x - floor(($first_x - $core_left) / $line_pitch) * $line_pitch}]
-foreach {net_name position} [line_straps $first_column] {
-  add_lattice_straps M9 $net_name $position $core_left
-}
-
-# SPINE
-# The spine is lower than the bump pitch, so no M8 line would cross it. The
-# M8 lines start above the spine instead, and below the first of them the
-# spine and the slices' south ends get straps of both rails in turn at the
-# strap pitch, which reach the M9 columns of either rail within a few
-# microns of every cell.
-set strip_bottom $die_height
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SLICE)} {
-    set strip_bottom [expr {min($strip_bottom, [[$inst getBBox] yMin] / double($dbu))}]
-  }
-}
-set row $first_y
-while {$row - $span / 2 > $strip_bottom} {
-  set row [expr {$row - $line_pitch}]
-}
-while {$row - $span / 2 < $strip_bottom} {
-  set row [expr {$row + $line_pitch}]
-}
-foreach {net_name position} [line_straps $row] {
-  add_lattice_straps M8 $net_name $position $core_bottom
-}
-
-set net_name VDD
-set line [expr {$row - $span / 2 + $strap_width / 2 - $strap_pitch}]
-while {$line - $strap_width / 2 >= $core_bottom} {
-  set net_name [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
-  add_pdn_stripe -grid core -layer M8 -nets $net_name -width $strap_width \
-    -spacing [expr {$line_pitch - $strap_width}] -pitch $line_pitch \
-    -offset [expr {$line - $core_bottom}] -number_of_straps 1 -extend_to_boundary
-  puts [format "pdn: spine strap of %s on M8 at %.3f um" $net_name $line]
-  set line [expr {$line - $strap_pitch}]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -182,6 +132,69 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $removed one-row V6 arrays beside full ones removed"
 
+# SPINE TOP ROWS
+# The M5 straps of the spine end at its top row, short of the M6 strap just
+# below the slices, so the top rows would reach M6 only through the strap
+# 5.4 um lower, and their rails carry the current of the packed port
+# buffers there. Each M5 strap is carried up over the next M6 strap of its
+# net within 1.5 um and takes a V5 array on it, where that strap and the
+# extension stay outside every slice.
+set m5 [[ord::get_db_tech] findLayer M5]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SLICE)} { lappend slices [$inst getBBox] }
+}
+set carried 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set m5_straps {}
+  set m6_straps {}
+  set via_use {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [$via getBottomLayer] eq $m5} { dict incr via_use $via }
+        continue
+      }
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box getTechLayer] eq $m5 && [$box getDY] > [$box getDX]} { lappend m5_straps $rect }
+      if {[$box getTechLayer] eq $m6 && [$box getDX] > [$box getDY]} { lappend m6_straps $rect }
+    }
+  }
+  set via5 ""
+  dict for {via count} $via_use {
+    if {$via5 eq "" || $count > [dict get $via_use $via5]} { set via5 $via }
+  }
+  if {$via5 eq ""} { error "pdn: no V5 array on $net_name" }
+  set via_top 0
+  foreach box [$via5 getBoxes] {
+    if {[$box getTechLayer] eq $m5} { set via_top [expr {max($via_top, [$box yMax])}] }
+  }
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach strap $m5_straps {
+    lassign $strap x0 y0 x1 y1
+    set target ""
+    foreach row $m6_straps {
+      lassign $row a b c d
+      if {$a > $x0 || $c < $x1 || $b <= $y1 || $b - $y1 >= round(1.5 * $dbu)} continue
+      if {$target eq "" || $b < [lindex $target 1]} { set target $row }
+    }
+    if {$target eq ""} continue
+    lassign $target a b c d
+    set top [expr {max($d, ($b + $d) / 2 + $via_top)}]
+    set inside 0
+    foreach outline $slices {
+      if {$x1 > [$outline xMin] && $x0 < [$outline xMax] && $top > [$outline yMin] && $y1 < [$outline yMax]} { set inside 1 }
+    }
+    if {$inside} continue
+    odb::dbSBox_create $wire $m5 $x0 $y1 $x1 $top STRIPE
+    odb::dbSBox_create $wire $via5 [expr {($x0 + $x1) / 2}] [expr {($b + $d) / 2}] STRIPE
+    incr carried
+  }
+}
+puts "pdn: $carried M5 straps carried up to the M6 strap above them"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
@@ -208,7 +221,7 @@ foreach bump $bumps {
   set under [lsort -real -unique [lmap centre [dict get $straps $net_name] {
     expr {abs($centre - $x) <= $pad / 2 ? $centre : [continue]}
   }]]
-  if {[llength $under] != $straps_per_line} {
+  if {[llength $under] != $straps_per_pad} {
     error [format "pdn: %d M9 straps of %s under the bump at %.3f %.3f" [llength $under] $net_name $x $y]
   }
   foreach centre $under {

@@ -76,15 +76,16 @@ EDGE_LAYERS = M4 M6
 SIDE_LAYERS = M5 M7
 
 # POWER GRID
-# Spine grid as in the slice: M1 and M2 rails, M5 and M6 straps. M7 straps
-# cover the die and land on the slices' M6 pins. One bump array carries
-# both rails in a checkerboard. M8 and M9 straps of both rails in turn lie
-# under its rows and columns, and over the spine the M8 straps of the two
-# rails take turns.
+# Spine grid as in the slice: M1 and M2 rails, M5 and M6 straps, with M5
+# at half the slice's pitch, since the spine's port buffers draw about twice
+# the slice's power per area. M7 straps cover the die and land on the
+# slices' M6 pins. One bump array carries both rails in a checkerboard. M8
+# and M9 are covered by straps of the two rails in turn; a pad covers
+# BUMP_STRAPS straps of each rail.
 RAIL_WIDTH = 0.018
 STRAP_M5_WIDTH = 0.12
 STRAP_M5_SPACING = 0.072
-STRAP_M5_PITCH = 5.4
+STRAP_M5_PITCH = 2.7
 STRAP_M5_OFFSET = 1.0
 STRAP_M6_WIDTH = 0.288
 STRAP_M6_SPACING = 0.096
