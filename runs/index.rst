@@ -312,6 +312,24 @@ figure.
      - no routing (metal-only ECO)
      - -
      - -
+   * - T14
+     - top, M8 and M9 covered, spine M5 at half pitch, with S16
+     - detailed route, GDS, views
+     - +21.0
+     - 0
+     - 13.2
+     - 867 (global), 0 after detailed routing
+     - 0
+     - -
+   * - T15
+     - top, hot-spot ECO on T14, with S17
+     - GDS, views, whole sign-off
+     - see the record
+     - -
+     - -
+     - no routing (metal-only ECO)
+     - -
+     - -
 
 Records
 -------
@@ -337,3 +355,4 @@ Records
 - `Hot-spot IR ECO <eco.rst>`_ (S15, T11)
 - `Release 1.0 <release_1.0.rst>`_ (S15, T11)
 - `Reserve grant, command order and contiguity <interface_mends.rst>`_ (S16-1 to S16, S17)
+- `Top grid for the checkerboard bump array <top_grid.rst>`_ (T14, T15)
