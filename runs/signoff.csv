@@ -17,7 +17,7 @@ rsm_slice,wire_length_um,1.08314e+06
 rsm_top,bench_complete_latency_cycles,21
 rsm_top,bench_cycles,9760
 rsm_top,bench_egress_gbps,247.5
-rsm_top,cell_area_um2,10882.5
+rsm_top,cell_area_um2,11010.7
 rsm_top,core_area_um2,516042
 rsm_top,die_area_um2,519189
 rsm_top,excepted_endpoints,426
@@ -25,8 +25,8 @@ rsm_top,exceptions,11
 rsm_top,hold_slack_ns,0.010416
 rsm_top,max_delays_ns,1
 rsm_top,period_ns,1
-rsm_top,power_mw,920.551
+rsm_top,power_mw,920.685
 rsm_top,setup_slack_ns,0.024949
 rsm_top,synth_cells,39774
 rsm_top,timed_endpoints,75858
-rsm_top,wire_length_um,1.41946e+06
+rsm_top,wire_length_um,1.45609e+06
