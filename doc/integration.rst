@@ -209,13 +209,15 @@ This section gives the sign-off state of each level at hand-off.
   ended SIGNOFF PASS: setup +11.5 ps, hold +9.3 ps, 112.8 mW on the virus
   workload, IR drop 0.41% (VDD) and 0.349% (VSS) against the slice's 0.8%
   share. The GDS holds the SRAMs as empty cells.
-- Top: T13, the hot-spot ECO on T12, built with S17's views on the
-  checkerboard bump array. It is not signed off: its whole run has not been
-  made. The flow gives setup +29.4 ps and hold +10.3 ps after routing.
+- Top: T15, the hot-spot ECO on T14, built with S17's views on the
+  checkerboard bump array, with M8 and M9 covered by straps of both rails.
+  Its whole sign-off run under the release bars had no verdict when this
+  was written. The flow gives setup +21.0 ps and hold +13.2 ps after
+  routing.
 - Release 1.0 (S15, T11, on the earlier RTL and a bump lattice per rail)
   signed off at both levels (the release record). The skew across the
   hierarchy below is from release 1.0 and has not been measured on S17
-  and T13.
+  and T15.
 - Across the hierarchy the core clock's late arrivals spread over 83.3,
   68.0 and 87.1 ps at the slow, typical and fast corners, against 100 ps.
   The slices' trees scale less between corners than the top's, so the

@@ -11,7 +11,7 @@ messages onto the egress, counts events and holds the APB registers.
 
 <img src="runs/pictures/rsm_top_eco.png" alt="top after the hot-spot ECO" width="480">
 
-*The top after its hot-spot ECO (run T13), 844 by 615 um: eight slices side
+*The top after its hot-spot ECO (run T15), 844 by 615 um: eight slices side
 by side, `u_slice_0` at the west, above the 33 um spine; ingress on the west
 edge, egress on the east, APB on the north. The slice after its ECO (run
 S17) is in `runs/pictures/rsm_slice_eco.png`.*
@@ -23,11 +23,15 @@ cut-back, a command overtaking an earlier segment, and idle cycles inside
 a piece at the egress), each with a bench case that fails on the release
 RTL ([runs/interface_mends.rst](runs/interface_mends.rst)). The top's power
 grid now stands on one 50 um bump array carrying both rails in a
-checkerboard, 204 bumps in all, as the statement of work gives it. Both
-levels were laid out again (S16, T12) and their hot-spot ECOs applied (S17,
-T13). The figures below come from runs of commit `a8b802e`; the commits
-after it change only documents, run records, pictures, the pending list and the
-sign-off record `runs/signoff.csv`. [runs/index.rst](runs/index.rst) has the run
+checkerboard, 204 bumps in all, as the statement of work gives it; M8 and
+M9 are covered by straps of both rails and the spine's M5 straps stand at
+half the slice's pitch, to bring the top's drop on that array under the
+ECO's goal ([runs/top_grid.rst](runs/top_grid.rst)). Both levels were laid
+out again (S16, T14) and their hot-spot ECOs applied (S17, T15). The
+slice's figures come from runs of commit `a8b802e`, whose slice inputs the
+later commits leave as they are; the top's from runs of commit `7815608`,
+after which only documents, run records, pictures and the pending list
+change. [runs/index.rst](runs/index.rst) has the run
 table. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold
 at the fast corner too. The SRAMs have a typical-only timing view derated
 by 10%, so every timing figure that involves them is an estimate.
@@ -37,21 +41,21 @@ by 10%, so every timing figure that involves them is an estimate.
 | target | limit | measured | run |
 |---|---|---|---|
 | slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | sign-off: setup +11.5 ps (func, SS), hold +9.3 ps (func, FF), 42 of 42 items, whole run of the ECO configuration under `--release` SIGNOFF PASS, 30 checks (estimate: typical-only SRAM view) | S17 |
-| top setup and hold, both modes, every corner | as above | flow: setup +29.4 ps, hold +10.3 ps after routing; no sign-off run yet (estimate: typical-only SRAM view) | T12 |
+| top setup and hold, both modes, every corner | as above | flow: setup +21.0 ps, hold +13.2 ps after routing; sign-off's slack check still running (estimate: typical-only SRAM view) | T14 |
 | flat timing across the hierarchy | no negative slack on paths with an end in a slice | not run yet: it reads the parasitics of the slice's sign-off run | - |
-| input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs | S16, T12 |
+| input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs | S16, T14 |
 | slice utilization | 53% | 54.5% (routed, within the 5-point tolerance) | S17, own check |
-| channels between slices | <= 10 um | 8.42 um | T13 |
-| pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass | S17, T13, own check |
+| channels between slices | <= 10 um | 8.42 um | T15 |
+| pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass | S17, T15, own check |
 | core-clock skew across the hierarchy | <= 100 ps | not run yet (read from the flat timing sessions) | - |
-| SLVT share | <= 28% | slice 24.5%, top 0% | S17, T13, own check |
-| static IR drop at the virus power | 0.8% slice, 1.6% top per rail (2.4% in all, 3% at 1.25 x); ECO goals 0.45% slice, 0.9% top | slice after the ECO: VDD 0.41% (2.87 mV), VSS 0.349% (2.44 mV), whole run. Top after the ECO on the checkerboard array, partial run of the power and ir checks with each slice at the 112.8 mW of its run (920.6 mW in all): VDD 1.12% (7.83 mV), VSS 1.35% (9.45 mV), inside the top's 1.6% share and 2.4% in all with the slice's, but over the ECO's goal of 0.9%. The drops before the ECO were not measured on the new layouts (estimate: SRAM power from the locked figures, see `signoff/pending`) | S17, T13 |
+| SLVT share | <= 28% | slice 24.5%, top 0% | S17, T15, own check |
+| static IR drop at the virus power | 0.8% slice, 1.6% top per rail (2.4% in all, 3% at 1.25 x); ECO goals 0.45% slice, 0.9% top | slice after the ECO: VDD 0.41% (2.87 mV), VSS 0.349% (2.44 mV), whole run. Top after the ECO on the checkerboard array: sign-off's ir check still running; the grid's own estimate, with each slice at the 112.8 mW of its run, gives 0.76% (VDD) and 0.74% (VSS), where it gave 1.73% and 1.40% on T13, which sign-off read as 1.12% and 1.35% ([runs/top_grid.rst](runs/top_grid.rst)). The drops before the ECO were not measured on the new layouts (estimate: SRAM power from the locked figures, see `signoff/pending`) | S17, T15 |
 | slice throughput (`slice_gbps`) | >= 200 Gb/s | 245 | slice bench under sign-off |
 | completion latency (`complete_latency_cycles`) | <= 12 cycles in the slice | 12 in the slice; 21 from the top's ingress to its egress | both benches under sign-off |
 | egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench under sign-off |
 | contiguous pieces at the egress | no idle cycle inside a piece while ready is high | 0 pieces with idle cycles in every run of both benches | both benches |
 | coverage, lines and branches | >= 90% | slice 98.3% and 98.0%; top 98.6% and 98.0% | sign-off, bench checks |
-| mutants | 85% of 30, 70% of 20 | slice 29 of 30, 19 of 20; top 27 of 30, 19 of 20 (before the bench case that kills top 16) | sign-off, bench checks |
+| mutants | 85% of 30, 70% of 20 | slice 29 of 30, 19 of 20; top 28 of 30, 19 of 20 | sign-off, bench checks (top: T15's whole run) |
 | slice size | about 26,000 instances (52,000 cells locked, 78,000 allowed) | 72,314 cells, 17,915 registers | S16 synthesis |
 | top size, own logic | about 16,000 instances (32,000 cells locked, 48,000 allowed) | 39,782 cells | T12 synthesis |
 
@@ -60,10 +64,13 @@ by 10%, so every timing figure that involves them is an estimate.
 The slice is signed off on the new layout: the whole run of its ECO
 configuration (S17) under `--release` ended `SIGNOFF PASS` with 30 checks
 passed and none open (skew 39.4 ps inside the slice, 112.8 mW on the virus
-workload). The top is not signed off on the new layout: its whole run
-(about 2 h 45 min at 12 cores) needs the slice's to have passed first and
-did not fit after it; only a partial run of its power and ir checks was
-made. The own checks that need no sign-off run pass on S17 and T13: final
+workload). The top's whole run of its ECO configuration (T15) under
+`--release` was started after its record run and had no verdict when
+these figures were written: lock, size, structure, design, equiv, rtl,
+bench, coverage, frozen, gatesim, placement, mutants (survivors 10 and 23
+of the 30, 93 of the 20 control mutants), crossings and LVS had passed,
+and slack, power, ir, DRC and the rest were still running.
+The own checks that need no sign-off run pass on S17 and T15: final
 layouts (top 90 of 90 floorplan checks), scan shift through the slice's 4
 chains and the top's 37 with no wrong or unknown bit, both four-state runs,
 and the SLVT share. Release 1.0 remains signed off as it was (its record is
@@ -97,14 +104,18 @@ Closed, in the sense that it has landed and its checks pass:
   databases (`eco/`, `mk/slice_eco.mk`, `mk/top_eco.mk`), with their own
   sign-off configurations and goals; on the new layout the top's ECO leaves
   out its spine columns, which release 1.0 ran for VSS ([runs/eco.rst](runs/eco.rst));
-- S17 and T13 to GDS and views, with no router violations.
+- the top's grid on the checkerboard array: M8 and M9 covered by straps of
+  both rails, the spine's M5 at half pitch and its top rows joined to M6
+  ([runs/top_grid.rst](runs/top_grid.rst));
+- S17 and T15 to GDS and views, with no router violations.
 
 Open:
 
-- The top's whole sign-off run on T13 (after `make signoff-record-top`
-  renews its power figure), the flat timing and skew across the hierarchy,
-  the IR drop per rail before the ECO on the new layouts, and the top's
-  ECO goal of 0.9% on the checkerboard array (1.12% and 1.35% now).
+- The top's sign-off on T15: the whole run's verdict, and the flat timing
+  and skew across the hierarchy, which read its parasitics.
+- The IR drop per rail before the ECO was not measured on the new layouts
+  (S16, T14); `make ir-slice` and `ir-top` still compare with the release
+  runs' figures before the ECO (S14, T10).
 - Both levels are far above the planned instance counts (slice 72,314
   cells against about 26,000 instances, top 39,782 against about 16,000),
   though under the sign-off size bars.
@@ -115,18 +126,16 @@ Open:
 - Top mutant 93 has no proof: the equivalence checker gives no answer at
   the slice's size, in either direction. Top mutant 10 is caught by no
   bench, because the top's traffic seldom makes a merge wait four cycles.
-  Both stay within the mutant bars. Sign-off's draw has not yet run on the
-  bench with the protocol error returns, so it still counts top 16 as
-  surviving.
+  Both stay within the mutant bars.
 - The ECO left out what found no free track: 1,731 of the slice's rail
-  ends at a halo, 74 M5 joins and 41 M7 pieces at the top. DRC runs on the
-  windows that sign-off draws, not the whole die.
+  ends at a halo and 42 M7 pieces at the top. DRC runs on the windows that
+  sign-off draws, not the whole die.
 
 `signoff/pending` holds four rows of the project's own: top mutants 93
 and 10, which sign-off's mutant bars pass but which have neither a proof
 nor a test, the locked memory power, which takes the memories' power twice
 over where the statement of work gives it once, and the top's ECO goal of
-0.9%, missed on the checkerboard bump array.
+0.9%, missed on T13 and not yet judged by sign-off on T15.
 
 ## Layout of the repository
 
