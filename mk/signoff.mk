@@ -11,8 +11,9 @@ SIGNOFF_DIR = build/checks/signoff
 SIGNOFF_SUMMARY = build/checks/signoff_summary.txt
 SIGNOFF_RUNS = build/signoff_runs
 # The top's run is bound by DRC over about a thousand windows, one core a
-# window, while the slice's peaks in memory, so the top gets more cores.
-SIGNOFF_JOBS_rsm_slice_eco = 4
+# window. The slice's run at 8 cores took 76 minutes, and the machine held
+# 36 GB at its peak with a CI run and a partial run beside it.
+SIGNOFF_JOBS_rsm_slice_eco = 8
 SIGNOFF_JOBS_rsm_top_eco = 12
 # The top's run needs more than 48 GB: it filled that much memory and had
 # 3 GB in swap, most of it in sign-off's own process while LVS traces the
@@ -188,13 +189,16 @@ scan-shift-top:
 # IR DROP PER RAIL
 # Reads what the ir check of a sign-off run wrote, and holds each rail to
 # the limit, to the ECO's goal and below its worst drop before the ECO, in
-# mV, from the frozen design's release runs (S14 and T10). IR_SLICE_RUN and
+# mV. The slice's drop before the ECO is from make ir-before-slice on S16.
+# The top's is still from the release run on T10, because a run of the top
+# before its ECO counts each slice with its own whole run's power, which
+# needs a whole run of the slice before its ECO. IR_SLICE_RUN and
 # IR_TOP_RUN can name any run folder.
 IR_SLICE_RUN = $(SIGNOFF_RUNS)/rsm_slice_eco
 IR_TOP_RUN = $(SIGNOFF_RUNS)/rsm_top_eco
 IR_SLICE_GOAL = 0.45
 IR_TOP_GOAL = 0.9
-IR_SLICE_BEFORE = VDD=3.839 VSS=4.172
+IR_SLICE_BEFORE = VDD=4.417 VSS=4.169
 IR_TOP_BEFORE = VDD=6.909 VSS=6.422
 
 .PHONY: ir-slice ir-top
@@ -205,6 +209,14 @@ ir-slice:
 ir-top:
 	@python3 scripts/ir_rails.py --run $(IR_TOP_RUN) --limits signoff/rsm_top.limits.toml --goal $(IR_TOP_GOAL) \
 	  $(addprefix --before ,$(IR_TOP_BEFORE))
+
+# Drop of the slice before its ECO, from the power and ir checks alone of
+# the frozen configuration. The folder is the one that the top's frozen
+# configuration reads the slice's power from, which takes a whole run.
+.PHONY: ir-before-slice
+ir-before-slice:
+	signoff run signoff/rsm_slice.toml --only power,ir -j 2 --out $(SIGNOFF_RUNS)/rsm_slice
+	@python3 scripts/ir_rails.py --run $(SIGNOFF_RUNS)/rsm_slice --limits signoff/rsm_slice.limits.toml
 
 # DROP MAPS
 # make ir-maps IR_MAP_LEVEL=rsm_top draws the top's run instead. The maps of the
