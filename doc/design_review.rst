@@ -242,13 +242,13 @@ R6    Passes: slice drops run, 64 connections with partial 512-byte
 R7    Passes: slice config run; both models.
 R8    Passes: top core_reset and apb_reset runs, each reset alone in
       mid-traffic with accesses swept across the stated windows.
-R9    Passes the share on the checkerboard array of 204 bumps: on T13,
-      with M8 and M9 only under the bump lines, sign-off's power and ir
-      checks (partial run, each slice at the 112.8 mW of its own run) gave
-      VDD 1.12% and VSS 1.35% against the top's 1.6%, over the ECO's goal
-      of 0.9%. The grid was then changed (M8 and M9 covered, spine M5 at
-      half pitch, T14 and T15); the own estimate of T15 is 0.76% and 0.74%,
-      and sign-off's whole run on T15 had no verdict when this was written.
+R9    Passes on the checkerboard array of 204 bumps: on T13, with M8 and
+      M9 only under the bump lines, sign-off's power and ir checks
+      (partial run, each slice at the 112.8 mW of its own run) gave VDD
+      1.12% and VSS 1.35% against the top's 1.6%, over the ECO's goal of
+      0.9%. With M8 and M9 covered and the spine's M5 at half pitch (T14
+      and T15), sign-off's whole run on T15 gives VDD 0.832% and VSS
+      0.780%.
 R10   Passes: slice review, stream (243 Gb/s) and virus runs.
 R11   Superseded by the first synthesis: the slice is 96.12 um by 575.64 um
       at 53% utilization (run S14, outline frozen at the RTL freeze); see

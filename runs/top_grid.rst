@@ -76,3 +76,44 @@ straps with their V6 and V7 arrays and no M5 (the grid carried them); 42 M7
 pieces found no free track. The estimate of T15 is 0.76% (VDD) and 0.74%
 (VSS). Final layout checks (90 of 90), the top's scan shift through 37
 chains and the SLVT share (0%) pass on T15.
+
+Sign-off on T15
+---------------
+
+``make signoff`` on a new machine, from commit ``1c080f4``, rebuilt S16,
+S17, T14 and T15 from the committed files; every layout came out as
+before (flow: slice +13.8 / +10.2 ps, top +21.0 / +13.2 ps). The slice's
+whole run under ``--release`` ended SIGNOFF PASS in 66 minutes at 8 cores,
+and the top's in 91 minutes at 12 cores, the last hour of it beside a
+3-core run of the slice's frozen configuration. The machine held at most
+36 GB while the top's run was alone on it, during LVS, and 41 GB with the
+other run beside it. Lines from the top's run::
+
+  PASS  lvs          7 of 7 items passed, 1624 s
+  PASS  slack        39 of 39 items passed, 2548 s
+  PASS  power        4 of 4 items passed, 3604 s
+  PASS  drc          3 of 3 items passed, 3744 s
+          note: 1112743 markers lie in 17 rules that stock blocks break too, and are not judged
+  PASS  ir           2 of 2 items passed, 4934 s
+          note: static, with ideal supplies: VDD at the 816 points of power.sources; VSS at the 816 points of power.sources
+  PASS  routing      5 of 5 items passed, 5373 s
+  SIGNOFF PASS rsm_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+The worst drop per rail, from ``make ir-top`` and ``make ir-maps
+IR_MAP_LEVEL=rsm_top`` on that run, each slice at its run's 112.8 mW:
+
+====  ====================  ====================  ===================================
+rail  T13 (partial run)     T15 (whole run)       worst place on T15
+====  ====================  ====================  ===================================
+VDD   1.12%                 5.82 mV, 0.832%       ``u_slice_0``'s VDD pin (55.84,
+                                                  322.47)
+VSS   1.35%                 5.46 mV, 0.780%       the spine's west end,
+                                                  ``clkbuf_leaf_3__20385_`` (25.11,
+                                                  30.78)
+====  ====================  ====================  ===================================
+
+Both rails meet the ECO's goal of 0.9% on the checkerboard array. The
+grid's own estimate had been 0.76% and 0.74%, so it reads VDD low by
+0.07 points; the whole run's figures stand. The next places on VDD are the
+pins of slices 1 and 2 (0.72%) and the clock buffers at the core's east
+edge (0.73%); on VSS the spine's west end holds the first four.

@@ -144,8 +144,6 @@ modes = ["func"]
 reason = "each slice releases rst_n through its own two-stage reset synchronizer, which the slice's crossings check verifies"
 
 # ECO GOALS
-# With straps near every slice pin row and over the spine, the worst drop
-# falls to that of the east margin, which lies about 40 um from a VDD bump.
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.9

@@ -28,10 +28,11 @@ M9 are covered by straps of both rails and the spine's M5 straps stand at
 half the slice's pitch, to bring the top's drop on that array under the
 ECO's goal ([runs/top_grid.rst](runs/top_grid.rst)). Both levels were laid
 out again (S16, T14) and their hot-spot ECOs applied (S17, T15). The
-slice's figures come from runs of commit `a8b802e`, whose slice inputs the
-later commits leave as they are; the top's from runs of commit `7815608`,
-after which only documents, run records, pictures and the pending list
-change. [runs/index.rst](runs/index.rst) has the run
+figures come from one `make signoff` at commit `1c080f4`, which rebuilt
+both levels from the committed files and ran both whole sign-off runs and
+every own check; the later commits change documents, run records,
+pictures, the pending list, a comment and the make rule that measures the
+top's drop before its ECO. [runs/index.rst](runs/index.rst) has the run
 table. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold
 at the fast corner too. The SRAMs have a typical-only timing view derated
 by 10%, so every timing figure that involves them is an estimate.
@@ -41,41 +42,38 @@ by 10%, so every timing figure that involves them is an estimate.
 | target | limit | measured | run |
 |---|---|---|---|
 | slice setup and hold, both modes, every corner | 1.0 ns clock, 30 / 8 ps uncertainty | sign-off: setup +11.5 ps (func, SS), hold +9.3 ps (func, FF), 42 of 42 items, whole run of the ECO configuration under `--release` SIGNOFF PASS, 30 checks (estimate: typical-only SRAM view) | S17 |
-| top setup and hold, both modes, every corner | as above | flow: setup +21.0 ps, hold +13.2 ps after routing; sign-off's slack check still running (estimate: typical-only SRAM view) | T14 |
-| flat timing across the hierarchy | no negative slack on paths with an end in a slice | not run yet: it reads the parasitics of the slice's sign-off run | - |
+| top setup and hold, both modes, every corner | as above | sign-off: setup +24.2 ps (func, SS), hold +12.8 ps (func, FF), 39 of 39 items, whole run of the ECO configuration under `--release` SIGNOFF PASS, 31 checks (estimate: typical-only SRAM view) | T15 |
+| flat timing across the hierarchy | no negative slack on paths with an end in a slice | setup +11.6 ps (func, slow, in `u_slice_3`), hold +4.7 ps (func, fast, in `u_slice_4`) | S17 and T15, own check |
 | input / output / APB budgets | 400 / 500 ps, 4 ns | in both SDCs | S16, T14 |
 | slice utilization | 53% | 54.5% (routed, within the 5-point tolerance) | S17, own check |
 | channels between slices | <= 10 um | 8.42 um | T15 |
 | pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass | S17, T15, own check |
-| core-clock skew across the hierarchy | <= 100 ps | not run yet (read from the flat timing sessions) | - |
+| core-clock skew across the hierarchy | <= 100 ps | 69.9, 80.2 and 95.1 ps at the slow, typical and fast corners | S17 and T15, own check |
 | SLVT share | <= 28% | slice 24.5%, top 0% | S17, T15, own check |
-| static IR drop at the virus power | 0.8% slice, 1.6% top per rail (2.4% in all, 3% at 1.25 x); ECO goals 0.45% slice, 0.9% top | slice after the ECO: VDD 0.41% (2.87 mV), VSS 0.349% (2.44 mV), whole run. Top after the ECO on the checkerboard array: sign-off's ir check still running; the grid's own estimate, with each slice at the 112.8 mW of its run, gives 0.76% (VDD) and 0.74% (VSS), where it gave 1.73% and 1.40% on T13, which sign-off read as 1.12% and 1.35% ([runs/top_grid.rst](runs/top_grid.rst)). The drops before the ECO were not measured on the new layouts (estimate: SRAM power from the locked figures, see `signoff/pending`) | S17, T15 |
+| static IR drop at the virus power | 0.8% slice, 1.6% top per rail (2.4% in all, 3% at 1.25 x); ECO goals 0.45% slice, 0.9% top | slice: VDD 0.631% (4.42 mV) before the ECO, 0.41% (2.87 mV) after; VSS 0.596% (4.17 mV) before, 0.349% (2.44 mV) after. Top on the checkerboard array after the ECO, each slice at the 112.8 mW of its run: VDD 0.832% (5.82 mV), VSS 0.780% (5.46 mV). Sum of the two levels: 1.24% (VDD), 1.13% (VSS). (estimate: SRAM power from the locked figures, see `signoff/pending`) | S16, S17, T15 |
 | slice throughput (`slice_gbps`) | >= 200 Gb/s | 245 | slice bench under sign-off |
 | completion latency (`complete_latency_cycles`) | <= 12 cycles in the slice | 12 in the slice; 21 from the top's ingress to its egress | both benches under sign-off |
 | egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench under sign-off |
 | contiguous pieces at the egress | no idle cycle inside a piece while ready is high | 0 pieces with idle cycles in every run of both benches | both benches |
 | coverage, lines and branches | >= 90% | slice 98.3% and 98.0%; top 98.6% and 98.0% | sign-off, bench checks |
 | mutants | 85% of 30, 70% of 20 | slice 29 of 30, 19 of 20; top 28 of 30, 19 of 20 | sign-off, bench checks (top: T15's whole run) |
-| slice size | about 26,000 instances (52,000 cells locked, 78,000 allowed) | 72,314 cells, 17,915 registers | S16 synthesis |
-| top size, own logic | about 16,000 instances (32,000 cells locked, 48,000 allowed) | 39,782 cells | T12 synthesis |
+| slice size | about 26,000 instances (52,000 cells locked, 78,000 allowed) | 72,303 cells, 17,915 registers | S17, sign-off |
+| top size, own logic | about 16,000 instances (32,000 cells locked, 48,000 allowed) | 39,774 cells, 17,235 registers | T15, sign-off |
 
 ## What is closed and what is open
 
-The slice is signed off on the new layout: the whole run of its ECO
-configuration (S17) under `--release` ended `SIGNOFF PASS` with 30 checks
-passed and none open (skew 39.4 ps inside the slice, 112.8 mW on the virus
-workload). The top's whole run of its ECO configuration (T15) under
-`--release` was started after its record run and had no verdict when
-these figures were written: lock, size, structure, design, equiv, rtl,
-bench, coverage, frozen, gatesim, placement, mutants (survivors 10 and 23
-of the 30, 93 of the 20 control mutants), crossings and LVS had passed,
-and slack, power, ir, DRC and the rest were still running.
-The own checks that need no sign-off run pass on S17 and T15: final
-layouts (top 90 of 90 floorplan checks), scan shift through the slice's 4
-chains and the top's 37 with no wrong or unknown bit, both four-state runs,
-and the SLVT share. Release 1.0 remains signed off as it was (its record is
-[runs/release_1.0.rst](runs/release_1.0.rst)), but on the old RTL and on a
-bump map twice as dense as the one specified.
+Both levels are signed off on the new layout. In one `make signoff` the
+whole run of the slice's ECO configuration (S17) under `--release` ended
+`SIGNOFF PASS` with 30 checks passed and none open (skew 39.4 ps inside
+the slice, 112.8 mW on the virus workload), and the top's (T15) with 31
+checks passed and none open (skew 65.7 ps inside the top, 920.7 mW). All
+19 steps passed, among them every own check: flat timing and skew across
+the hierarchy, final layouts (top 90 of 90 floorplan checks), scan shift
+through the slice's 4 chains and the top's 37 with no wrong or unknown
+bit, both four-state runs, the SLVT share, IR per rail against the ECO
+goals, and the hand-off. Release 1.0 remains signed off as it was (its
+record is [runs/release_1.0.rst](runs/release_1.0.rst)), but on the old
+RTL and on a bump map twice as dense as the one specified.
 
 The outline is frozen (see [runs/rtl_freeze.rst](runs/rtl_freeze.rst)):
 slice 96.12 by 575.64 um, die 844.13 by 615.06 um. The RTL changes since
@@ -111,11 +109,11 @@ Closed, in the sense that it has landed and its checks pass:
 
 Open:
 
-- The top's sign-off on T15: the whole run's verdict, and the flat timing
-  and skew across the hierarchy, which read its parasitics.
-- The IR drop per rail before the ECO was not measured on the new layouts
-  (S16, T14); `make ir-slice` and `ir-top` still compare with the release
-  runs' figures before the ECO (S14, T10).
+- The top's drop before its ECO has not been measured on T14: `make
+  ir-top` still compares with the release run's figures before the ECO
+  (T10, 6.91 and 6.42 mV). `make ir-before-top` measures it.
+- The skew across the hierarchy leaves 4.9 ps at the fast corner, and the
+  flat hold slack is 4.7 ps there; both pass, with little margin.
 - Both levels are far above the planned instance counts (slice 72,314
   cells against about 26,000 instances, top 39,782 against about 16,000),
   though under the sign-off size bars.
@@ -131,11 +129,10 @@ Open:
   ends at a halo and 42 M7 pieces at the top. DRC runs on the windows that
   sign-off draws, not the whole die.
 
-`signoff/pending` holds four rows of the project's own: top mutants 93
+`signoff/pending` holds three rows of the project's own: top mutants 93
 and 10, which sign-off's mutant bars pass but which have neither a proof
-nor a test, the locked memory power, which takes the memories' power twice
-over where the statement of work gives it once, and the top's ECO goal of
-0.9%, missed on T13 and not yet judged by sign-off on T15.
+nor a test, and the locked memory power, which takes the memories' power
+twice over where the statement of work gives it once.
 
 ## Layout of the repository
 
@@ -162,9 +159,10 @@ machine with 48 GB, add a swap file of 16 GB or more.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the bank controller's unit bench and its mutant run, the proofs of slice mutants 25 and 107, sign-off benches, coverage and mutants of both levels, the bank schedule watch and its mutant run, the slice's flow through placement, floorplan and scan check, equivalence, early sign-off of both levels |
-| `make signoff` | rebuilds the slice and the top to GDS and views with their hot-spot ECOs, runs a whole sign-off of each level's ECO configuration, then the own checks of `doc/checks.rst` (from nothing on a new machine about six hours: both levels to views and ECO 66 min, the slice's run 2 h 28 min beside the top's stages, the top's 2 h 45 min at 12 cores, the own checks about 15 min). The top's run needs memory and swap of 56 GB together |
+| `make signoff` | rebuilds the slice and the top to GDS and views with their hot-spot ECOs, runs a whole sign-off of each level's ECO configuration, then the own checks of `doc/checks.rst` (from nothing on a 15-core machine about three hours: both levels to views and ECO 33 min, the slice's run 66 min beside the top's stages, the top's 91 min at 12 cores, the own checks 8 min). The top's run needs memory and swap of 56 GB together |
 | `make signoff-slice-phase`, `signoff-top-phase` | the two phases of `make signoff`, each of which can be run again alone; the summary reads both |
 | `make signoff-record-slice`, `signoff-record-top` | renew the sign-off record's figures (`runs/signoff.csv`) after a change that moves them, before `make signoff`, whose release runs compare with it |
+| `make ir-before-slice`, `ir-before-top` | each level's drop per rail before its hot-spot ECO; the top's needs a whole run of the slice's frozen configuration first (outside `make signoff`) |
 | `make model`, `model-before-r14` | the two Murphi models, and the message model's R14 cases under the rules from before the fix, which must fail on liveness (outside CI) |
 | `make place-slice` ... `views-slice` | the slice's flow stage by stage: `synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views` |
 | `make place-top` ... `views-top` | the top's flow with the slice's views, the same stages plus `global-route` |
