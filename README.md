@@ -101,7 +101,9 @@ Closed, in the sense that it has landed and its checks pass:
 - the hot-spot IR ECO of both levels as scripted stages on the routed
   databases (`eco/`, `mk/slice_eco.mk`, `mk/top_eco.mk`), with their own
   sign-off configurations and goals; on the new layout the top's ECO leaves
-  out its spine columns, which release 1.0 ran for VSS ([runs/eco.rst](runs/eco.rst));
+  out its spine columns (`ECO_SPINE_COLUMN_NETS` is empty), whose code
+  stays in `eco/top_grid.tcl` and which ran for VSS at `3b3d2c2`
+  ([runs/eco.rst](runs/eco.rst));
 - the top's grid on the checkerboard array: M8 and M9 covered by straps of
   both rails, the spine's M5 at half pitch and its top rows joined to M6
   ([runs/top_grid.rst](runs/top_grid.rst));
