@@ -189,11 +189,9 @@ scan-shift-top:
 # IR DROP PER RAIL
 # Reads what the ir check of a sign-off run wrote, and holds each rail to
 # the limit, to the ECO's goal and below its worst drop before the ECO, in
-# mV. The slice's drop before the ECO is from make ir-before-slice on S16.
-# The top's is still from the release run on T10, because a run of the top
-# before its ECO counts each slice with its own whole run's power, which
-# needs a whole run of the slice before its ECO. IR_SLICE_RUN and
-# IR_TOP_RUN can name any run folder.
+# mV. The drops before the ECO are from make ir-before-slice on S16 and
+# make ir-before-top on T14. IR_SLICE_RUN and IR_TOP_RUN can name any run
+# folder.
 IR_SLICE_RUN = $(SIGNOFF_RUNS)/rsm_slice_eco
 IR_TOP_RUN = $(SIGNOFF_RUNS)/rsm_top_eco
 IR_SLICE_GOAL = 0.45
@@ -217,6 +215,15 @@ ir-top:
 ir-before-slice:
 	signoff run signoff/rsm_slice.toml --only power,ir -j 2 --out $(SIGNOFF_RUNS)/rsm_slice
 	@python3 scripts/ir_rails.py --run $(SIGNOFF_RUNS)/rsm_slice --limits signoff/rsm_slice.limits.toml
+
+# Drop of the top before its ECO. The top's power counts each slice at the
+# power of the slice's own run only when that run is whole and passed, so
+# the slice's frozen configuration runs whole first, beside nothing else.
+.PHONY: ir-before-top
+ir-before-top:
+	signoff run signoff/rsm_slice.toml -j $(SIGNOFF_JOBS_rsm_slice_eco) --out $(SIGNOFF_RUNS)/rsm_slice
+	signoff run signoff/rsm_top.toml --only power,ir -j 2 --out $(SIGNOFF_RUNS)/rsm_top
+	@python3 scripts/ir_rails.py --run $(SIGNOFF_RUNS)/rsm_top --limits signoff/rsm_top.limits.toml
 
 # DROP MAPS
 # make ir-maps IR_MAP_LEVEL=rsm_top draws the top's run instead. The maps of the
