@@ -328,8 +328,9 @@ NET=MV``). A net fails over its goal, and unless its drop after the ECO is
 below the figure before. A figure for a net without voltages, or a net
 without a figure, fails too. ``make ir-slice`` and ``make ir-top`` pass the
 goals of the ECO configurations (0.45% and 0.9%) and the drops of the
-frozen design's release runs (slice VDD 3.839 and VSS 4.172 mV, top 6.909
-and 6.422 mV). Run on the frozen slice's own release run, the check failed
+frozen layouts S16 and T14 (slice VDD 4.417 and VSS 4.169 mV, top 7.695
+and 5.875 mV, from ``make ir-before-slice`` and ``make ir-before-top``).
+Run on the frozen slice's own release run, the check failed
 on both rails against the goal of 0.45% and on VSS, whose drop equalled the
 figure given.
 

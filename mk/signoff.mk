@@ -197,7 +197,7 @@ IR_TOP_RUN = $(SIGNOFF_RUNS)/rsm_top_eco
 IR_SLICE_GOAL = 0.45
 IR_TOP_GOAL = 0.9
 IR_SLICE_BEFORE = VDD=4.417 VSS=4.169
-IR_TOP_BEFORE = VDD=6.909 VSS=6.422
+IR_TOP_BEFORE = VDD=7.695 VSS=5.875
 
 .PHONY: ir-slice ir-top
 ir-slice:
@@ -226,8 +226,9 @@ ir-before-top:
 	@python3 scripts/ir_rails.py --run $(SIGNOFF_RUNS)/rsm_top --limits signoff/rsm_top.limits.toml
 
 # DROP MAPS
-# make ir-maps IR_MAP_LEVEL=rsm_top draws the top's run instead. The maps of the
-# runs before the ECO were drawn with IR_MAP_NAME set to the level alone.
+# make ir-maps IR_MAP_LEVEL=rsm_top draws the top's run instead. The maps of
+# other runs are drawn with IR_SLICE_RUN or IR_TOP_RUN naming the run and
+# IR_MAP_NAME naming the level and layout (rsm_slice_s16, rsm_top_t14).
 IR_MAP_LEVEL = rsm_slice
 IR_MAP_RUN = $(if $(filter rsm_top,$(IR_MAP_LEVEL)),$(IR_TOP_RUN),$(IR_SLICE_RUN))
 IR_MAP_NETS = VDD VSS

@@ -117,3 +117,30 @@ grid's own estimate had been 0.76% and 0.74%, so it reads VDD low by
 0.07 points; the whole run's figures stand. The next places on VDD are the
 pins of slices 1 and 2 (0.72%) and the clock buffers at the core's east
 edge (0.73%); on VSS the spine's west end holds the first four.
+
+Drops before the ECO
+--------------------
+
+The drops before the ECO come from the power and ir checks of each level's
+frozen configuration (``make ir-before-slice`` on S16, ``make
+ir-before-top`` on T14, at ``7412d6a``). The top's run counts each slice at
+the 112.8 mW of a whole run of the slice's frozen configuration on S16,
+which ended SIGNOFF PASS (29 checks, without ``--release``) just before it.
+
+=====  ====  ======================================  ======================================
+level  rail  before (S16, T14)                       after (S17, T15)
+=====  ====  ======================================  ======================================
+slice  VDD   4.42 mV, 0.631%, bank 2's memory        2.87 mV, 0.411%, ``clkbuf_leaf_98_clk``
+             clock buffer (21.44, 442.53)            (22.46, 432.81)
+slice  VSS   4.17 mV, 0.596%, bank 5's memory        2.44 mV, 0.349%, a filler at the top
+             clock buffer (74.52, 400.14)            of the east strip (74.57, 570.78)
+top    VDD   7.70 mV, 1.099%, ``u_slice_1``'s pin    5.82 mV, 0.832%, ``u_slice_0``'s pin
+             (160.38, 322.47)                        (55.84, 322.47)
+top    VSS   5.88 mV, 0.839%, the spine's west end   5.46 mV, 0.780%, the spine's west end
+             (19.28, 30.78)                          (25.11, 30.78)
+=====  ====  ======================================  ======================================
+
+On T14 the top's VDD drop lay at the slices' supply pins (slices 1 and 4
+at 1.10% and 1.03%), the places that the ECO's added M7 straps serve. The
+maps are ``runs/pictures/ir_rsm_slice_s16_*.png``, ``ir_rsm_slice_s17_*.png``,
+``ir_rsm_top_t14_*.png`` and ``ir_rsm_top_t15_*.png``.

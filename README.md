@@ -31,9 +31,10 @@ out again (S16, T14) and their hot-spot ECOs applied (S17, T15). The
 figures come from one `make signoff` at commit `1c080f4`, which rebuilt
 both levels from the committed files and ran both whole sign-off runs and
 every own check; the later commits change documents, run records,
-pictures, the pending list, a comment and the make rule that measures the
-top's drop before its ECO. [runs/index.rst](runs/index.rst) has the run
-table. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold
+pictures, the pending list, a comment, and the make rule and figures of
+the drops before the ECO (`make ir-before-slice` on S16 and `make
+ir-before-top` on T14, run at `7412d6a`). [runs/index.rst](runs/index.rst)
+has the run table. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold
 at the fast corner too. The SRAMs have a typical-only timing view derated
 by 10%, so every timing figure that involves them is an estimate.
 
@@ -50,7 +51,7 @@ by 10%, so every timing figure that involves them is an estimate.
 | pin sides: ingress west, egress east, APB north; slice ports south | as stated | final layout checks pass | S17, T15, own check |
 | core-clock skew across the hierarchy | <= 100 ps | 69.9, 80.2 and 95.1 ps at the slow, typical and fast corners | S17 and T15, own check |
 | SLVT share | <= 28% | slice 24.5%, top 0% | S17, T15, own check |
-| static IR drop at the virus power | 0.8% slice, 1.6% top per rail (2.4% in all, 3% at 1.25 x); ECO goals 0.45% slice, 0.9% top | slice: VDD 0.631% (4.42 mV) before the ECO, 0.41% (2.87 mV) after; VSS 0.596% (4.17 mV) before, 0.349% (2.44 mV) after. Top on the checkerboard array after the ECO, each slice at the 112.8 mW of its run: VDD 0.832% (5.82 mV), VSS 0.780% (5.46 mV). Sum of the two levels: 1.24% (VDD), 1.13% (VSS). (estimate: SRAM power from the locked figures, see `signoff/pending`) | S16, S17, T15 |
+| static IR drop at the virus power | 0.8% slice, 1.6% top per rail (2.4% in all, 3% at 1.25 x); ECO goals 0.45% slice, 0.9% top | slice: VDD 0.631% (4.42 mV) before the ECO, 0.41% (2.87 mV) after; VSS 0.596% (4.17 mV) before, 0.349% (2.44 mV) after. Top on the checkerboard array, each slice at the 112.8 mW of its run: VDD 1.099% (7.70 mV) before the ECO, 0.832% (5.82 mV) after; VSS 0.839% (5.88 mV) before, 0.780% (5.46 mV) after. Sum of the two levels after the ECO: 1.24% (VDD), 1.13% (VSS). (estimate: SRAM power from the locked figures, see `signoff/pending`) | S16, S17, T14, T15 |
 | slice throughput (`slice_gbps`) | >= 200 Gb/s | 245 | slice bench under sign-off |
 | completion latency (`complete_latency_cycles`) | <= 12 cycles in the slice | 12 in the slice; 21 from the top's ingress to its egress | both benches under sign-off |
 | egress throughput (`egress_gbps`) | >= 200 Gb/s | 247.5 | top bench under sign-off |
@@ -111,13 +112,10 @@ Closed, in the sense that it has landed and its checks pass:
 
 Open:
 
-- The top's drop before its ECO has not been measured on T14: `make
-  ir-top` still compares with the release run's figures before the ECO
-  (T10, 6.91 and 6.42 mV). `make ir-before-top` measures it.
 - The skew across the hierarchy leaves 4.9 ps at the fast corner, and the
   flat hold slack is 4.7 ps there; both pass, with little margin.
-- Both levels are far above the planned instance counts (slice 72,314
-  cells against about 26,000 instances, top 39,782 against about 16,000),
+- Both levels are far above the planned instance counts (slice 72,303
+  cells against about 26,000 instances, top 39,774 against about 16,000),
   though under the sign-off size bars.
 - Every timing figure through an SRAM rests on its typical-only view
   derated by 10%, and the IR and power figures on the locked memory power,
